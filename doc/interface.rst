@@ -1,0 +1,467 @@
+Juazeiro-VOQM interface
+=======================
+
+This document gives what is seen at the ports and registers of ``voqm``. You can
+verify the block from it alone. Cycle counts are in ``tm_clk`` cycles unless a
+table says otherwise. A cycle is named by the clock edge that registers its
+result, and cycle 0 of a transfer is the edge on which its valid and ready (or
+its valid alone, on a credit channel) are sampled high.
+
+Ports
+-----
+
+Every input is sampled by a register, and every output comes from a register,
+except the scan outputs, which come from the last flop of their chain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 8 10 54
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``tm_clk``
+     - in
+     - 1
+     -
+     - Traffic manager clock, 1.15 GHz
+   * - ``tm_rst_n``
+     - in
+     - 1
+     - async
+     - Reset of the ``tm_clk`` domain, active low
+   * - ``fab_clk``
+     - in
+     - 1
+     -
+     - Fabric clock, 800 MHz, asynchronous to ``tm_clk``
+   * - ``fab_rst_n``
+     - in
+     - 1
+     - async
+     - Reset of the ``fab_clk`` domain, active low. The fabric's end of the link shares it
+   * - ``desc_valid``
+     - in
+     - 1
+     - tm_clk
+     - Descriptor valid
+   * - ``desc_ready``
+     - out
+     - 1
+     - tm_clk
+     - Descriptor ready
+   * - ``desc_data``
+     - in
+     - 64
+     - tm_clk
+     - Packet descriptor
+   * - ``enq_valid``
+     - out
+     - 1
+     - tm_clk
+     - Enqueue command valid
+   * - ``enq_ready``
+     - in
+     - 1
+     - tm_clk
+     - Enqueue command ready
+   * - ``enq_data``
+     - out
+     - 80
+     - tm_clk
+     - Enqueue command
+   * - ``deq_valid``
+     - out
+     - 1
+     - tm_clk
+     - Dequeue command valid
+   * - ``deq_ready``
+     - in
+     - 1
+     - tm_clk
+     - Dequeue command ready
+   * - ``deq_data``
+     - out
+     - 40
+     - tm_clk
+     - Dequeue command
+   * - ``fab_grant_valid``
+     - in
+     - 1
+     - fab_clk
+     - Grant valid. The fabric sends a grant only while it holds a grant-link credit
+   * - ``fab_grant_data``
+     - in
+     - 32
+     - fab_clk
+     - Credit grant
+   * - ``fab_grant_credit``
+     - out
+     - 1
+     - fab_clk
+     - One pulse (one cycle high) returns one grant-link credit to the fabric
+   * - ``fab_req_valid``
+     - out
+     - 1
+     - fab_clk
+     - Request valid. Sent only while the VOQM holds a request-link credit
+   * - ``fab_req_data``
+     - out
+     - 32
+     - fab_clk
+     - Status request or credit return
+   * - ``fab_req_credit``
+     - in
+     - 1
+     - fab_clk
+     - One pulse gives the VOQM one request-link credit
+   * - ``ahb_hsel`` ... ``ahb_hresp``
+     - 
+     -
+     - fab_clk
+     - AHB-Lite slave: ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hwdata[31:0]``, ``hready`` in; ``hreadyout``, ``hrdata[31:0]``, ``hresp`` out
+   * - ``scan_en``
+     - in
+     - 1
+     - both
+     - Scan shift enable. Held at 0 in functional operation
+   * - ``scan_in``
+     - in
+     - 16
+     - both
+     - Scan chain inputs. Chains 0 to 13 are on ``tm_clk``, 14 and 15 on ``fab_clk``
+   * - ``scan_out``
+     - out
+     - 16
+     - both
+     - Scan chain outputs
+
+Message formats
+---------------
+
+A pair is a destination and a class, written as the 13-bit number
+``{destination, class}``.
+
+Descriptor (``desc_data``)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 9:0
+     - destination
+   * - 12:10
+     - class
+   * - 26:13
+     - length in bytes (0 to 16,383)
+   * - 46:27
+     - packet buffer handle
+   * - 48:47
+     - drop precedence
+   * - 63:49
+     - user bits, passed through unchanged
+
+Enqueue command (``enq_data``)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:0
+     - the descriptor as received
+   * - 73:64
+     - queue (0 when the drop reason is "no free queue")
+   * - 74
+     - new binding: this descriptor bound the queue
+   * - 75
+     - first packet: the queue was empty before this descriptor
+   * - 76
+     - drop: the packet buffer must discard the packet
+   * - 78:77
+     - drop reason: 0 none, 1 no free queue, 2 byte threshold, 3 uncorrectable state
+   * - 79
+     - ECC corrected: a single-bit error in the queue's state was corrected
+
+Grant (``fab_grant_data``)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 13:0
+     - credits
+   * - 26:14
+     - pair
+   * - 30:27
+     - epoch, as sent in the pair's latest request
+   * - 31
+     - type: 1 credit grant, 0 null grant (no operation; any credits in it are returned)
+
+Request (``fab_req_data``)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 13:0
+     - value: demand in credits (status), or returned credits (credit return)
+   * - 26:14
+     - pair
+   * - 30:27
+     - binding epoch
+   * - 31
+     - type: 0 status, 1 credit return
+
+Dequeue command (``deq_data``)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 9:0
+     - queue
+   * - 25:10
+     - released credits (1 or more)
+   * - 28:26
+     - class of the queue's pair
+   * - 32:29
+     - binding epoch
+   * - 33
+     - queue empty after the release
+   * - 34
+     - ECC corrected
+   * - 39:35
+     - packets in the queue before the release, saturating at 31
+
+Queue operation
+---------------
+
+Binding
+~~~~~~~
+
+Every descriptor looks its pair up in the enqueue copy of the map. A hit
+enqueues to the bound queue. A miss binds the lowest-cost free queue offered
+by the prefetcher, writes the new entry into both map copies and the reverse
+map, advances the pair's epoch by one, and sets the new binding flag. With no
+free queue the descriptor is dropped with reason 1 and the pair stays unbound.
+
+Enqueue
+~~~~~~~
+
+The byte count is the queue's backlog in bytes. A descriptor is dropped with
+reason 2 when the byte count plus its length would exceed ``THRESHOLD[dp]``,
+where dp is its drop precedence. Otherwise the byte count grows by the length
+and the packet count by one. The packet count clears whenever the byte count
+reaches zero. A descriptor of length zero is enqueued and counted as a packet.
+
+Credits
+~~~~~~~
+
+Credits are counted in units of ``2^CREDIT_UNIT`` bytes. The backlog in credits
+is the byte count divided by the unit, rounded up. A queue's demand is its
+backlog in credits less its credit balance, at least zero and at most 16,383.
+
+A credit grant adds its credits to the queue's balance, and the update then
+releases the lesser of balance and backlog in credits. A release of one credit
+or more issues a dequeue command, lowers the balance by the release, and lowers
+the byte count by the release times the unit, at least to zero. A release of
+zero issues no dequeue command.
+
+A queue that holds both balance and backlog, because a packet arrived after a
+grant left balance behind, is released by the drain scanner: it issues a
+release operation with no credits, which behaves as a grant of zero credits.
+
+Status requests
+~~~~~~~~~~~~~~~
+
+Each update that changes a bound queue's demand produces a status request with
+the new demand, unless the demand is zero and no nonzero demand has been
+reported since the binding. A status request replaces any unsent status of the
+same queue. When the status queue is full, the status is marked unsent in the
+queue state and the drain scanner sends the queue's current demand later.
+Credit returns are sent ahead of status requests.
+
+Unbinding
+~~~~~~~~~
+
+The drain scanner visits every queue in idle bank slots. A bound queue that is
+empty, holds no balance, is not poisoned and has been found idle on two visits
+in a row, at least ``HOLDOFF`` cycles apart, with no enqueue or grant between
+them, is unbound. The unbind clears the pair's map entry, sends a credit return
+for the pair and the binding's epoch (its value is the balance, zero here), and
+returns the queue to the free map after every grant that resolved before the
+clear has passed its update.
+
+Grants and epochs
+~~~~~~~~~~~~~~~~~
+
+A grant is applied when its pair is bound, its epoch equals the binding's
+epoch, and its type is 1. Any other grant is returned: a credit return with the
+grant's pair, epoch and credits goes to the fabric, and nothing else changes.
+The epoch of a pair grows by one, modulo 16, at each bind and at each
+``tm_clk`` reset. The fabric must echo the epoch of the latest request of the
+pair and must answer every request within 16 hold-off periods, so that the
+epoch cannot wrap while a grant of an earlier binding is in flight.
+
+Outcomes of meeting requests
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Requests
+     - Outcome
+   * - Two descriptors of one unbound pair, in consecutive cycles
+     - The first binds a queue and the second is enqueued to the same queue, with new binding 0
+   * - Binds of two pairs that share a map word, in consecutive cycles
+     - Both entries are kept. Each later descriptor of either pair hits its own queue
+   * - A grant and an unbind of one queue
+     - If the grant resolved before the clear became visible, it is applied first, and its release is made before the queue returns to the free map. Otherwise the grant finds the pair unbound and is returned in full
+   * - A descriptor and an unbind of one queue
+     - A descriptor that resolved before the clear enqueues to the queue, and the unbind aborts. A descriptor that resolves after the clear binds a new queue with the next epoch
+   * - An enqueue and a grant on one queue, in the same cycle or close together
+     - They update the queue in the order in which the bank admitted them (enqueue first when both reach the bank together, round-robin between the two streams on a conflict of different queues). Each sees the other's result
+   * - A status update when the status queue is full
+     - The queue is marked unsent, and the scanner sends its demand at its next visit
+   * - An AHB access to a ``tm_clk`` register while that domain is in reset or initializing
+     - ERROR response, no effect
+   * - A counter read while a snapshot is in progress
+     - The transfer waits (``hreadyout`` low) until the snapshot is complete
+   * - An ECC injection and an update of the same queue
+     - The injection applies to the next state write of that queue after the command reaches ``tm_clk``
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Reset
+     - Effect
+   * - ``tm_rst_n`` alone
+     - All ``tm_clk`` logic resets. The maps, reverse map and queue state are initialized in 512 cycles after release: every map entry is cleared with its epoch advanced by one, every reverse-map and state word is cleared. ``desc_ready`` is low from one edge before the reset takes effect until initialization ends. Grants in the grant FIFO and grants that arrive until initialization ends are discarded, and their link credits are returned on ``fab_grant_credit``. Their credits are added to ``GRANT_LOST``. Balances held in the queue state are lost and counted in the ``BAL_LOST`` counter. Enqueue and dequeue commands not yet taken at the ports are lost. ``fab_clk`` logic keeps running
+   * - ``fab_rst_n`` alone
+     - All ``fab_clk`` logic, and the fabric's end of the link, reset. Requests in the request FIFO are discarded, the request-link credits go to zero and the grant-link credits held by the fabric return to 16. Grants in the grant FIFO are discarded. After the reset the ``tm_clk`` side marks every bound queue's status unsent, and the scanner sends each again. Configuration registers return to their reset values. ``ahb_hreadyout`` is low while the ``fab_clk`` logic is in reset
+   * - Both
+     - As both rows
+
+Registers
+---------
+
+Every register is 32 bits wide at a word address. A transfer with ``hsize``
+other than 2, or to an unlisted address, ends with an ERROR response. Reserved
+bits read as zero and ignore writes. Configuration registers are held in the
+``fab_clk`` domain and copied to ``tm_clk`` after each write. Command and
+counter registers belong to the ``tm_clk`` domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 8 10 56
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Function
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x564F514D
+     - Block identifier
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0x1
+     - bit 0: drain scanner enable
+   * - 0x008
+     - ``CREDIT_UNIT``
+     - RW
+     - 0x6
+     - bits 3:0: credit unit as a power of two in bytes, 6 to 10; other values are taken as 6
+   * - 0x00C
+     - ``HOLDOFF``
+     - RW
+     - 0x400
+     - bits 19:0: least time between the two idle visits that unbind a queue, in ``tm_clk`` cycles
+   * - 0x010 to 0x01C
+     - ``THRESHOLD0`` to ``THRESHOLD3``
+     - RW
+     - 0xFFFFF
+     - bits 19:0: byte threshold of drop precedence 0 to 3
+   * - 0x020
+     - ``STATUS``
+     - RO
+     - 0x0
+     - bit 0: ``tm_clk`` domain ready (out of reset and initialized); bit 1: snapshot in progress; bit 2: configuration copy in progress
+   * - 0x024
+     - ``GRANT_LOST``
+     - RO
+     - 0x0
+     - credits of grants discarded at ``tm_clk`` resets, wrapping
+   * - 0x040
+     - ``ECC_INJECT``
+     - WO, tm_clk
+     -
+     - bits 9:0 queue; bit 16: 0 single-bit, 1 double-bit error. The next state write of that queue flips bit 0, or bits 0 and 1, of the stored word
+   * - 0x044
+     - ``POISON_CLEAR``
+     - WO, tm_clk
+     -
+     - bits 9:0 queue. Unbinds a poisoned queue: its map entry is cleared, a credit return of zero is sent for its pair and epoch, and the queue returns to the free map
+   * - 0x048
+     - ``SNAPSHOT``
+     - WO, tm_clk
+     -
+     - any write copies every counter into the snapshot registers
+   * - 0x080 to 0x0BC
+     - counters
+     - RO, tm_clk
+     - 0
+     - snapshot of the counters below, one word each, wrapping at 2^32
+
+.. list-table:: Counters
+   :header-rows: 1
+
+   * - Address
+     - Counter
+   * - 0x080
+     - descriptors accepted
+   * - 0x084
+     - enqueue commands issued without drop
+   * - 0x088
+     - drops, no free queue
+   * - 0x08C
+     - drops, byte threshold
+   * - 0x090
+     - drops, uncorrectable state
+   * - 0x094
+     - grants accepted from the FIFO
+   * - 0x098
+     - grants returned (stale, unbound or null)
+   * - 0x09C
+     - dequeue commands
+   * - 0x0A0
+     - binds
+   * - 0x0A4
+     - unbinds
+   * - 0x0A8
+     - credit returns sent to the request FIFO
+   * - 0x0AC
+     - status requests sent to the request FIFO
+   * - 0x0B0
+     - ECC single-bit errors corrected
+   * - 0x0B4
+     - ECC uncorrectable errors (poison events)
+   * - 0x0B8
+     - same-bank stall cycles
+   * - 0x0BC
+     - ``BAL_LOST``: credits of balances lost at the last ``tm_clk`` reset
