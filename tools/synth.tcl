@@ -1,0 +1,48 @@
+# gatesyn synthesis of voqm
+
+set top $::env(SYNTH_TOP)
+set kit $::env(KIT_PLATFORM)
+set sources $::env(SYNTH_SOURCES)
+set netlist $::env(SYNTH_NETLIST)
+set report_dir $::env(SYNTH_REPORTS)
+set library_dir $kit/lib/NLDM
+
+# Cell libraries at the slow corner, LVT first
+# The first library sets the units (ps, fF) and gives the flops and clock buffers, so LVT
+# leads. SLVT is offered for late paths only, and its share is counted after the run.
+set libraries {}
+foreach flavour {LVT SLVT} {
+  foreach group {AO_${flavour}_SS_nldm_211120.lib.gz INVBUF_${flavour}_SS_nldm_220122.lib.gz
+                 OA_${flavour}_SS_nldm_211120.lib.gz SEQ_${flavour}_SS_nldm_220123.lib
+                 SIMPLE_${flavour}_SS_nldm_211120.lib.gz} {
+    lappend libraries $library_dir/asap7sc7p5t_[subst $group]
+  }
+}
+read_liberty {*}$libraries
+
+# Macros last, as their views are in ns and pF
+read_liberty $library_dir/fakeram_256x64.lib $library_dir/fakeregfile_128x64.lib
+
+# Cells kept out of the netlist
+# DFFHQx4 has no scan twin, and the scan flops are swapped in after the floorplan.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_ASAP7*}
+
+# Design rules
+# Registers keep their source names and polarity, so the sign-off RTL check and the
+# equivalence check pair them one to one.
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+set_flatten_separator .
+set_thread_count $::env(SYNTH_THREADS)
+
+read_rtl -top $top {*}$sources
+read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+
+synthesize -effort medium
+
+report_results
+report_cell_usage > $report_dir/synth_cells.rpt
+report_design_area > $report_dir/synth_area.rpt
+report_checks -path_count 5 > $report_dir/synth_timing.rpt
+write_netlist -flat $netlist

@@ -1,0 +1,23 @@
+# Tool commands
+
+THREADS ?= 8
+SYNTH_EXE ?= gatesyn
+# The stock flow needs a full path, and a missing tool must stop the build
+PNR_EXE ?= $(or $(shell command -v laypnr),laypnr-not-found)
+SIM_EXE ?= poppy
+EQUIV_EXE ?= eqcheck
+
+# Synthesis: SYNTH_* variables name the top, sources, constraints and outputs
+SYNTHESIZE = $(SYNTH_EXE) tools/synth.tcl
+
+# Layout: the stock flow, with the place-and-route tool in place of openroad
+LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS)
+
+# One-off database commands in the layout tool (DEF export and the like)
+LAYOUT_RUN = $(PNR_EXE) -exit -no_init
+
+# Simulation: a four-state run of a file list and a top
+SIMULATE = $(SIM_EXE) sim
+
+# Equivalence of a netlist with the RTL, from a job file
+EQUIVALENCE = $(EQUIV_EXE) --config
