@@ -1,0 +1,71 @@
+#!/bin/sh
+# Floorplan and scan target check on planted faults
+
+set -u
+cd "$(dirname "$0")/.."
+scratch=$(mktemp -d)
+trap 'rm -rf "$scratch"' EXIT
+failures=0
+floorplan=build/voqm/floorplan.def
+placed=build/voqm/place.def
+lef=build/kit/asap7/lef
+lefs="$lef/asap7sc7p5t_28_L_1x_220121a.lef $lef/asap7sc7p5t_28_SL_1x_220121a.lef $lef/fakeram_256x64.lef $lef/fakeregfile_128x64.lef"
+
+for file in $floorplan $placed; do
+  if [ ! -f "$file" ]; then
+    echo "test_check_targets: FAILED: $file is missing, run make place first"
+    exit 1
+  fi
+done
+
+check() {
+  # check STATUS TEXT FLOORPLAN PLACED CONFIG: the check must exit with STATUS and print TEXT
+  status=$1
+  text=$2
+  python3 scripts/check_targets.py --floorplan "$3" --placed "$4" --config "$5" --lef $lefs > "$scratch/out.txt" 2>&1
+  got=$?
+  if [ "$got" -eq "$status" ] && grep -q -- "$text" "$scratch/out.txt"; then
+    echo "test_check_targets: ok: exit $got, '$text'"
+  else
+    echo "test_check_targets: FAILED: expected exit $status and '$text', got exit $got:"
+    sed 's/^/    /' "$scratch/out.txt" | tail -20
+    failures=$((failures + 1))
+  fi
+}
+
+# Turn one macro by 180 degrees
+echo "test_check_targets: planting faults in copies of $placed"
+awk '/^COMPONENTS/ {inside = 1} inside && /fakeram_256x64/ && !done {sub(/ FN ;/, " S ;"); sub(/ N ;/, " S ;"); done = 1} {print}' \
+  $placed > "$scratch/turned.def"
+check 1 "FAIL: macro orientations R0 or MY only" $floorplan "$scratch/turned.def" flow/config.mk
+
+# Put one plain flop back
+awk '/SDFHx1_ASAP7_75t_L/ && !done {sub(/SDFHx1_ASAP7_75t_L/, "DFFHQNx1_ASAP7_75t_L"); done = 1} {print}' \
+  $placed > "$scratch/plain.def"
+check 1 "FAIL: every flop a scan flop (1 plain" $floorplan "$scratch/plain.def" flow/config.mk
+
+# Open the notch on M5
+grep -v "LAYER M5 RECT" $placed > "$scratch/open.def"
+check 1 "open: \['M5'\]" $floorplan "$scratch/open.def" flow/config.mk
+
+# Move desc_valid to the south edge
+awk '/- desc_valid / {pin = 1} pin && /FIXED|PLACED/ {sub(/\( [0-9]+ [0-9]+ \)/, "( 200000 100 )"); pin = 0} {print}' \
+  $placed > "$scratch/pin.def"
+check 1 "desc_valid at (200.00, 0.10) not on the notch west edge" $floorplan "$scratch/pin.def" flow/config.mk
+
+# Cut one chain at the first scan input in the nets
+awk '/^NETS/ {nets = 1} nets && / SI \)/ && !done {sub(/ SI \)/, " SE )"); done = 1} {print}' $placed > "$scratch/chain.def"
+check 1 "FAIL: every scan flop on exactly one chain" $floorplan "$scratch/chain.def" flow/config.mk
+
+# Route signals on M8
+sed 's/^export MAX_ROUTING_LAYER = .*/export MAX_ROUTING_LAYER = M8/' flow/config.mk > "$scratch/config.mk"
+check 1 "FAIL: signal routing layers M2..M8" $floorplan $placed "$scratch/config.mk"
+
+# A missing DEF is a failure, not a pass
+check 2 "cannot read the inputs" "$scratch/missing.def" $placed flow/config.mk
+
+if [ "$failures" -ne 0 ]; then
+  echo "test_check_targets: $failures case(s) failed"
+  exit 1
+fi
+echo "test_check_targets: all cases passed"
