@@ -292,12 +292,17 @@ Unbinding
 ~~~~~~~~~
 
 The drain scanner visits every queue in idle bank slots. A bound queue that is
-empty, holds no balance, is not poisoned and has been found idle on two visits
-in a row, at least ``HOLDOFF`` cycles apart, with no enqueue or grant between
-them, is unbound. The unbind clears the pair's map entry, sends a credit return
-for the pair and the binding's epoch (its value is the balance, zero here), and
-returns the queue to the free map after every grant that resolved before the
-clear has passed its update.
+empty, is not poisoned and has been found idle on two visits in a row, at least
+``HOLDOFF`` cycles apart, with no enqueue or grant between them, is unbound. The
+unbind clears the pair's map entry, sends a credit return for the pair and the
+binding's epoch whose value is the queue's balance (zero when it holds none),
+drops any status of the binding that has not been sent, and returns the queue
+to the free map after every grant that resolved before the clear has passed its
+update.
+
+The fabric must not take a credit return as the end of a binding. A returned
+grant and an unbind's return look alike on the link, and the binding's end is
+known only from a later request with another epoch.
 
 Grants and epochs
 ~~~~~~~~~~~~~~~~~
@@ -324,7 +329,7 @@ Outcomes of meeting requests
    * - Binds of two pairs that share a map word, in consecutive cycles
      - Both entries are kept. Each later descriptor of either pair hits its own queue
    * - A grant and an unbind of one queue
-     - If the grant resolved before the clear became visible, it is applied first, and its release is made before the queue returns to the free map. Otherwise the grant finds the pair unbound and is returned in full
+     - A grant that reaches the queue's update before the unbind is applied, and the unbind then aborts if backlog remains or returns the balance left. A grant that reaches update after the unbind, or resolves after the clear, finds the queue unbound and is returned in full. The queue returns to the free map only after every grant that resolved before the clear has passed its update, so no credit reaches a later binding of the queue
    * - A descriptor and an unbind of one queue
      - A descriptor that resolved before the clear enqueues to the queue, and the unbind aborts. A descriptor that resolves after the clear binds a new queue with the next epoch
    * - An enqueue and a grant on one queue, in the same cycle or close together

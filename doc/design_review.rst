@@ -1,0 +1,103 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it. Each row gives the failing case, its
+severity, the fix now in the specification and the run or check that covers
+it. Rows R1 to R12 come from the first review and S1 to S5 from a second
+review of the plan. Bench runs are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Two-entry command outputs admitted at the bank hold an entry from cycle 3 or 5 to the port and one more cycle for ready, so they carry about half an operation a cycle. Counting only current room loses a command when ready falls with four operations in flight
+     - high
+     - 8-entry command queues, admission against a credit counted from admission to the port
+     - ``workload`` throughput figures, ``backpressure``
+   * - R2
+     - Map writes merged by pair, but the macros take whole words. A second bind into the same word, built from a read that lacks the first bind's entry, clears it, and the first pair binds a second queue
+     - high
+     - word write buffer per copy, macro and row, read in preference to the macro; writes are entry-level (S2)
+     - ``race`` (binds of pairs sharing a word and queues sharing a reverse-map word), pipeline model
+   * - R3
+     - A map write reaching the macro between a lookup's read and its resolve is seen by neither. A grant that read the map before an unbind's clear applies its credits to the pair that rebinds the queue, which a credit total over all pairs does not see
+     - high
+     - buffered words stay visible until every earlier lookup has resolved; the release token follows every grant that resolved before the clear; conservation checked per pair and epoch
+     - ``race`` under dequeue back-pressure, pipeline model
+   * - R4
+     - Unbinds injected at the intake take descriptor slots, and holding racing descriptors breaks the latency bound or puts a packet into a freed queue
+     - high
+     - unbind is a scanner operation in an idle bank slot and aborts when an enqueue to its queue is between resolve and update; descriptors are never held
+     - ``race``, latency check in every run, pipeline model
+   * - R5
+     - Credit returns made at update have no reserved room; with request-link credits withheld the return queue fills and credits are lost
+     - high
+     - admission reserves a return-queue credit for each grant, release and unbind; returns go out ahead of statuses
+     - ``credits``
+   * - R6
+     - A ``tm_clk`` reset zeroes the epochs, so a grant issued before the reset matches the pair's first binding after it
+     - high
+     - initialization rewrites every map word with its epoch advanced by one
+     - ``tm_reset`` (grant held across the reset)
+   * - R7
+     - Ready flops high at reset assertion complete a transfer into logic being reset; ``ahb_hreadyout`` likewise
+     - high
+     - ready and credit flops clear one edge before the domain enters reset and rise only after initialization
+     - ``tm_reset``, ``fab_reset`` (a transfer offered on every edge around assertion and release)
+   * - R8
+     - A ``fab_clk`` reset empties the request FIFO while the state still marks those statuses sent, so backlogged queues are never granted again
+     - high
+     - the fabric's link end shares ``fab_rst_n``; afterwards every bound queue's status is marked unsent and sent again
+     - ``fab_reset``
+   * - R9
+     - A double error is flagged, but the update still writes the word back with fresh check bits, so credits appear from nowhere
+     - medium
+     - no update on an uncorrectable word; credits returned, descriptor dropped with reason 3, poison carried by forwarding, queue held until ``POISON_CLEAR``
+     - ``ecc``
+   * - R10
+     - The region under the notch holds eight banks, the scanner and AHB: 94% full while the west arm is 18% full
+     - high
+     - every region at most 65% density; the bank region runs west of the notch line; AHB and the scanner moved
+     - placement density by region and the placed picture in runs/
+   * - R11
+     - Grant latency at the worst phase is 10 cycles plus a synchronizer edge; any split of a shared stage makes it 12, and zero-delay simulation never shows the extra edge
+     - medium
+     - the FIFO read mux drives the grant-map address directly (9 cycles in simulation, 10 in silicon); the bench fails above 10
+     - ``latency`` at swept clock phases
+   * - R12
+     - Grant resolve at the west edge compares against the binder's write buffer near the notch: about 450 um of wire in one cycle
+     - medium
+     - grant resolve placed beside the binder near the notch's inner corner; only the link and its FIFOs stay west
+     - placed timing at SS, worst paths of the resolve stages
+   * - S1
+     - A ``tm_clk`` to ``fab_clk`` Gray pointer bounded at the destination period (1.25 ns) can have one bit arrive later than the next bit's change one source period later, so the reader sees a count that was never written
+     - high
+     - every Gray pointer bounded at 800 ps, below the shorter period less skew
+     - the constraints (sign-off timing of the bounded paths); a bench cannot show it
+   * - S2
+     - An unbind that read a map word early writes it back at its update with its own entry cleared, erasing a neighbouring pair's newer binding
+     - high
+     - map writes are entry-level; a partial word reads the macro and merges before it writes
+     - ``race`` case B, pipeline model
+   * - S3
+     - A packet that arrives at a queue holding leftover balance cannot be released without a new grant; reporting the whole backlog instead lets the balance grow until it overflows
+     - high
+     - status reports demand beyond the balance; the scanner issues a zero-credit release for a queue with balance and backlog
+     - run 12, case C
+   * - S4
+     - One pair streaming descriptors reads its map macro every cycle, so a buffered write to that macro never drains, and an unbind's clear finds no room
+     - high
+     - stated buffer depth, an entry reserved before each bind resolves and each unbind is admitted, and a pending write takes the macro ahead of a lookup when the buffer is full or an entry has waited too long
+     - run 12, case D
+   * - S5
+     - A reset of one domain clears a FIFO pointer that reaches the other domain before the reset does, so the reader takes an old entry as new and applies a grant twice
+     - high
+     - a reset handshake on each crossing FIFO: the running side stops and acknowledges before both pointers are cleared
+     - ``fab_reset`` case E, the FIFO's own unit test with skewed synchronizer paths

@@ -1,0 +1,428 @@
+Juazeiro-VOQM specification
+===========================
+
+Juazeiro-VOQM is the virtual output queue manager of the ingress traffic
+manager. It binds a pool of 1,024 physical queues on demand to 8,192 pairs of
+fabric destination and class, and keeps each queue's byte, packet and credit
+state. The chip carries eight instances, one for each ingress port group.
+
+Two streams run through the block on ``tm_clk``. The enqueue stream takes a
+packet descriptor, finds or binds its queue and issues an enqueue command to
+the packet buffer controller. The grant stream takes a fabric credit grant,
+finds the queue of its pair and issues a dequeue command. Both streams meet at
+the queue-state banks. A drain scanner unbinds queues that stay empty, and a
+request generator tells the fabric each queue's demand. Configuration and
+counters sit behind an AHB-Lite slave on ``fab_clk``.
+
+Ports, message formats, registers and the outcome of requests that meet on one
+resource are given in the interface document (*Juazeiro-VOQM interface*). This
+document gives the structure that produces them, the clocking and the
+floorplan.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Target
+   * - ``tm_clk``
+     - 1.15 GHz (870 ps) at SS, 0.63 V, 100 C with 5% OCV; hold also at FF
+   * - ``fab_clk``
+     - 800 MHz (1,250 ps), asynchronous to ``tm_clk``
+   * - Scan shift
+     - 100 MHz on both clocks
+   * - Setup uncertainty
+     - 26 ps (``tm_clk``), 38 ps (``fab_clk``)
+   * - Hold uncertainty
+     - 8 ps
+   * - Input and output delay
+     - packet buffer ports 350 ps, fabric link 480 ps, AHB-Lite 625 ps, scan and reset ports 350 ps
+   * - Throughput
+     - one descriptor and one grant per cycle when they fall in different banks
+   * - Enqueue latency
+     - at most 8 ``tm_clk`` cycles (7 built)
+   * - Grant latency
+     - at most 11 ``tm_clk`` cycles, clock crossing included (9 in zero-delay simulation, 10 at worst in silicon)
+   * - Starting utilization
+     - 62% over the L-shaped core
+   * - Threshold voltage mix
+     - SLVT at most 28% of cells, LVT unrestricted
+   * - Static IR drop
+     - at most 3% on VDD and on VSS
+   * - Routing
+     - signals on M2 to M7, M8 and M9 carry power
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Module
+     - Function
+   * - ``voqm``
+     - top, parameter ``NUM_BANKS``
+   * - ``voqm_intake``
+     - descriptor input register and enqueue pipeline control
+   * - ``voqm_map_lookup``
+     - one copy of the pair map on eight ``fakeram_256x64`` macros: bank decode, entry and bank select, overlay of buffered writes. Two instances, one for each stream
+   * - ``voqm_binder``
+     - 1,024-bit free map, free-queue prefetch, map write buffers for both copies and the reverse map
+   * - ``voqm_state_bank``
+     - bank arbitration, state read, SECDED correction, update with same-queue forwarding, encode and write. ``NUM_BANKS`` instances on eight ``fakeregfile_128x64`` macros
+   * - ``voqm_grant``
+     - grant pipeline control, epoch check, credit-return queue, release token
+   * - ``voqm_command_queue``
+     - 8-entry enqueue and dequeue command queues with admission credits
+   * - ``voqm_request``
+     - status queue with coalescing, arbitration of credit returns ahead of statuses
+   * - ``voqm_drain``
+     - scan of queue state, unbind and zero-credit release operations, reverse map (one ``fakeram_256x64``)
+   * - ``voqm_fabric_link``
+     - ``fab_clk`` side of both link channels, link credits, both crossing FIFOs
+   * - ``voqm_async_fifo``
+     - 16-entry Gray-pointer FIFO with a reset handshake
+   * - ``voqm_ahb``, ``voqm_regs``, ``voqm_counters``
+     - AHB-Lite slave, configuration registers and their crossing, counters and their snapshot crossing
+   * - ``voqm_sync``, ``voqm_reset_sync``, ``voqm_clock_gate``
+     - wrappers of the synchronizer, the reset synchronizer and the ICG cell
+   * - ``voqm_sram_sp_256x64``, ``voqm_sram_1r1w_128x64``
+     - wrappers of the two macro kinds
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Count
+     - Word
+   * - Enqueue map copy
+     - ``fakeram_256x64``, single port
+     - 8
+     - four 16-bit entries: valid, queue 10, epoch 4, one spare bit
+   * - Grant map copy
+     - ``fakeram_256x64``
+     - 8
+     - same contents as the enqueue copy
+   * - Queue state
+     - ``fakeregfile_128x64``, one read and one write port
+     - 8
+     - one queue: 57 data bits and 7 SECDED check bits
+   * - Reverse map
+     - ``fakeram_256x64``
+     - 1
+     - four 16-bit entries by queue: valid and pair
+
+The map was planned on ``fakeram_256x128``, which the memory release withdraws.
+Each map copy is rebanked on eight 256x64 macros. Pair bits [2:0] choose the
+macro, bits [12:5] the row and bits [4:3] the entry, so the eight macros are
+read in parallel in no cycle and a lookup reads one macro. The eight-way select
+of the macro's word and the four-way entry select take the cycle after the
+read, beside the macro row, which keeps both latency bounds.
+
+``make kit`` builds a run-time copy of the kit without any view of the
+withdrawn macro, and every flow step reads that copy. A check fails when the
+name appears in a kit view or a netlist.
+
+The macros have no write mask, so each write carries a whole 64-bit word.
+Writes go through a write buffer with an entry for each copy, macro and row.
+An entry holds the word and a mask of the 16-bit entries that it knows. A bind
+writes its entry, and an unbind's clear writes only its own entry, so no write
+can carry a word that was read before another write to the same row. An entry
+that does not know all four map entries reads the macro in an idle slot and
+merges the rest before it writes. Every lookup takes the entries that the
+buffer knows in preference to the macro's data, and a written word stays
+visible to these compares until every lookup that read its macro before the
+write has resolved. The retention is counted in cycles in which the reading
+stream advances, so a stall cannot let a lookup outlive it. A resolved
+operation waits in its stream's admission register with its decision and is
+never resolved again. An entry is reserved before each bind resolves and each
+unbind is admitted. When the buffer is full, or an entry has waited too long,
+a pending write takes its macro ahead of a lookup, which stalls that lookup's
+stream for the cycle. The reverse map uses the same scheme.
+
+Queue state word
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+   * - byte count
+     - 20
+   * - packet count
+     - 11
+   * - credit balance
+     - 16
+   * - idle age (visits found idle)
+     - 2
+   * - demand reported
+     - 1
+   * - bound
+     - 1
+   * - status unsent
+     - 1
+   * - poison
+     - 1
+   * - binding epoch
+     - 4
+   * - SECDED check
+     - 7
+
+Enqueue pipeline
+----------------
+
+Cycle 0 is the edge on which ``desc_valid`` and ``desc_ready`` are both high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 72
+
+   * - Cycle
+     - Stage
+     - Work
+   * - 0
+     - intake
+     - descriptor registered at the port
+   * - 1
+     - map read
+     - bank decode, address to one enqueue-map macro
+   * - 2
+     - map select
+     - entry select beside each macro, one-hot select of the macro, registered at the centre of the macro row
+   * - 3
+     - resolve
+     - buffered map entries applied, then hit, or bind from the prefetched free queue, or drop when none is free; threshold minus length precomputed; operation registered at its bank
+   * - 4
+     - state read
+     - bank macro read
+   * - 5
+     - correct
+     - SECDED syndrome and correction
+   * - 6
+     - update
+     - forwarding mux, 20-bit byte add, threshold compare, new state and status
+   * - 7
+     - command
+     - enqueue command registered at the port, state encoded and written
+
+Grant pipeline
+--------------
+
+The grant FIFO's storage is written from the port on the ``fab_clk`` edge that
+samples the grant. Cycles are ``tm_clk`` edges counted from that edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycle
+     - Stage
+   * - 1, 2
+     - write pointer through the two-flop synchronizer
+   * - 3
+     - FIFO read mux drives the grant-map address directly, map read
+   * - 4
+     - entry and macro select, registered at the centre of the macro row
+   * - 5
+     - resolve: buffered entries applied, valid and epoch check; a stale, unbound or null grant goes to the credit-return queue
+   * - 6, 7, 8
+     - state read, correct, update: balance plus credits, release of the lesser of balance and backlog
+   * - 9
+     - dequeue command registered at the port
+
+In silicon the first synchronizer stage can miss the nearest edge and add one
+cycle, which gives 10 against the bound of 11. Stages 2 to 6 of the enqueue
+pipeline are shared with the grant stream, so a stage split there is checked
+against both bounds.
+
+Queue-state banks
+-----------------
+
+Queue bits [log2(NUM_BANKS)-1:0] select the bank. With eight banks each bank
+owns one state macro. With four banks each owns two, chosen by the next queue
+bit.
+
+Each bank serves one operation a cycle, from the enqueue stream, the grant
+stream or the drain scanner. The streams take priority over the scanner, and
+alternate when both want the same bank. A loser stalls its own stream for the
+cycle. The update stage forwards from the two operations ahead of it and from
+the write in flight, so back-to-back operations on one queue see each other's
+result. The compare works against the threshold minus the length, computed at
+resolve, so it runs beside the 20-bit add and not after it.
+
+Admission to a bank takes a credit of the command output that the operation
+will use. A grant, a zero-credit release or an unbind also takes a credit of
+the credit-return queue. An admitted operation therefore always completes, and
+no returned credit waits for room. Each command output is an 8-entry queue:
+six entries cover admission to port, two more the round trip of ready.
+
+A state word with an uncorrectable error is not updated. The operation's
+credits are returned, a descriptor is dropped with reason 3, and a poison mark
+is written, which forwarding carries. A poisoned queue is held out of
+unbinding until ``POISON_CLEAR`` unbinds it.
+
+Binding and unbinding
+---------------------
+
+A descriptor that misses in the map binds the queue that the prefetcher
+offers. The prefetcher offers free queues in bank rotation, so that
+consecutive binds fall in different banks. Two descriptors of a new pair in
+consecutive cycles bind one queue, because the second sees the first's entry
+in the write buffer at its resolve.
+
+The drain scanner reads queue state in idle bank slots and never takes a
+descriptor slot. A queue found empty and not poisoned on two visits at least
+``HOLDOFF`` cycles apart, with no enqueue or grant between them, is unbound:
+
+1. The scanner reads the pair from the reverse map and issues an unbind
+   operation into the queue's bank in an idle slot.
+2. At its update the unbind aborts if the queue is not empty or is poisoned,
+   or if an enqueue to the queue is in the state-read stage, waits in the
+   enqueue admission register, or resolves in the same cycle. Otherwise, in
+   that cycle, the state is cleared, the clear of the pair's map entry enters
+   the write buffer, where every later resolve sees it, any unsent status of
+   the binding is dropped, and a credit return of the balance (zero when there
+   is none) is sent for the pair and epoch.
+3. A release token takes the grant admission register after the clear, ahead
+   of a grant that resolves in that cycle and behind every grant that resolved
+   before. The queue enters the free map when the token passes the grant update
+   stage. A grant held at admission by back-pressure also holds the token. A
+   grant that resolved before the clear but reaches update after the unbind
+   finds the queue unbound and is returned in full.
+
+A state read in the same cycle as a write of the same word returns the old
+word, so the update stage forwards from the last three updates of the bank.
+
+A queue that holds both balance and backlog gets a release operation from the
+scanner, which behaves as a grant of zero credits.
+
+The per-pair epoch grows by one at each bind and at each initialization.
+Since each bind needs an unbind, and each unbind a hold-off, the epoch cannot
+wrap while an earlier grant is in flight as long as the fabric answers within
+16 hold-off periods.
+
+Clocks, resets and crossings
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - From
+     - To
+     - Scheme
+   * - Grants
+     - ``fab_clk``
+     - ``tm_clk``
+     - Gray-pointer FIFO, 16 entries
+   * - Requests and credit returns
+     - ``tm_clk``
+     - ``fab_clk``
+     - Gray-pointer FIFO, 16 entries
+   * - Configuration
+     - ``fab_clk``
+     - ``tm_clk``
+     - held bus with a synchronized request and acknowledge
+   * - Commands (ECC injection, poison clear, snapshot)
+     - ``fab_clk``
+     - ``tm_clk``
+     - held word with a synchronized request and acknowledge
+   * - Counter snapshot
+     - ``tm_clk``
+     - ``fab_clk``
+     - held bus with a synchronized request and acknowledge
+   * - Resets
+     - port
+     - own domain
+     - reset synchronizer, applied synchronously
+
+Each reset is asserted asynchronously at its port, synchronized in its own
+domain by three flops and applied synchronously. The reset must be held for at
+least 8 cycles of its own clock while both clocks run. Ready and credit flops
+take their reset from the second flop, so they clear one edge before the rest
+of the domain enters reset, and they rise only when the logic behind them is
+ready. A reset of either domain empties both crossing FIFOs through a
+handshake, so that no pointer is seen changing from an unrelated value and no
+entry is replayed.
+
+Crossings are bounded with ``set_max_delay -ignore_clock_latency``. Gray
+pointers are bounded at 800 ps, below the shorter of the two periods less the
+clock skew, so that the spread between the bits of a pointer stays below one
+source period. Held buses and single synchronized signals are bounded at the
+destination period.
+
+Floorplan
+---------
+
+The outline is an L: a bounding box 1.6 times as wide as it is high, less a
+notch at the north-east corner that is 40% of its width and of its height. The
+packet buffer controller takes the notch. The notch is a placement blockage and
+a routing blockage on every layer, and its two edges carry pins. The outline
+follows from 62% utilization over the L-shaped core, with the standard-cell
+area of the synthesized netlist and 14,185 um\ :sup:`2` of macros. The plan's
+estimate was a box of about 278 x 174 um with a notch of 111 x 70 um. The
+frozen figures are in the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Region
+     - Contents
+   * - West arm, north edge
+     - enqueue map copy: eight macros in one row, flush with the north edge, pins facing into channels of at most 8 um, select logic below the row's centre
+   * - West arm, below the row
+     - intake and enqueue resolve at the notch's vertical edge, binder and free map, drain scanner and request generator further west
+   * - Lower band, south edge, west part
+     - grant map copy: eight macros in one row, select logic above the row's centre
+   * - Lower band, west edge
+     - fabric link and crossing FIFOs
+   * - Lower band, east of about x = 110 um and under the notch
+     - grant resolve beside the binder near the notch's inner corner, the eight queue-state macros with their bank pipelines, the reverse map, and both command queues next to their pins
+   * - South edge, east end
+     - AHB-Lite slave, registers and counters
+
+Each region is sized for at most 65% standard-cell density at placement. The
+``fakeram`` pins lie on the macros' west edges on M4, so a row uses R0 and MY
+only. Channels between macros are kept free of standard cells.
+
+.. list-table:: Pins
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+   * - descriptor in, enqueue command out, ``tm_clk``, ``tm_rst_n``
+     - notch, vertical edge (clock and reset near the inner corner)
+   * - dequeue command out
+     - notch, horizontal edge
+   * - fabric credit link, ``fab_clk``, ``fab_rst_n``
+     - west
+   * - AHB-Lite, scan
+     - south
+
+Power, clock tree and test
+--------------------------
+
+The grid has M1 and M2 rails, M5 and M6 straps, and an M7, M8 and M9 mesh. The
+block's power pins are its M9 straps. Macro grids join the macros' M4 pins
+with M5 straps. For IR analysis each single-port macro draws 4 mW and each
+1R1W macro 5 mW, 108 mW in all. The static drop limit of 3% is the block's
+share, since the chip's own drop adds to it.
+
+The ``tm_clk`` tree starts at the port near the notch's inner corner. Macro
+clock pins join the register tree after clock tree synthesis, on branches
+about 60 ps earlier than the flops that feed them, which covers most of the
+macros' 50 ps input hold. Cells are LVT, with SLVT on at most 28% of instances.
+
+Every flop is a scan flop. Chains 0 to 13 are on ``tm_clk`` and 14 and 15 on
+``fab_clk``, so no chain crosses a domain, and no chain ends on a
+synchronizer's first stage. Clock gates are ICG cells whose test enable is
+``scan_en``.
