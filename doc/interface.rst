@@ -272,7 +272,9 @@ A credit grant adds its credits to the queue's balance, and the update then
 releases the lesser of balance and backlog in credits. A release of one credit
 or more issues a dequeue command, lowers the balance by the release, and lowers
 the byte count by the release times the unit, at least to zero. A release of
-zero issues no dequeue command.
+zero issues no dequeue command. A grant that would take the balance above
+16,383 is returned in full, so a balance always fits the value field of a
+credit return.
 
 A queue that holds both balance and backlog, because a packet arrived after a
 grant left balance behind, is released by the drain scanner: it issues a
