@@ -361,14 +361,54 @@ Resets
    * - Both
      - As both rows
 
+Each reset must be held low for at least 8 cycles of its own clock while both
+clocks run. At power-up both resets must be asserted together and overlap for
+at least 8 cycles of the slower clock. The fabric sends no grant and no
+request-link credit before the 6th rising edge of ``fab_clk`` after
+``fab_rst_n`` is released. A grant that arrives earlier is discarded, its link
+credit is returned and its credits are added to ``GRANT_LOST``. A request-link
+credit that arrives earlier is lost. The fabric may hold back at most 16
+request-link credits at a time.
+
+Each crossing FIFO keeps its pointers through a reset, and only a handshake
+clears them. A reset of either domain makes its side raise a flush request.
+The other side stops pushing or popping, returns the link credits that it
+still owes (on the grant FIFO, after discarding every unread grant and adding
+its credits to ``GRANT_LOST``), clears its own pointer and acknowledges. The
+requesting side clears its pointer once it sees the acknowledgement and its own
+reset has ended, and then drops the request. Neither side reads the other's
+pointer before it has seen a handshake edge made after that pointer's last
+clear.
+
+Other effects of a reset that a user can see:
+
+* At a ``tm_clk`` reset, status requests and credit returns still in the
+  request FIFO are discarded and counted nowhere.
+* At a ``fab_clk`` reset, grants that the ``tm_clk`` side reads before it sees
+  the reset, about 3 ``tm_clk`` cycles, are still delivered.
+* ``GRANT_LOST`` counts bits 13:0 of every discarded grant, whatever its type.
+  It wraps, and a ``fab_clk`` reset clears it.
+* The snapshot registers are cleared by a ``tm_clk`` reset. After a
+  ``tm_clk`` reset the ``tm_clk`` side works with the reset values of the
+  configuration until the copy lands, which is well inside initialization.
+
 Registers
 ---------
 
 Every register is 32 bits wide at a word address. A transfer with ``hsize``
-other than 2, or to an unlisted address, ends with an ERROR response. Reserved
-bits read as zero and ignore writes. Configuration registers are held in the
-``fab_clk`` domain and copied to ``tm_clk`` after each write. Command and
-counter registers belong to the ``tm_clk`` domain.
+other than 2, with ``haddr[1:0]`` other than 0, or to an unlisted address, ends
+with the two-cycle ERROR response. Every transfer has at least two wait states.
+Reserved bits read as zero and ignore writes. Writes to read-only registers are
+ignored with an OKAY response. Reading ``ECC_INJECT``, ``POISON_CLEAR`` or
+``SNAPSHOT`` returns zero. Configuration registers are held in the ``fab_clk``
+domain and copied to ``tm_clk`` after each write, after a ``fab_clk`` reset
+and whenever the ``tm_clk`` domain becomes ready. Command and counter registers
+belong to the ``tm_clk`` domain, and whether that domain is ready is judged
+from its ready flag as seen in ``fab_clk``.
+
+Commands are posted. ``ECC_INJECT`` and ``POISON_CLEAR`` share one crossing and
+``SNAPSHOT`` has its own. A second write to a busy crossing waits. A command
+that reaches ``tm_clk`` while that domain is not ready is dropped.
 
 .. list-table::
    :header-rows: 1
@@ -393,7 +433,7 @@ counter registers belong to the ``tm_clk`` domain.
      - ``CREDIT_UNIT``
      - RW
      - 0x6
-     - bits 3:0: credit unit as a power of two in bytes, 6 to 10; other values are taken as 6
+     - bits 3:0: credit unit as a power of two in bytes, 6 to 10. Other values read back as written and are taken as 6
    * - 0x00C
      - ``HOLDOFF``
      - RW
