@@ -335,7 +335,7 @@ Outcomes of meeting requests
    * - A descriptor and an unbind of one queue
      - A descriptor that resolved before the clear enqueues to the queue, and the unbind aborts. A descriptor that resolves after the clear binds a new queue with the next epoch
    * - An enqueue and a grant on one queue, in the same cycle or close together
-     - They update the queue in the order in which the bank admitted them (enqueue first when both reach the bank together, round-robin between the two streams on a conflict of different queues). Each sees the other's result
+     - They update the queue in the order in which the bank admitted them. When both want the bank in the same cycle, the two streams take turns, same queue or not, so neither starves. Each sees the other's result
    * - A status update when the status queue is full
      - The queue is marked unsent, and the scanner sends its demand at its next visit
    * - An AHB access to a ``tm_clk`` register while that domain is in reset or initializing
@@ -359,7 +359,7 @@ Resets
    * - ``fab_rst_n`` alone
      - All ``fab_clk`` logic, and the fabric's end of the link, reset. Requests in the request FIFO are discarded, the request-link credits go to zero and the grant-link credits held by the fabric return to 16. Grants in the grant FIFO are discarded. After the reset the ``tm_clk`` side marks every bound queue's status unsent, and the scanner sends each again. Configuration registers return to their reset values. ``ahb_hreadyout`` is low while the ``fab_clk`` logic is in reset
    * - Both
-     - As both rows
+     - As both rows, except that initialization clears every epoch to zero instead of advancing it. The fabric's end has reset too and holds no grant of an earlier binding. This is always the case at power-up, when the memories hold no known epoch
 
 Each reset must be held low for at least 8 cycles of its own clock while both
 clocks run. At power-up both resets must be asserted together and overlap for

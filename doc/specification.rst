@@ -252,7 +252,8 @@ bit.
 
 Each bank serves one operation a cycle, from the enqueue stream, the grant
 stream or the drain scanner. The streams take priority over the scanner, and
-alternate when both want the same bank. A loser stalls its own stream for the
+alternate when both want the same bank, whether or not they want the same
+queue. A loser stalls its own stream for the
 cycle. The update stage forwards from the two operations ahead of it and from
 the write in flight, so back-to-back operations on one queue see each other's
 result. The compare works against the threshold minus the length, computed at
