@@ -11,7 +11,10 @@ EQUIV_EXE ?= eqcheck
 SYNTHESIZE = $(SYNTH_EXE) tools/synth.tcl
 
 # Layout: the stock flow, with the place-and-route tool in place of openroad
-LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS)
+# The hook after detailed routing mends the router's last markers with its own command.
+ROUTE_FINISH = $(abspath tools/route_finish.tcl)
+LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) \
+              POST_DETAIL_ROUTE_TCL=$(ROUTE_FINISH)
 
 # One-off database commands in the layout tool (DEF export and the like)
 LAYOUT_RUN = $(PNR_EXE) -exit -no_init
