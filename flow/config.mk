@@ -13,6 +13,12 @@ export VOQM_SDC = $(SDC_FILE)
 export ASAP7_USE_VT = LVT SLVT
 export CORNER = WC
 
+# Slow corner for setup and fast corner for hold, macros in both
+# The macros have a typical view only, which the constraints derate.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
 # Scan enable left free during layout, so that shift paths get hold repair
 export VOQM_SCAN_FREE = 1
 
@@ -39,9 +45,22 @@ export TNS_END_PERCENT = 100
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 
 # Clock tree
+# Repair waits for the hook, which reads the constraints again once the port budgets can
+# count from the built tree. Hold repair aims 5 ps past the limit at both corners.
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_setup.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts.tcl
+export HOLD_SLACK_MARGIN = 5
+export MACRO_CLOCK_LEAD = 60
 
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_setup.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_report.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_setup.tcl

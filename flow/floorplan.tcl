@@ -28,8 +28,9 @@ puts "floorplan: $trimmed rows cut back to the notch at x = [to_microns $notch_x
 odb::dbBlockage_create $block $notch_x0 $notch_y0 $notch_x1 $notch_y1
 
 # Keep wires and vias out of the notch on every layer
-# The obstruction starts 50 nm inside the notch, so the rails on its edges survive.
-set inset [expr {round(0.05 * [$block getDbUnitsPerMicron])}]
+# The obstruction starts 80 nm inside the notch, so the rails on its edges survive and the
+# pins on its edges keep the 72 nm that the rules ask between wide and narrow metal.
+set inset [expr {round(0.08 * [$block getDbUnitsPerMicron])}]
 set blocked {}
 foreach layer [$tech getLayers] {
   if {[$layer getType] in {ROUTING CUT}} {

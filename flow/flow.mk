@@ -5,6 +5,8 @@ BUILD := build/$(DESIGN)
 FLOW_HOME ?= /opt/orfs/flow
 ORFS_WORK := $(abspath $(BUILD)/orfs)
 ORFS_RESULTS := $(ORFS_WORK)/results/asap7/$(DESIGN)/base
+ORFS_LOGS := $(ORFS_WORK)/logs/asap7/$(DESIGN)/base
+ORFS_REPORTS := $(ORFS_WORK)/reports/asap7/$(DESIGN)/base
 STAMP := flow/stamp.sh
 RTL_SOURCES ?= $(sort $(wildcard rtl/*.sv))
 SDC := constraints/voqm.sdc
@@ -19,8 +21,13 @@ ORFS = $(LAYOUT_MAKE) DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(ORFS_W
 FLOORPLAN_INPUTS := $(BUILD)/synth.v $(SDC) $(FLOW_CONFIG) flow/notch.tcl flow/outline.tcl flow/floorplan.tcl \
                     flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl
 PLACE_INPUTS := $(BUILD)/floorplan.stamp $(wildcard flow/scan_stitch.tcl)
+CTS_INPUTS := $(BUILD)/place.stamp flow/cts_setup.tcl flow/cts.tcl flow/macro_taps.tcl
+ROUTE_INPUTS := $(BUILD)/cts.stamp flow/global_route_setup.tcl flow/global_route_report.tcl flow/congestion_map.py \
+                tools/route_finish.tcl
+FINAL_INPUTS := $(BUILD)/route.stamp flow/final_setup.tcl
 
-.PHONY: synth floorplan place cts route final picture timing-place check-targets
+.PHONY: synth floorplan place cts route final eco views clock-report clock-report-final signoff-timing \
+        signoff-layout-timing picture picture-final timing-place timing-stages check-targets
 
 # Synthesis
 synth: kit
@@ -63,40 +70,132 @@ place: floorplan
 
 # Clock tree, with the constraints read again and timing repaired after it
 cts: place
-	@if $(STAMP) fresh $(BUILD)/cts.stamp $(BUILD)/place.stamp flow/cts.tcl; then \
+	@if $(STAMP) fresh $(BUILD)/cts.stamp $(CTS_INPUTS); then \
 	  echo "cts: up to date"; \
 	else \
 	  $(ORFS) do-cts && \
 	  DEF_FROM=$(ORFS_RESULTS)/4_cts.odb DEF_TO=$(BUILD)/cts.def $(LAYOUT_RUN) flow/write_def.tcl && \
-	  $(STAMP) save $(BUILD)/cts.stamp $(BUILD)/place.stamp flow/cts.tcl; \
+	  $(STAMP) save $(BUILD)/cts.stamp $(CTS_INPUTS); \
 	fi
 
-# Global and detailed routing
+# Global and detailed routing, antenna repair and filler cells
 route: cts
-	@if $(STAMP) fresh $(BUILD)/route.stamp $(BUILD)/cts.stamp; then \
+	@if $(STAMP) fresh $(BUILD)/route.stamp $(ROUTE_INPUTS); then \
 	  echo "route: up to date"; \
 	else \
 	  $(ORFS) do-route && \
 	  DEF_FROM=$(ORFS_RESULTS)/5_route.odb DEF_TO=$(BUILD)/route.def $(LAYOUT_RUN) flow/write_def.tcl && \
-	  $(STAMP) save $(BUILD)/route.stamp $(BUILD)/cts.stamp; \
+	  grep '^global route:' $(ORFS_LOGS)/5_1_grt.log && \
+	  $(PYTHON) flow/congestion_map.py --def $(BUILD)/cts.def --congestion $(ORFS_REPORTS)/congestion.rpt \
+	    --lef $(KIT_PLATFORM)/lef/fakeram_256x64.lef $(KIT_PLATFORM)/lef/fakeregfile_128x64.lef \
+	    --out $(BUILD)/congestion.png && \
+	  $(STAMP) save $(BUILD)/route.stamp $(ROUTE_INPUTS); \
 	fi
 
-# Fill, final reports and GDS
+# Final report, routed netlist and GDS merged with the cells' layouts
 final: route
-	@if $(STAMP) fresh $(BUILD)/final.stamp $(BUILD)/route.stamp; then \
+	@if $(STAMP) fresh $(BUILD)/final.stamp $(FINAL_INPUTS); then \
 	  echo "final: up to date"; \
 	else \
-	  $(ORFS) do-finish && \
+	  $(ORFS) do-finish do-gds && \
 	  DEF_FROM=$(ORFS_RESULTS)/6_final.odb DEF_TO=$(BUILD)/final.def $(LAYOUT_RUN) flow/write_def.tcl && \
 	  cp $(ORFS_RESULTS)/6_final.gds $(BUILD)/final.gds && \
-	  $(STAMP) save $(BUILD)/final.stamp $(BUILD)/route.stamp; \
+	  cp $(ORFS_RESULTS)/6_final.v $(BUILD)/final.v && \
+	  $(PYTHON) flow/vt_share.py $(BUILD)/final.def && \
+	  $(STAMP) save $(BUILD)/final.stamp $(FINAL_INPUTS); \
 	fi
+
+# Timing ECO on the routed database, with sign-off's parasitics where they exist
+# The DEF is written beside the stock flow's own, because the KLayout technology finds its
+# LEF files relative to the DEF's folder, and a DEF streamed from elsewhere loses its vias.
+ECO_SPEF_DIR ?=
+ECO_INPUTS := $(BUILD)/final.stamp flow/eco.tcl tools/route_finish.tcl \
+              $(if $(ECO_SPEF_DIR),$(ECO_SPEF_DIR)/SS.spef $(ECO_SPEF_DIR)/FF.spef)
+eco: final
+	@if $(STAMP) fresh $(BUILD)/eco.stamp $(ECO_INPUTS); then \
+	  echo "eco: up to date"; \
+	else \
+	  KIT_PLATFORM=$(KIT_PLATFORM) VOQM_SDC=$(SDC) THREADS=$(THREADS) ECO_SPEF_DIR=$(ECO_SPEF_DIR) \
+	  ECO_FROM=$(ORFS_RESULTS)/6_final.odb ECO_TO=$(ORFS_RESULTS)/7_eco.odb ECO_DEF=$(BUILD)/eco.def \
+	  ECO_STREAM_DEF=$(ORFS_RESULTS)/7_eco.def \
+	  ECO_NETLIST=$(BUILD)/eco.v ECO_AFTER_ROUTE=$(ROUTE_FINISH) $(LAYOUT_RUN) flow/eco.tcl > $(BUILD)/eco.log 2>&1 \
+	    || { tail -20 $(BUILD)/eco.log; exit 1; }; \
+	  $(MERGE_GDS) -rd in_def=$(ORFS_RESULTS)/7_eco.def -rd out_file=$(ORFS_RESULTS)/7_eco.gds \
+	    > $(BUILD)/eco_gds.log 2>&1 || { tail -20 $(BUILD)/eco_gds.log; exit 1; }; \
+	  cp $(ORFS_RESULTS)/7_eco.gds $(BUILD)/eco.gds && \
+	  grep -E '^(tns|wns|worst slack)|^eco:|^route:' $(BUILD)/eco.log && \
+	  $(STAMP) save $(BUILD)/eco.stamp $(ECO_INPUTS); \
+	fi
+
+# GDS of a DEF, merged with the cells' layouts as the stock flow does it
+# The fake macros have no layout, so their cells may stay empty.
+MERGE_GDS = KLAYOUT_CMD=$$(command -v klayout) GDS_ALLOW_EMPTY='fake.*' $(FLOW_HOME)/scripts/klayout.sh -zz \
+  -rd design_name=$(DESIGN) \
+  -rd in_files="$(KIT_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT_PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds" \
+  -rd seal_file="" -rd tech_file=$(ORFS_WORK)/objects/asap7/$(DESIGN)/base/klayout.lyt -rd layer_map= \
+  -r $(FLOW_HOME)/util/def2stream.py
+
+# Hand-off views: abstract, Liberty and SPEF for each corner, routed netlist and constraints
+# Each corner is written in a session of its own, from constraints without port drivers.
+VIEWS := $(BUILD)/views
+VIEW_INPUTS := $(BUILD)/final.stamp flow/views.tcl $(SDC)
+views: final
+	@if $(STAMP) fresh $(VIEWS)/views.stamp $(VIEW_INPUTS); then \
+	  echo "views: up to date"; \
+	else \
+	  mkdir -p $(VIEWS) && \
+	  grep -v '^set_driving_cell' $(SDC) > $(VIEWS)/voqm_views.sdc && \
+	  cp $(SDC) $(VIEWS)/voqm.sdc && \
+	  for corner in SS TT FF; do \
+	    KIT_PLATFORM=$(KIT_PLATFORM) VIEW_DB=$(ORFS_RESULTS)/6_final.odb VIEW_SDC=$(VIEWS)/voqm_views.sdc \
+	    VIEW_CORNER=$$corner VIEW_DIR=$(abspath $(VIEWS)) $(LAYOUT_RUN) flow/views.tcl > $(VIEWS)/views_$$corner.log 2>&1 \
+	      || { tail -20 $(VIEWS)/views_$$corner.log; exit 1; }; \
+	    grep '^views:' $(VIEWS)/views_$$corner.log; \
+	  done && \
+	  $(STAMP) save $(VIEWS)/views.stamp $(VIEW_INPUTS); \
+	fi
+
+# Skew and insertion delay at the port registers, and the hold buffer count, after the tree
+clock-report: cts
+	@for corner in SS FF; do \
+	  KIT_PLATFORM=$(KIT_PLATFORM) CLOCK_DB=$(ORFS_RESULTS)/4_cts.odb VOQM_SDC=$(SDC) CLOCK_CORNER=$$corner \
+	    $(LAYOUT_RUN) scripts/report_clock.tcl > $(BUILD)/clock_$$corner.rpt 2>&1 || { tail -20 $(BUILD)/clock_$$corner.rpt; exit 1; }; \
+	  grep '^report_clock:' $(BUILD)/clock_$$corner.rpt; \
+	done
+	$(PYTHON) scripts/count_hold_buffers.py $(BUILD)/cts.def
+
+# The same on the routed layout with extracted wires
+clock-report-final: final
+	@for corner in SS FF; do \
+	  KIT_PLATFORM=$(KIT_PLATFORM) CLOCK_DB=$(ORFS_RESULTS)/6_final.odb VOQM_SDC=$(SDC) CLOCK_CORNER=$$corner CLOCK_EXTRACT=1 \
+	    $(LAYOUT_RUN) scripts/report_clock.tcl > $(BUILD)/clock_final_$$corner.rpt 2>&1 || { tail -20 $(BUILD)/clock_final_$$corner.rpt; exit 1; }; \
+	  grep '^report_clock:' $(BUILD)/clock_final_$$corner.rpt; \
+	done
+	$(PYTHON) scripts/count_hold_buffers.py $(BUILD)/final.def
+
+# Sign-off timing of the final layout
+signoff-timing: final
+	signoff run signoff/voqm.toml --only timing --out build/signoff-timing
+
+# Sign-off slack, limits and clocks of the final layout
+signoff-layout-timing: final
+	signoff run signoff/voqm.toml --only slack,electrical,clocks --out build/signoff-flow
 
 # Setup slack by clock at the slow corner, after placement
 timing-place: place
 	KIT_PLATFORM=$(KIT_PLATFORM) TIMING_DB=$(ORFS_RESULTS)/3_place.odb VOQM_SDC=$(SDC) \
 	  $(LAYOUT_RUN) flow/report_timing.tcl > $(BUILD)/timing_place.rpt 2>&1 || { tail -20 $(BUILD)/timing_place.rpt; exit 1; }
 	@grep '^timing:' $(BUILD)/timing_place.rpt
+
+# Setup slack by clock at the slow corner, after the tree and on the routed layout
+timing-stages: final
+	KIT_PLATFORM=$(KIT_PLATFORM) TIMING_DB=$(ORFS_RESULTS)/4_cts.odb TIMING_TREE=1 VOQM_SDC=$(SDC) \
+	  $(LAYOUT_RUN) flow/report_timing.tcl > $(BUILD)/timing_cts.rpt 2>&1 || { tail -20 $(BUILD)/timing_cts.rpt; exit 1; }
+	@grep '^timing:' $(BUILD)/timing_cts.rpt
+	KIT_PLATFORM=$(KIT_PLATFORM) TIMING_DB=$(ORFS_RESULTS)/6_final.odb TIMING_TREE=1 VOQM_SDC=$(SDC) \
+	  TIMING_SPEF=$(abspath $(BUILD))/timing_final.spef \
+	  $(LAYOUT_RUN) flow/report_timing.tcl > $(BUILD)/timing_final.rpt 2>&1 || { tail -20 $(BUILD)/timing_final.rpt; exit 1; }
+	@grep '^timing:' $(BUILD)/timing_final.rpt
 
 # Floorplan and scan targets
 check-targets: place
@@ -109,3 +208,9 @@ picture: place
 	QT_QPA_PLATFORM=offscreen KIT_PLATFORM=$(KIT_PLATFORM) PICTURE_DEF=$(BUILD)/place.def PICTURE_PNG=$(BUILD)/place.png \
 	  openroad -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1 || { tail -20 $(BUILD)/picture.log; exit 1; }
 	@echo "picture: $(BUILD)/place.png"
+
+# Routed picture
+picture-final: final
+	QT_QPA_PLATFORM=offscreen KIT_PLATFORM=$(KIT_PLATFORM) PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=$(BUILD)/final.png \
+	  openroad -exit flow/picture.tcl > $(BUILD)/picture_final.log 2>&1 || { tail -20 $(BUILD)/picture_final.log; exit 1; }
+	@echo "picture: $(BUILD)/final.png"

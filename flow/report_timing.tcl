@@ -1,15 +1,29 @@
-# Placed timing by clock
+# Timing by clock at the slow corner
 
 set kit $::env(KIT_PLATFORM)
-foreach library [glob $kit/lib/NLDM/asap7sc7p5t_*_{LVT,SLVT}_SS_nldm_*.lib*] {
+foreach library [glob $kit/lib/NLDM/asap7sc7p5t_*_{LVT,SLVT}_SS_nldm_2*.lib*] {
   read_liberty $library
 }
 read_liberty $kit/lib/NLDM/fakeram_256x64.lib
 read_liberty $kit/lib/NLDM/fakeregfile_128x64.lib
 read_db $::env(TIMING_DB)
+
+# Propagate the clocks once the tree is built
+if {[info exists ::env(TIMING_TREE)] && $::env(TIMING_TREE) eq "1"} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(VOQM_SDC)
 source $kit/setRC.tcl
-estimate_parasitics -placement
+
+# Estimate the wires, or extract the routed ones
+# Timing sees the extracted wires only once the SPEF is read back.
+if {[info exists ::env(TIMING_SPEF)] && $::env(TIMING_SPEF) ne ""} {
+  extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+  write_spef $::env(TIMING_SPEF)
+  read_spef $::env(TIMING_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 # Worst and total negative setup slack, by capturing clock and at the outputs
 proc slack_summary {label pins} {

@@ -1,0 +1,6 @@
+# Before the final report
+
+# Give M8 and M9 the resistance of the extraction rules
+# The platform gives them none, and the final drop analysis stops on the straps there.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3

@@ -1,0 +1,30 @@
+# After global routing
+
+# Sum the overflow from a congestion report
+# The router writes one marker for each gcell edge over its capacity, so the markers are the
+# overflow map. Detailed routing is worth starting only when they are few and scattered.
+proc report_overflow {label report} {
+  if {![file exists $report]} {
+    utl::error FLW 961 "global route: no congestion report at $report"
+  }
+  set markers 0
+  set overflow 0
+  set worst 0
+  set handle [open $report]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {capacity:(\d+) usage:(\d+) congestion:(\d+)} $line -> capacity usage excess]} {
+      incr markers
+      incr overflow $excess
+      set worst [expr {max($worst, $excess)}]
+    }
+  }
+  close $handle
+  puts "global route: $label $markers gcell edges over capacity, $overflow tracks of overflow, worst $worst"
+}
+report_overflow "first pass" $::global_route_congestion_report
+report_overflow "after repair" $::env(REPORTS_DIR)/congestion_post_recover_power.rpt
+
+# Report timing on the global routes
+report_tns
+report_wns
+report_worst_slack -min
