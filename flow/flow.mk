@@ -214,3 +214,7 @@ picture-final: final
 	QT_QPA_PLATFORM=offscreen KIT_PLATFORM=$(KIT_PLATFORM) PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=$(BUILD)/final.png \
 	  openroad -exit flow/picture.tcl > $(BUILD)/picture_final.log 2>&1 || { tail -20 $(BUILD)/picture_final.log; exit 1; }
 	@echo "picture: $(BUILD)/final.png"
+
+# Routed result against the pending list: negative slack or router markers must be listed
+check-flow: timing-stages
+	$(PYTHON) scripts/check_flow.py $(BUILD)/timing_final.rpt $(ORFS_WORK)/logs/asap7/$(DESIGN)/base/5_2_route.log signoff/pending

@@ -43,9 +43,27 @@ proc slack_summary {label pins} {
   }
   puts [format "timing: %-8s WNS %8.1f ps  TNS %10.1f ps  %d failing endpoints" $label $worst $total $failing]
 }
+# Worst hold slack over every register data pin and output
+proc hold_summary {pins} {
+  set worst 1e30
+  set failing 0
+  foreach pin $pins {
+    set slack [get_property $pin slack_min]
+    if {$slack eq "" || $slack > 1e20} {
+      continue
+    }
+    set worst [expr {min($worst, $slack)}]
+    if {$slack < 0} {
+      incr failing
+    }
+  }
+  puts [format "timing: %-8s WNS %8.1f ps  %d failing endpoints" hold $worst $failing]
+}
+
 slack_summary tm_clk [all_registers -clock tm_clk -data_pins]
 slack_summary fab_clk [all_registers -clock fab_clk -data_pins]
 slack_summary outputs [all_outputs]
+hold_summary [concat [all_registers -data_pins] [all_outputs]]
 
 report_checks -path_delay max -fields {fanout cap slew}
 report_checks -path_delay max -group_path_count 2 -format end

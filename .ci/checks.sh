@@ -1,0 +1,38 @@
+#!/bin/bash
+# Checks run on every landing
+
+set -euo pipefail
+cd "$(dirname "$0")/.."
+out=build/ci
+mkdir -p "$out"
+
+step() {
+  echo
+  echo "ci: $*"
+}
+
+step "function: lock, design, bench, coverage, mutants"
+signoff run signoff/voqm.toml --only lock,design,bench,coverage,mutants --out "$out/function" -j 8
+
+step "layout at full size through detailed routing"
+make final THREADS=8
+
+step "routed timing and router markers against the pending list"
+make check-flow
+
+step "placed layout against the floorplan and scan targets"
+make check-targets
+
+step "withdrawn macro in kit and netlists"
+make kit-check
+
+step "own checks on planted faults"
+for test in tests/test_*.sh; do
+  sh "$test"
+done
+
+step "constraints and taps on the placed layout"
+signoff run signoff/voqm.toml --early build/voqm/place.def --out "$out/early" -j 8
+
+echo
+echo "ci: all checks passed"

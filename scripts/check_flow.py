@@ -1,0 +1,69 @@
+#!/usr/bin/env python3
+"""Routed-flow result against the pending list"""
+
+import re
+import sys
+
+
+def pending_rows(path):
+    # Read the pending keys, one row each, comments and blank lines aside
+    rows = []
+    try:
+        with open(path) as handle:
+            for line in handle:
+                line = line.strip()
+                if line and not line.startswith("#"):
+                    rows.append(line.split()[0])
+    except FileNotFoundError:
+        pass
+    return rows
+
+
+def listed(rows, check):
+    return any(row == f"voqm:{check}" or row.startswith(f"voqm:{check}:") for row in rows)
+
+
+def main():
+    if len(sys.argv) != 4:
+        print("usage: check_flow.py TIMING_REPORT ROUTE_LOG PENDING")
+        return 2
+    timing_path, route_path, pending_path = sys.argv[1:]
+    rows = pending_rows(pending_path)
+    failures = 0
+
+    # Read the slack summary lines
+    with open(timing_path) as handle:
+        timing = handle.read()
+    summary = re.findall(r"^timing: (\S+)\s+WNS\s+(-?[\d.]+) ps", timing, re.M)
+    found = {label: float(value) for label, value in summary}
+    for label in ("tm_clk", "fab_clk", "outputs", "hold"):
+        if label not in found:
+            print(f"check_flow: FAIL: no '{label}' line in {timing_path}")
+            failures += 1
+    for label, worst in found.items():
+        check = "slack"
+        state = "negative" if worst < 0 else "met"
+        print(f"check_flow: {label} worst slack {worst:.1f} ps ({state})")
+        if worst < 0 and not listed(rows, check):
+            print(f"check_flow: FAIL: negative {label} slack that the pending list does not name")
+            failures += 1
+
+    # Read the router's marker count
+    with open(route_path) as handle:
+        markers = re.findall(r"^route: (\d+) router markers left", handle.read(), re.M)
+    if not markers:
+        print(f"check_flow: FAIL: no router marker count in {route_path}")
+        failures += 1
+    else:
+        count = int(markers[-1])
+        print(f"check_flow: {count} router markers")
+        if count > 0 and not listed(rows, "routing"):
+            print("check_flow: FAIL: router markers that the pending list does not name")
+            failures += 1
+
+    print("check_flow: FAIL" if failures else "check_flow: PASS")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,60 @@
+#!/bin/sh
+# Routed-flow check on planted reports
+
+set -u
+cd "$(dirname "$0")/.."
+scratch=$(mktemp -d)
+trap 'rm -rf "$scratch"' EXIT
+failures=0
+
+expect() {
+  # expect STATUS TEXT: the check must exit with STATUS and print TEXT
+  python3 scripts/check_flow.py "$scratch/timing.rpt" "$scratch/route.log" "$scratch/pending" > "$scratch/out.txt" 2>&1
+  got=$?
+  if [ "$got" -eq "$1" ] && grep -q -- "$2" "$scratch/out.txt"; then
+    echo "test_check_flow: ok: exit $got, '$2'"
+  else
+    echo "test_check_flow: FAILED: expected exit $1 and '$2', got exit $got:"
+    sed 's/^/    /' "$scratch/out.txt"
+    failures=$((failures + 1))
+  fi
+}
+
+# Write a clean report, route log and pending list
+cat > "$scratch/timing.rpt" <<'REPORT'
+timing: tm_clk   WNS      3.2 ps  TNS        0.0 ps  0 failing endpoints
+timing: fab_clk  WNS    233.5 ps  TNS        0.0 ps  0 failing endpoints
+timing: outputs  WNS    181.8 ps  TNS        0.0 ps  0 failing endpoints
+timing: hold     WNS      7.4 ps  0 failing endpoints
+REPORT
+echo "route: 0 router markers left after finish_route" > "$scratch/route.log"
+: > "$scratch/pending"
+echo "test_check_flow: clean inputs"
+expect 0 "check_flow: PASS"
+
+# Plant a negative setup slack
+sed -i 's/WNS      3.2/WNS     -3.2/' "$scratch/timing.rpt"
+echo "test_check_flow: unlisted negative slack"
+expect 1 "negative tm_clk slack that the pending list does not name"
+
+# List it as pending
+echo "voqm:slack:setup/func/SS  3 ps short" > "$scratch/pending"
+echo "test_check_flow: listed negative slack"
+expect 0 "check_flow: PASS"
+
+# Plant router markers
+echo "route: 4 router markers left after finish_route" > "$scratch/route.log"
+echo "test_check_flow: unlisted router markers"
+expect 1 "router markers that the pending list does not name"
+
+# Drop the hold line
+echo "route: 0 router markers left after finish_route" > "$scratch/route.log"
+sed -i '/hold/d' "$scratch/timing.rpt"
+echo "test_check_flow: missing hold line"
+expect 1 "no 'hold' line"
+
+if [ "$failures" -ne 0 ]; then
+  echo "test_check_flow: $failures failed"
+  exit 1
+fi
+echo "test_check_flow: all passed"
