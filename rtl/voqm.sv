@@ -98,12 +98,17 @@ module voqm #(
   logic        bal_lost_valid;
   logic        init_busy;
   logic [BANK_COUNT_BITS:0] sum_count;
+  logic        sum_taken;
+  logic        sum_adding;
+  logic [23:0] sum_term;
   logic        sum_done;
 
   assign init_busy = enq_map_busy || grant_map_busy || drain_busy || bank_busy != '0;
-  assign sum_done = sum_count == (BANK_COUNT_BITS+1)'(NUM_BANKS);
+  assign sum_taken = sum_count == (BANK_COUNT_BITS+1)'(NUM_BANKS);
+  assign sum_done = sum_taken && !sum_adding;
 
   // Add the banks' lost balances one a cycle once they are done, while the maps finish
+  // Each bank's sum is picked a cycle before it is added, to keep the pick out of the adder.
   always_ff @(posedge tm_clk) begin
     if (!tm_reset_n) begin
       init_start <= 1'b0;
@@ -112,6 +117,7 @@ module voqm #(
       bal_lost <= '0;
       bal_lost_valid <= 1'b0;
       sum_count <= '0;
+      sum_adding <= 1'b0;
     end else begin
       init_start <= !init_started;
       init_started <= 1'b1;
@@ -119,11 +125,38 @@ module voqm #(
       if (init_started && !init_start && !init_busy && sum_done) begin
         tm_ready <= 1'b1;
       end
-      if (init_started && !init_start && bank_busy == '0 && !sum_done) begin
-        bal_lost <= bal_lost + 32'(bank_lost[sum_count[BANK_COUNT_BITS-1:0]]);
+      sum_adding <= init_started && !init_start && bank_busy == '0 && !sum_taken;
+      if (sum_adding) begin
+        bal_lost <= bal_lost + 32'(sum_term);
+      end
+      if (init_started && !init_start && bank_busy == '0 && !sum_taken) begin
         sum_count <= sum_count + 1'b1;
       end
     end
+  end
+
+  always_ff @(posedge tm_clk) begin
+    sum_term <= bank_lost[sum_count[BANK_COUNT_BITS-1:0]];
+  end
+
+  // Fabric reset seen from tm_clk
+  // The flag has no reset, so it outlives the tm_clk reset whose initialization reads it. It is
+  // set while the fab_clk logic is in reset, which holds at power-up, and kept until tm_ready
+  // rises, so initialization clears the stored epochs instead of advancing them from unknown
+  // values. A fab_clk reset alone finds tm_ready high, so the flag follows the synchronizer
+  // and falls two cycles after that reset ends, before any later initialization can read it.
+  logic fab_running_seen;
+  logic epochs_clear;
+
+  voqm_sync u_sync_fab_running (
+    .clk(tm_clk),
+    .rst_n(1'b1),
+    .d(fab_reset_n),
+    .q(fab_running_seen)
+  );
+
+  always_ff @(posedge tm_clk) begin
+    epochs_clear <= !fab_running_seen || (epochs_clear && !tm_ready);
   end
 
   // ECC injection waits for the next write of its queue
@@ -190,6 +223,7 @@ module voqm #(
   logic        enq_select_load;
   logic        enq_select_valid;
   logic [15:1] enq_select_entry;
+  logic [15:1] enq_select_stored;
   logic        enq_select_release;
   logic        enq_map_room_one;
   logic        enq_map_room_two;
@@ -242,6 +276,7 @@ module voqm #(
     .clk(tm_clk),
     .rst_n(tm_reset_n),
     .init_start(init_start),
+    .init_clear(epochs_clear),
     .init_busy(enq_map_busy),
     .front_valid(enq_front_valid),
     .front_pair(enq_front_pair),
@@ -249,6 +284,7 @@ module voqm #(
     .select_load(enq_select_load),
     .select_valid(enq_select_valid),
     .select_entry(enq_select_entry),
+    .select_stored(enq_select_stored),
     .select_release(enq_select_release),
     .put_valid(map_put_valid),
     .put_pair(map_put_pair),
@@ -261,6 +297,7 @@ module voqm #(
     .clk(tm_clk),
     .rst_n(tm_reset_n),
     .init_start(init_start),
+    .init_clear(epochs_clear),
     .init_busy(grant_map_busy),
     .front_valid(grant_front_valid),
     .front_pair(grant_front_pair),
@@ -268,6 +305,7 @@ module voqm #(
     .select_load(grant_select_load),
     .select_valid(grant_select_valid),
     .select_entry(grant_select_entry),
+    .select_stored(),
     .select_release(grant_select_release),
     .put_valid(map_put_valid),
     .put_pair(map_put_pair),
@@ -322,7 +360,7 @@ module voqm #(
 
   // Bank results
   logic [NUM_BANKS-1:0]       res_valid;
-  logic [NUM_BANKS-1:0][1:0]  res_source;
+  logic [NUM_BANKS-1:0][2:0]  res_from;
   logic [NUM_BANKS-1:0][9:0]  res_queue;
   logic [NUM_BANKS-1:0]       res_drop;
   logic [NUM_BANKS-1:0][1:0]  res_reason;
@@ -338,8 +376,7 @@ module voqm #(
   logic [NUM_BANKS-1:0]       res_unbind;
   logic [NUM_BANKS-1:0]       res_abort;
   logic [NUM_BANKS-1:0]       res_poison;
-  logic [NUM_BANKS-1:0]       bank_status_valid;
-  logic [NUM_BANKS-1:0][1:0]  bank_status_source;
+  logic [NUM_BANKS-1:0][2:0]  bank_status_from;
   logic [NUM_BANKS-1:0][9:0]  bank_status_queue;
   logic [NUM_BANKS-1:0][13:0] bank_status_demand;
   logic [NUM_BANKS-1:0][3:0]  bank_status_epoch;
@@ -354,6 +391,7 @@ module voqm #(
       .clk(tm_clk),
       .rst_n(tm_reset_n),
       .init_start(init_start),
+      .init_count_lost(!epochs_clear),
       .init_busy(bank_busy[b]),
       .lost_balance(bank_lost[b]),
       .cfg_credit_unit(cfg_credit_unit),
@@ -385,7 +423,8 @@ module voqm #(
       .inject_double(inject_double),
       .inject_done(inject_done[b]),
       .res_valid(res_valid[b]),
-      .res_source(res_source[b]),
+      .res_source(),
+      .res_from(res_from[b]),
       .res_queue(res_queue[b]),
       .res_drop(res_drop[b]),
       .res_reason(res_reason[b]),
@@ -401,8 +440,9 @@ module voqm #(
       .res_unbind(res_unbind[b]),
       .res_abort(res_abort[b]),
       .res_poison(res_poison[b]),
-      .status_valid(bank_status_valid[b]),
-      .status_source(bank_status_source[b]),
+      .status_valid(),
+      .status_source(),
+      .status_from(bank_status_from[b]),
       .status_queue(bank_status_queue[b]),
       .status_demand(bank_status_demand[b]),
       .status_epoch(bank_status_epoch[b]),
@@ -424,7 +464,6 @@ module voqm #(
   logic [2:0][3:0]  src_epoch;
   logic [2:0]       src_return;
   logic [2:0][13:0] src_return_credits;
-  logic [2:0]       src_unbind;
   logic [2:0]       src_abort;
   logic [2:0]       status_push;
   logic [2:0][9:0]  status_queue;
@@ -445,7 +484,6 @@ module voqm #(
     src_epoch = '0;
     src_return = '0;
     src_return_credits = '0;
-    src_unbind = '0;
     src_abort = '0;
     status_push = '0;
     status_queue = '0;
@@ -453,7 +491,7 @@ module voqm #(
     status_epoch = '0;
     for (int s = 0; s < 3; s++) begin
       for (int b = 0; b < NUM_BANKS; b++) begin
-        if (res_valid[b] && res_source[b] == 2'(s)) begin
+        if (res_from[b][s]) begin
           src_valid[s] = 1'b1;
           src_queue[s] = src_queue[s] | res_queue[b];
           src_drop[s] = src_drop[s] | res_drop[b];
@@ -467,16 +505,28 @@ module voqm #(
           src_epoch[s] = src_epoch[s] | res_epoch[b];
           src_return[s] = src_return[s] | res_return[b];
           src_return_credits[s] = src_return_credits[s] | res_return_credits[b];
-          src_unbind[s] = src_unbind[s] | res_unbind[b];
           src_abort[s] = src_abort[s] | res_abort[b];
         end
-        if (bank_status_valid[b] && bank_status_source[b] == 2'(s)) begin
+        if (bank_status_from[b][s]) begin
           status_push[s] = 1'b1;
           status_queue[s] = status_queue[s] | bank_status_queue[b];
           status_demand[s] = status_demand[s] | bank_status_demand[b];
           status_epoch[s] = status_epoch[s] | bank_status_epoch[b];
         end
       end
+    end
+  end
+
+  // Unbind result, from the bank registers without the source decode
+  logic       unbind_any;
+  logic [3:0] unbind_epoch;
+
+  always_comb begin
+    unbind_any = 1'b0;
+    unbind_epoch = '0;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      unbind_any = unbind_any | res_unbind[b];
+      unbind_epoch = unbind_epoch | (res_unbind[b] ? res_epoch[b] : 4'd0);
     end
   end
 
@@ -512,6 +562,7 @@ module voqm #(
     .select_load(enq_select_load),
     .select_valid(enq_select_valid),
     .select_entry(enq_select_entry),
+    .select_stored(enq_select_stored),
     .select_release(enq_select_release),
     .offer_valid(offer_valid),
     .offer_queue(offer_queue),
@@ -684,7 +735,8 @@ module voqm #(
     .result_epoch(src_epoch[SOURCE_SCAN]),
     .result_return(src_return[SOURCE_SCAN]),
     .result_return_credits(src_return_credits[SOURCE_SCAN]),
-    .result_unbind(src_unbind[SOURCE_SCAN]),
+    .result_unbind(unbind_any),
+    .result_unbind_epoch(unbind_epoch),
     .result_abort(src_abort[SOURCE_SCAN]),
     .result_pair(scan_result_pair),
     .dequeue_valid(scan_deq_valid),

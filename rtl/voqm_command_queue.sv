@@ -45,19 +45,21 @@ module voqm_command_queue #(
   end
 
   // Fill the port register from storage first, else straight from a push
+  // Every push is also written to storage, and one that goes straight to the port is skipped by
+  // the read pointer, so the ready input steers no storage write.
   logic       pop;
   logic       out_free;
   logic       from_storage;
   logic       from_push;
+  logic       taken;
   logic [1:0] to_storage;
-  logic       skip_first;
 
   assign pop = out_valid && out_ready;
   assign out_free = !out_valid || pop;
   assign from_storage = out_free && stored != 3'd0;
   assign from_push = out_free && stored == 3'd0 && arriving[0];
-  assign skip_first = from_push;
-  assign to_storage = skip_first ? 2'(arriving[1]) : 2'(arriving[0]) + 2'(arriving[1]);
+  assign taken = from_storage || from_push;
+  assign to_storage = 2'(arriving[0]) + 2'(arriving[1]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -90,6 +92,13 @@ module voqm_command_queue #(
     end
   end
 
+  // Count without the ready input, which only picks between the two sums
+  logic [2:0] stored_after_push;
+  logic [3:0] credits_after_take;
+
+  assign stored_after_push = stored + 3'(to_storage);
+  assign credits_after_take = credits - 4'(take_count) + 4'(cancel_count);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_pointer <= '0;
@@ -97,12 +106,12 @@ module voqm_command_queue #(
       stored <= '0;
       credits <= 4'd8;
     end else begin
-      if (from_storage) begin
+      if (taken) begin
         read_pointer <= (read_pointer == 3'(STORE - 1)) ? 3'd0 : read_pointer + 3'd1;
       end
       write_pointer <= 3'((int'(write_pointer) + int'(to_storage)) % STORE);
-      stored <= stored + 3'(to_storage) - 3'(from_storage);
-      credits <= credits - 4'(take_count) + 4'(pop) + 4'(cancel_count);
+      stored <= taken ? stored_after_push - 3'd1 : stored_after_push;
+      credits <= pop ? credits_after_take + 4'd1 : credits_after_take;
     end
   end
 
@@ -112,8 +121,8 @@ module voqm_command_queue #(
     logic write_second;
     logic gated_clk;
 
-    assign write_first = to_storage != 2'd0 && int'(write_pointer) == i;
-    assign write_second = to_storage == 2'd2 && (int'(write_pointer) + 1) % STORE == i;
+    assign write_first = arriving[0] && int'(write_pointer) == i;
+    assign write_second = arriving[1] && (int'(write_pointer) + 1) % STORE == i;
 
     voqm_clock_gate u_gate (
       .clk(clk),
@@ -125,7 +134,7 @@ module voqm_command_queue #(
     logic [WIDTH-1:0] word;
 
     always_ff @(posedge gated_clk) begin
-      word <= write_first ? arriving_data[skip_first ? 1 : 0] : arriving_data[1];
+      word <= write_first ? arriving_data[0] : arriving_data[1];
     end
 
     assign storage[i] = word;

@@ -48,6 +48,7 @@ module voqm_drain (
   input  logic        result_return,
   input  logic [13:0] result_return_credits,
   input  logic        result_unbind,
+  input  logic [3:0]  result_unbind_epoch,
   input  logic        result_abort,
   output logic [12:0] result_pair,
 
@@ -160,6 +161,10 @@ module voqm_drain (
     .query_row(word_row),
     .query_mask(query_mask),
     .query_word(query_word),
+    .load_macro(3'd0),
+    .load_row(8'd0),
+    .load_mask(),
+    .load_word(),
     .lookup_wants(lookup_wants),
     .blocked(blocked),
     .op_enable(buffer_enable),
@@ -235,6 +240,7 @@ module voqm_drain (
   logic [3:0]  pipe_reserving;
   logic [3:0]  pipe_release;
   logic [3:0][12:0] pipe_pair;
+  logic [3:0][9:0]  pipe_queue;
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
@@ -276,7 +282,7 @@ module voqm_drain (
   assign scan_mark = pass_marking;
 
   // One visit at a time holds a dequeue-command credit, so visits never starve grants
-  assign scan_may_release = dequeue_credit && !scan_unbind && pipe_release[2:0] == 3'd0;
+  assign scan_may_release = dequeue_credit && !scan_unbind && (pipe_valid[2:0] & pipe_release[2:0]) == 3'd0;
   assign issue = scan_valid && scan_admit;
 
   // Pass over a queue whose bank stays busy; the streams are serving it anyway
@@ -422,6 +428,7 @@ module voqm_drain (
     pipe_reserving <= {pipe_reserving[2:0], scan_unbind || scan_may_unbind};
     pipe_release <= {pipe_release[2:0], scan_may_release};
     pipe_pair <= {pipe_pair[2:0], entry[14:2]};
+    pipe_queue <= {pipe_queue[2:0], scan_queue};
   end
 
   assign dequeue_take = issue && scan_may_release;
@@ -436,10 +443,12 @@ module voqm_drain (
   assign return_data = {1'b1, result_epoch, pipe_pair[3], result_return_credits};
 
   // The clear is visible from the cycle after the unbind's update
+  // Its queue comes from the scanner's own pipe and its flag and epoch straight from the bank
+  // registers, because the clear feeds the map buffers' lookups in the same cycle.
   assign clear_valid = pipe_valid[3] && result_unbind;
   assign clear_pair = pipe_pair[3];
-  assign clear_queue = result_queue;
-  assign clear_epoch = result_epoch;
+  assign clear_queue = pipe_queue[3];
+  assign clear_epoch = result_unbind_epoch;
   assign event_unbind = clear_valid;
 
   // Release token: the queue is freed after every grant resolved before the clear has updated

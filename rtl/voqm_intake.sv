@@ -21,6 +21,7 @@ module voqm_intake (
   input  logic        select_load,
   input  logic        select_valid,
   input  logic [15:1] select_entry,
+  input  logic [15:1] select_stored,
   output logic        select_release,
 
   input  logic        offer_valid,
@@ -124,12 +125,26 @@ module voqm_intake (
   logic [63:0] read_data;
   logic [63:0] select_data;
 
+  // Threshold less length, taken with the descriptor into the select stage
+  logic [19:0] read_threshold;
+  logic [20:0] select_limit;
+
+  always_comb begin
+    case (read_data[48:47])
+      2'd0: read_threshold = cfg_threshold0;
+      2'd1: read_threshold = cfg_threshold1;
+      2'd2: read_threshold = cfg_threshold2;
+      default: read_threshold = cfg_threshold3;
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (front_take) begin
       read_data <= main_data;
     end
     if (select_load) begin
       select_data <= read_data;
+      select_limit <= {1'b0, read_threshold} - 21'(read_data[26:13]);
     end
   end
 
@@ -138,7 +153,6 @@ module voqm_intake (
   logic        binds;
   logic        no_queue;
   logic [13:0] length;
-  logic [19:0] threshold;
   logic        admitted;
 
   assign hit = select_entry[15];
@@ -146,23 +160,17 @@ module voqm_intake (
   assign no_queue = !hit && !offer_valid && !free_exists;
   assign length = select_data[26:13];
 
-  always_comb begin
-    case (select_data[48:47])
-      2'd0: threshold = cfg_threshold0;
-      2'd1: threshold = cfg_threshold1;
-      2'd2: threshold = cfg_threshold2;
-      default: threshold = cfg_threshold3;
-    endcase
-  end
-
   assign bank_valid = select_valid && command_credit && (hit || (binds && bind_room));
   assign bank_queue = hit ? select_entry[14:5] : offer_queue;
   assign bank_new_bind = binds;
   assign bank_epoch = hit ? select_entry[4:1] : select_entry[4:1] + 4'd1;
   assign bank_length = length;
-  assign bank_limit = {1'b0, threshold} - 21'(length);
-  assign resolve_valid = select_valid && hit;
-  assign resolve_queue = select_entry[14:5];
+  assign bank_limit = select_limit;
+  // The unbind check in the banks compares the resolving queue without this cycle's map puts.
+  // A put in the same cycle binds a free queue or clears a queue whose unbind has already
+  // updated, and neither can be the bound queue that another unbind is deciding on.
+  assign resolve_valid = select_valid && select_stored[15];
+  assign resolve_queue = select_stored[14:5];
 
   assign admitted = select_valid && command_credit && (no_queue || bank_admit);
   assign select_release = admitted;

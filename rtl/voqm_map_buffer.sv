@@ -17,6 +17,10 @@ module voqm_map_buffer #(
   input  logic [7:0]              query_row,
   output logic [3:0]              query_mask,
   output logic [63:0]             query_word,
+  input  logic [2:0]              load_macro,
+  input  logic [7:0]              load_row,
+  output logic [3:0]              load_mask,
+  output logic [63:0]             load_word,
 
   input  logic [MACROS-1:0]       lookup_wants,
   output logic [MACROS-1:0]       blocked,
@@ -84,6 +88,24 @@ module voqm_map_buffer #(
       if (put_valid[p] && put_macro[p] == query_macro && put_row[p] == query_row) begin
         query_mask[put_slot[p]] = 1'b1;
         query_word[16*put_slot[p] +: 16] = put_entry[p];
+      end
+    end
+  end
+
+  // The same overlay on a word that is being loaded
+  always_comb begin
+    load_mask = '0;
+    load_word = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      if (entry_valid[e] && entry_macro[e] == load_macro && entry_row[e] == load_row) begin
+        load_mask = load_mask | entry_mask[e];
+        load_word = load_word | entry_word[e];
+      end
+    end
+    for (int p = 0; p < 2; p++) begin
+      if (put_valid[p] && put_macro[p] == load_macro && put_row[p] == load_row) begin
+        load_mask[put_slot[p]] = 1'b1;
+        load_word[16*put_slot[p] +: 16] = put_entry[p];
       end
     end
   end

@@ -5,6 +5,7 @@ module voqm_map_lookup (
   input  logic             rst_n,
 
   input  logic             init_start,
+  input  logic             init_clear,
   output logic             init_busy,
 
   input  logic             front_valid,
@@ -14,6 +15,7 @@ module voqm_map_lookup (
   output logic             select_load,
   output logic             select_valid,
   output logic [15:1]      select_entry,
+  output logic [15:1]      select_stored,
   input  logic             select_release,
 
   input  logic [1:0]       put_valid,
@@ -28,7 +30,8 @@ module voqm_map_lookup (
     return {1'b0, entry[14:5], entry[4:1] + 4'd1, entry[0]};
   endfunction
 
-  // Initialization walk: read a row, then write it back
+  // Initialization walk: read a row, then write it back with every epoch advanced, or cleared
+  // when the fabric's end was reset as well
   logic       init_active;
   logic [8:0] init_count;
   logic       init_write;
@@ -69,8 +72,8 @@ module voqm_map_lookup (
   logic [7:0][7:0]  buffer_row;
   logic [7:0][63:0] buffer_word;
   logic [7:0][63:0] read_data;
-  logic [3:0]       query_mask;
-  logic [63:0]      query_word;
+  logic [3:0]       load_mask;
+  logic [63:0]      load_word;
   logic             buffer_empty;
 
   logic        replay;
@@ -127,16 +130,33 @@ module voqm_map_lookup (
     end
   end
 
+  // The held entry takes every buffered entry and put up to this edge, so it differs from
+  // the current map only by the puts of the cycle in which it is read
   always_ff @(posedge clk) begin
     if (select_load) begin
       select_pair <= read_pair;
-      select_raw <= read_data[read_pair[2:0]][16*read_pair[4:3]+1 +: 15];
+      if (load_mask[read_pair[4:3]]) begin
+        select_raw <= load_word[16*read_pair[4:3]+1 +: 15];
+      end else begin
+        select_raw <= read_data[read_pair[2:0]][16*read_pair[4:3]+1 +: 15];
+      end
     end else begin
       select_raw <= select_entry;
     end
   end
 
-  assign select_entry = query_mask[select_pair[4:3]] ? query_word[16*select_pair[4:3]+1 +: 15] : select_raw;
+  // Apply this cycle's puts of the pair, the only change since the held entry was taken
+  always_comb begin
+    select_entry = select_raw;
+    for (int p = 0; p < 2; p++) begin
+      if (put_valid[p] && put_pair[p] == select_pair) begin
+        select_entry = put_entry[p][15:1];
+      end
+    end
+  end
+
+  // The same entry without this cycle's puts, for checks that those puts cannot change
+  assign select_stored = select_raw;
 
   // Write buffer
   logic [1:0][2:0] put_macro;
@@ -164,8 +184,12 @@ module voqm_map_lookup (
     .put_entry(put_entry),
     .query_macro(select_pair[2:0]),
     .query_row(select_pair[12:5]),
-    .query_mask(query_mask),
-    .query_word(query_word),
+    .query_mask(),
+    .query_word(),
+    .load_macro(read_pair[2:0]),
+    .load_row(read_pair[12:5]),
+    .load_mask(load_mask),
+    .load_word(load_word),
     .lookup_wants(lookup_wants),
     .blocked(blocked),
     .op_enable(buffer_enable),
@@ -191,7 +215,7 @@ module voqm_map_lookup (
         write = init_write;
         address = init_row;
         for (int s = 0; s < 4; s++) begin
-          word[16*s +: 16] = advance_entry(read_data[m][16*s +: 15]);
+          word[16*s +: 16] = init_clear ? 16'd0 : advance_entry(read_data[m][16*s +: 15]);
         end
       end else if (buffer_enable[m]) begin
         enable = 1'b1;

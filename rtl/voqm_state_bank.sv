@@ -8,6 +8,7 @@ module voqm_state_bank #(
   input  logic        rst_n,
 
   input  logic        init_start,
+  input  logic        init_count_lost,
   output logic        init_busy,
   output logic [23:0] lost_balance,
 
@@ -47,6 +48,7 @@ module voqm_state_bank #(
 
   output logic        res_valid,
   output logic [1:0]  res_source,
+  output logic [2:0]  res_from,
   output logic [9:0]  res_queue,
   output logic        res_drop,
   output logic [1:0]  res_reason,
@@ -65,6 +67,7 @@ module voqm_state_bank #(
 
   output logic        status_valid,
   output logic [1:0]  status_source,
+  output logic [2:0]  status_from,
   output logic [9:0]  status_queue,
   output logic [13:0] status_demand,
   output logic [3:0]  status_epoch,
@@ -98,23 +101,52 @@ module voqm_state_bank #(
     logic [19:0] bytes;
   } queue_state_t;
 
-  // Bytes to credits, rounded up
-  function automatic logic [14:0] backlog_credits(input logic [19:0] bytes, input logic [3:0] unit);
-    logic [19:0] mask;
-    mask = (20'd1 << unit) - 20'd1;
-    return 15'(bytes >> unit) + 15'(|(bytes & mask));
+  // Bytes to whole credits, with the credit unit one-hot over 6 to 10
+  function automatic logic [13:0] whole_credits(input logic [19:0] bytes, input logic [4:0] unit_hot);
+    logic [13:0] credits;
+    credits = '0;
+    for (int k = 0; k < 5; k++) begin
+      if (unit_hot[k]) begin
+        credits = credits | 14'(bytes >> (6 + k));
+      end
+    end
+    return credits;
   endfunction
 
-  // Backlog less balance, clamped to the request field
-  function automatic logic [13:0] demand_of(input logic [19:0] bytes, input logic [15:0] balance, input logic [3:0] unit);
-    logic [14:0] backlog;
-    logic [15:0] excess;
-    backlog = backlog_credits(bytes, unit);
-    if ({1'b0, backlog} <= balance) begin
+  // Bytes below one credit
+  function automatic logic [9:0] low_bytes(input logic [19:0] bytes, input logic [4:0] unit_hot);
+    logic [9:0] mask;
+    mask = '0;
+    for (int k = 0; k < 5; k++) begin
+      if (unit_hot[k]) begin
+        mask = mask | 10'((11'd1 << (6 + k)) - 11'd1);
+      end
+    end
+    return bytes[9:0] & mask;
+  endfunction
+
+  function automatic logic partial_credit(input logic [19:0] bytes, input logic [4:0] unit_hot);
+    return low_bytes(bytes, unit_hot) != 10'd0;
+  endfunction
+
+  // Backlog less balance, and its clamps to the request field
+  function automatic logic [17:0] excess_of(input logic [19:0] bytes, input logic [15:0] balance, input logic [4:0] unit_hot);
+    return 18'(whole_credits(bytes, unit_hot)) + 18'(partial_credit(bytes, unit_hot)) - 18'(balance);
+  endfunction
+
+  function automatic logic excess_clamps_low(input logic [17:0] excess);
+    return excess[17] || excess == 18'd0;
+  endfunction
+
+  function automatic logic excess_clamps_high(input logic [17:0] excess);
+    return !excess[17] && (excess[16:14] != 3'd0 || excess[13:0] == 14'h3FFF);
+  endfunction
+
+  function automatic logic [13:0] demand_of(input logic [17:0] excess);
+    if (excess_clamps_low(excess)) begin
       return 14'd0;
     end
-    excess = {1'b0, backlog} - balance;
-    if (excess > 16'd16383) begin
+    if (excess_clamps_high(excess)) begin
       return 14'd16383;
     end
     return excess[13:0];
@@ -140,16 +172,13 @@ module voqm_state_bank #(
   assign grant_here = grant_valid && grant_queue[BANK_BITS-1:0] == BANK_BITS'(BANK) && !init_active;
   assign scan_here = scan_valid && scan_queue[BANK_BITS-1:0] == BANK_BITS'(BANK) && !init_active;
 
-  // Pick enqueue on the same queue, else alternate between the streams
+  // Alternate between the streams on every conflict, so neither starves the other on one queue
   always_comb begin
     enq_admit = 1'b0;
     grant_admit = 1'b0;
     if (enq_here && grant_here) begin
-      if (enq_queue == grant_queue || !round_robin_grant) begin
-        enq_admit = 1'b1;
-      end else begin
-        grant_admit = 1'b1;
-      end
+      enq_admit = !round_robin_grant;
+      grant_admit = round_robin_grant;
     end else begin
       enq_admit = enq_here;
       grant_admit = grant_here;
@@ -162,7 +191,7 @@ module voqm_state_bank #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       round_robin_grant <= 1'b0;
-    end else if (enq_here && grant_here && enq_queue != grant_queue) begin
+    end else if (enq_here && grant_here) begin
       round_robin_grant <= !round_robin_grant;
     end
   end
@@ -257,11 +286,18 @@ module voqm_state_bank #(
   logic                  c_valid;
   logic                  c_init;
   logic [1:0]            c_kind;
+  logic                  c_enq;
+  logic                  c_grant;
+  logic                  c_visit;
   logic [INDEX_BITS-1:0] c_index;
   logic                  c_new_bind;
   logic [3:0]            c_epoch;
   logic [13:0]           c_amount;
   logic [13:0]           c_credit;
+  logic [27:0]           c_credit_bytes;
+  logic [7:0]            c_amount_whole;
+  logic [9:0]            c_amount_low;
+  logic [17:0]           c_bind_excess;
   logic [20:0]           c_limit;
   logic                  c_may_unbind;
   logic                  c_resend;
@@ -270,11 +306,19 @@ module voqm_state_bank #(
   queue_state_t          c_state;
   logic                  c_corrected;
   logic                  c_uncorrectable;
-  logic                  c_from_u;
+  queue_state_t          c_read_state;
+  logic                  c_read_corrected;
+  logic                  c_read_uncorrectable;
+  logic                  c_older;
+  queue_state_t          c_older_state;
+  logic                  c_older_uncorrectable;
+  logic [3:0]            c_from_u;
+  logic                  c_flags_from_s;
 
   // Stage U: updated state and results
   logic                  u_valid;
   logic [1:0]            u_kind;
+  logic [2:0]            u_from;
   logic [INDEX_BITS-1:0] u_index;
   queue_state_t          u_state;
   logic                  u_uncorrectable;
@@ -282,7 +326,8 @@ module voqm_state_bank #(
   logic                  u_hold;
   logic                  u_keep_flags;
   logic                  u_resend;
-  logic [13:0]           u_old_demand;
+  logic [17:0]           u_new_excess;
+  logic [17:0]           u_old_excess;
   logic                  u_drop;
   logic [1:0]            u_reason;
   logic                  u_first;
@@ -304,25 +349,35 @@ module voqm_state_bank #(
   logic                  s_uncorrectable;
   logic                  s_write;
 
-  // Stage W1: word written, still ahead of a read in flight
+  // Stage W1: encoded word being written
   logic                  w1_valid;
+  logic                  w1_write;
   logic [INDEX_BITS-1:0] w1_index;
   queue_state_t          w1_state;
   logic                  w1_uncorrectable;
+  logic [63:0]           w1_word;
+
+  // Stage W2: word written, still ahead of a read in flight
+  logic                  w2_valid;
+  logic [INDEX_BITS-1:0] w2_index;
+  queue_state_t          w2_state;
+  logic                  w2_uncorrectable;
 
   // Drive the macros
+  // The word is encoded a cycle before its write, so the macro inputs come straight from registers.
   always_comb begin
     for (int m = 0; m < MACROS; m++) begin
       read_enable[m] = (a_valid || a_init) && macro_of(a_index) == m;
       if (a_init) begin
         write_enable[m] = macro_of(a_index) == m;
       end else begin
-        write_enable[m] = s_valid && s_write && macro_of(s_index) == m;
+        write_enable[m] = w1_valid && w1_write && macro_of(w1_index) == m;
       end
     end
   end
 
-  assign write_address = a_init ? a_index[6:0] : s_index[6:0];
+  assign write_address = a_init ? a_index[6:0] : w1_index[6:0];
+  assign write_word = a_init ? 64'd0 : w1_word;
 
   logic [63:0] encoded_word;
 
@@ -334,13 +389,11 @@ module voqm_state_bank #(
   // Flip the injected bits on the next write of the chosen queue
   assign inject_done = inject_valid && !a_init && s_valid && s_write && queue_of(s_index) == inject_queue;
 
-  always_comb begin
-    write_word = encoded_word;
-    if (a_init) begin
-      write_word = '0;
-    end else if (inject_done) begin
-      write_word[0] = !encoded_word[0];
-      write_word[1] = encoded_word[1] ^ inject_double;
+  always_ff @(posedge clk) begin
+    w1_word <= encoded_word;
+    if (inject_done) begin
+      w1_word[0] <= !encoded_word[0];
+      w1_word[1] <= encoded_word[1] ^ inject_double;
     end
   end
 
@@ -386,6 +439,35 @@ module voqm_state_bank #(
     b_may_release <= a_may_release;
   end
 
+  // Decode the credit unit one-hot, with a copy for each shifter, so no update path starts on a
+  // register of wide fan-out
+  localparam int UNIT_COPIES = 4;
+  localparam int UNIT_BYTES = 0;
+  localparam int UNIT_LOW = 1;
+  localparam int UNIT_BALANCE = 2;
+  localparam int UNIT_CREDIT = 3;
+
+  logic [4:0] unit_decoded;
+  logic [UNIT_COPIES-1:0][4:0] unit_hot;
+
+  always_comb begin
+    case (cfg_credit_unit)
+      4'd7: unit_decoded = 5'b00010;
+      4'd8: unit_decoded = 5'b00100;
+      4'd9: unit_decoded = 5'b01000;
+      4'd10: unit_decoded = 5'b10000;
+      default: unit_decoded = 5'b00001;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      unit_hot <= {UNIT_COPIES{5'b00001}};
+    end else begin
+      unit_hot <= {UNIT_COPIES{unit_decoded}};
+    end
+  end
+
   // Stage B to C: correct the word, and choose its forwarding source one cycle early
   queue_state_t decoded_state;
   logic         decoded_corrected;
@@ -398,28 +480,49 @@ module voqm_state_bank #(
     .uncorrectable(decoded_uncorrectable)
   );
 
-  // Forward from the operations two to four ahead while the word is still in C, so the
-  // update cycle keeps only the one-ahead choice
+  logic [27:0]  credit_bytes;
+
+  // Shift the grant's credits to bytes ahead of the update
+  always_comb begin
+    credit_bytes = '0;
+    for (int k = 0; k < 5; k++) begin
+      if (unit_hot[UNIT_CREDIT][k]) begin
+        credit_bytes = credit_bytes | (28'(b_amount) << (6 + k));
+      end
+    end
+  end
+
+  // Forward from the operations two to five ahead
+  // The forwarded word and the corrected read are registered apart and chosen in C, so the
+  // read and correct cycle holds no forwarding choice and the update only adds the one-ahead one.
   queue_state_t older_state;
-  logic         older_corrected;
+  logic         older;
   logic         older_uncorrectable;
+  logic         older_from_u;
   queue_state_t final_state;
 
+  // Take the word from U without its status flags, which its status stage is still deciding;
+  // the update reads them from S a cycle later
   always_comb begin
-    older_corrected = 1'b0;
+    older = 1'b1;
+    older_from_u = 1'b0;
     if (u_valid && u_index == b_index) begin
-      older_state = final_state;
+      older_state = u_state;
       older_uncorrectable = u_uncorrectable;
+      older_from_u = 1'b1;
     end else if (s_valid && s_index == b_index) begin
       older_state = s_state;
       older_uncorrectable = s_uncorrectable;
     end else if (w1_valid && w1_index == b_index) begin
       older_state = w1_state;
       older_uncorrectable = w1_uncorrectable;
+    end else if (w2_valid && w2_index == b_index) begin
+      older_state = w2_state;
+      older_uncorrectable = w2_uncorrectable;
     end else begin
-      older_state = decoded_state;
-      older_uncorrectable = decoded_uncorrectable;
-      older_corrected = decoded_corrected;
+      older = 1'b0;
+      older_state = w2_state;
+      older_uncorrectable = w2_uncorrectable;
     end
   end
 
@@ -435,59 +538,86 @@ module voqm_state_bank #(
 
   always_ff @(posedge clk) begin
     c_kind <= b_kind;
+    c_enq <= b_kind == KIND_ENQ;
+    c_grant <= b_kind == KIND_GRANT;
+    c_visit <= b_kind == KIND_VISIT;
     c_index <= b_index;
     c_new_bind <= b_new_bind;
     c_epoch <= b_epoch;
     c_amount <= b_amount;
     c_credit <= (b_kind == KIND_GRANT) ? b_amount : 14'd0;
+    c_credit_bytes <= (b_kind == KIND_GRANT) ? credit_bytes : 28'd0;
+    c_amount_whole <= 8'(whole_credits(20'(b_amount), unit_hot[UNIT_CREDIT]));
+    c_amount_low <= low_bytes(20'(b_amount), unit_hot[UNIT_CREDIT]);
+    c_bind_excess <= 18'(whole_credits(20'(b_amount), unit_hot[UNIT_CREDIT])) + 18'(partial_credit(20'(b_amount), unit_hot[UNIT_CREDIT]));
     c_limit <= b_limit;
     c_may_unbind <= b_may_unbind;
     c_resend <= b_resend;
     c_mark <= b_mark;
     c_may_release <= b_may_release;
-    c_state <= older_state;
-    c_corrected <= older_corrected;
-    c_uncorrectable <= older_uncorrectable;
-    c_from_u <= c_valid && !c_init && c_index == b_index;
+    c_read_state <= decoded_state;
+    c_read_corrected <= decoded_corrected;
+    c_read_uncorrectable <= decoded_uncorrectable;
+    c_older <= older;
+    c_older_state <= older_state;
+    c_older_uncorrectable <= older_uncorrectable;
+    c_flags_from_s <= older_from_u;
+    c_from_u <= {4{c_valid && !c_init && c_index == b_index}};
   end
 
-  // Initialization adds up the balances of the bound words it clears
+  assign c_state = c_older ? c_older_state : c_read_state;
+  assign c_corrected = !c_older && c_read_corrected;
+  assign c_uncorrectable = c_older ? c_older_uncorrectable : c_read_uncorrectable;
+
+  // Initialization adds up the balances of the bound words it clears, unless the words are
+  // left from power-up or the fabric's end was reset as well
+  // The sum is kept in two halves with a registered carry between them, and is complete one
+  // cycle after the last balance, which keeps the adder short.
+  logic        lost_valid;
+  logic        lost_flush;
+  logic [15:0] lost_term;
+  logic [12:0] lost_low;
+  logic [11:0] lost_high;
+
   always_ff @(posedge clk) begin
     if (!rst_n || init_start) begin
-      lost_balance <= '0;
-    end else if (c_init && !c_uncorrectable && c_state.bound) begin
-      lost_balance <= lost_balance + 24'(c_state.balance);
+      lost_valid <= 1'b0;
+      lost_flush <= 1'b0;
+      lost_term <= '0;
+      lost_low <= '0;
+      lost_high <= '0;
+    end else begin
+      lost_valid <= c_init;
+      lost_flush <= lost_valid;
+      lost_term <= (init_count_lost && c_init && !c_uncorrectable && c_state.bound) ? c_state.balance : 16'd0;
+      lost_low <= {1'b0, lost_low[11:0]} + 13'(lost_term[11:0]);
+      lost_high <= lost_high + 12'(lost_term[15:12]) + 12'(lost_low[12]);
     end
   end
-  assign init_busy = init_active || a_init || b_init || c_init;
+
+  assign lost_balance = {lost_high, lost_low[11:0]};
+  assign init_busy = init_active || a_init || b_init || c_init || lost_valid || lost_flush;
 
   // Stage C to U: forwarding mux and update
   queue_state_t base;
   logic         base_uncorrectable;
   logic         base_corrected;
   logic         enq_behind;
-  logic [3:0]   unit;
-
-  // Keep a local copy of the credit unit, whose fan-out would otherwise lead every update path
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      unit <= 4'd6;
-    end else begin
-      unit <= cfg_credit_unit;
-    end
-  end
 
   // Take the one-ahead result, else the word that C holds
+  // The select is copied four times, one for each group of fields, to keep its fan-out low.
   always_comb begin
-    base_corrected = 1'b0;
-    if (c_from_u) begin
-      base = u_state;
-      base_uncorrectable = u_uncorrectable;
-    end else begin
-      base = c_state;
-      base_uncorrectable = c_uncorrectable;
-      base_corrected = c_corrected;
-    end
+    base.bytes = c_from_u[0] ? u_state.bytes : c_state.bytes;
+    base.balance = c_from_u[1] ? u_state.balance : c_state.balance;
+    base.packets = c_from_u[2] ? u_state.packets : c_state.packets;
+    base.epoch = c_from_u[3] ? u_state.epoch : c_state.epoch;
+    base.poison = c_from_u[3] ? u_state.poison : c_state.poison;
+    base.unsent = c_from_u[3] ? u_state.unsent : (c_flags_from_s ? s_state.unsent : c_state.unsent);
+    base.bound = c_from_u[3] ? u_state.bound : c_state.bound;
+    base.reported = c_from_u[3] ? u_state.reported : (c_flags_from_s ? s_state.reported : c_state.reported);
+    base.age = c_from_u[3] ? u_state.age : c_state.age;
+    base_uncorrectable = c_from_u[3] ? u_uncorrectable : c_uncorrectable;
+    base_corrected = !c_from_u[3] && c_corrected;
   end
 
   // An enqueue that has resolved to this queue but not yet updated it blocks its unbind
@@ -508,34 +638,75 @@ module voqm_state_bank #(
   logic         next_unbind;
   logic         next_abort;
   logic         next_poison;
-  logic [13:0]  next_old_demand;
 
-  logic [14:0]  shifted_bytes;
-  logic [19:0]  low_bytes;
-  logic         partial_credit;
+  logic [13:0]  shifted_bytes;
+  logic         partial;
+  logic [27:0]  balance_bytes;
   logic [14:0]  backlog;
   logic [16:0]  balance_sum;
   logic [17:0]  surplus;
-  logic [17:0]  deficit;
-  logic [19:0]  bytes_after_partial;
+  logic [27:0]  remainder;
+  logic         covered;
   logic [19:0]  bytes_added;
   logic         over_threshold;
   logic         idle;
 
-  // Each result comes from one adder on the base word, so no adder waits for another.
-  // The surplus (balance plus credits less backlog) picks the release; a partial release
-  // leaves the deficit in whole credits above the bytes below one credit.
-  assign shifted_bytes = 15'(base.bytes >> unit);
-  assign low_bytes = base.bytes & ((20'd1 << unit) - 20'd1);
-  assign partial_credit = low_bytes != 20'd0;
-  assign backlog = shifted_bytes + 15'(partial_credit);
+  // Grant update
+  // The surplus (balance plus credits less the backlog in whole credits) decides whether the
+  // backlog is covered and gives the balance left. The remainder (bytes less balance plus
+  // credits in bytes) gives the bytes left otherwise. Both adders start from the base word, so
+  // neither waits for the other.
+  assign shifted_bytes = whole_credits(base.bytes, unit_hot[UNIT_BYTES]);
+  assign partial = partial_credit(base.bytes, unit_hot[UNIT_LOW]);
+
+  always_comb begin
+    balance_bytes = '0;
+    for (int k = 0; k < 5; k++) begin
+      if (unit_hot[UNIT_BALANCE][k]) begin
+        balance_bytes = balance_bytes | (28'(base.balance) << (6 + k));
+      end
+    end
+  end
+
+  assign backlog = 15'(shifted_bytes) + 15'(partial);
   assign balance_sum = {1'b0, base.balance} + 17'(c_credit);
-  assign surplus = {2'b0, base.balance} + 18'(c_credit) - 18'(shifted_bytes) - 18'(partial_credit);
-  assign deficit = 18'(shifted_bytes) - {2'b0, base.balance} - 18'(c_credit);
-  assign bytes_after_partial = (20'(deficit[14:0]) << unit) | low_bytes;
+  assign surplus = {2'b0, base.balance} + 18'(c_credit) - 18'(shifted_bytes) - 18'(partial);
+  assign remainder = 28'(base.bytes) - balance_bytes - c_credit_bytes;
+  assign covered = !surplus[17];
+
+  // Enqueue update
   assign bytes_added = base.bytes + 20'(c_amount);
   assign over_threshold = $signed({1'b0, base.bytes}) > $signed(c_limit);
   assign idle = base.bytes == 20'd0;
+
+  // Backlog less balance before and after the update, for the status stage
+  // Each comes from the base word in parallel with the update, so the status stage only
+  // compares. An enqueue adds the whole credits of both byte counts, and one or two more for
+  // the sum of the bytes below one credit.
+  logic [9:0]  base_low;
+  logic [10:0] low_sum;
+  logic        low_above_unit;
+  logic [17:0] old_excess;
+  logic [17:0] grant_excess;
+  logic [17:0] enq_excess;
+  logic [17:0] next_excess;
+
+  assign base_low = low_bytes(base.bytes, unit_hot[UNIT_LOW]);
+  assign low_sum = 11'(base_low) + 11'(c_amount_low);
+
+  always_comb begin
+    low_above_unit = 1'b0;
+    for (int k = 0; k < 5; k++) begin
+      if (unit_hot[UNIT_LOW][k] && low_sum > (11'd1 << (6 + k))) begin
+        low_above_unit = 1'b1;
+      end
+    end
+  end
+
+  assign old_excess = 18'(shifted_bytes) + 18'(partial) - 18'(base.balance);
+  assign grant_excess = 18'(shifted_bytes) + 18'(partial) - 18'(base.balance) - 18'(c_credit);
+  assign enq_excess = 18'(shifted_bytes) + 18'(c_amount_whole) + 18'(low_sum != 11'd0) + 18'(low_above_unit)
+                    - 18'(base.balance);
 
   // A visit changes the word when it releases or moves the idle age
   logic visit_changes;
@@ -557,132 +728,131 @@ module voqm_state_bank #(
     next_unbind = 1'b0;
     next_abort = 1'b0;
     next_poison = 1'b0;
-    next_old_demand = demand_of(base.bytes, base.balance, unit);
+    next_excess = old_excess;
 
-    case (c_kind)
-      KIND_ENQ: begin
-        if (c_new_bind) begin
-          // Start a fresh binding and ignore the free queue's word
-          next_state = '0;
-          next_state.bound = 1'b1;
-          next_state.epoch = c_epoch;
-          next_keep_flags = 1'b0;
-          next_old_demand = 14'd0;
-          next_first = 1'b1;
-          next_state.bytes = 20'(c_amount);
-          next_state.packets = (c_amount == 14'd0) ? 11'd0 : 11'd1;
-          if ($signed(21'd0) > $signed(c_limit)) begin
-            next_state.bytes = 20'd0;
-            next_state.packets = 11'd0;
-            next_drop = 1'b1;
-            next_reason = 2'd2;
-          end
-        end else if (base_uncorrectable) begin
-          next_state = '0;
-          next_state.bound = 1'b1;
-          next_state.poison = 1'b1;
-          next_state.epoch = c_epoch;
-          next_keep_flags = 1'b0;
-          next_poison = 1'b1;
-          next_drop = 1'b1;
-          next_reason = 2'd3;
-        end else if (base.poison || !base.bound) begin
-          next_drop = 1'b1;
-          next_reason = 2'd3;
-        end else if (over_threshold) begin
-          next_first = base.bytes == 20'd0;
+    // Decoded kinds keep the operation type off the head of every update path
+    if (c_enq) begin
+      if (c_new_bind) begin
+        // Start a fresh binding and ignore the free queue's word
+        next_state = '0;
+        next_state.bound = 1'b1;
+        next_state.epoch = c_epoch;
+        next_keep_flags = 1'b0;
+        next_first = 1'b1;
+        next_state.bytes = 20'(c_amount);
+        next_state.packets = (c_amount == 14'd0) ? 11'd0 : 11'd1;
+        next_excess = c_bind_excess;
+        if ($signed(21'd0) > $signed(c_limit)) begin
+          next_state.bytes = 20'd0;
+          next_state.packets = 11'd0;
+          next_excess = 18'd0;
           next_drop = 1'b1;
           next_reason = 2'd2;
+        end
+      end else if (base_uncorrectable) begin
+        next_state = '0;
+        next_state.bound = 1'b1;
+        next_state.poison = 1'b1;
+        next_state.epoch = c_epoch;
+        next_keep_flags = 1'b0;
+        next_poison = 1'b1;
+        next_drop = 1'b1;
+        next_reason = 2'd3;
+      end else if (base.poison || !base.bound) begin
+        next_drop = 1'b1;
+        next_reason = 2'd3;
+      end else if (over_threshold) begin
+        next_first = base.bytes == 20'd0;
+        next_drop = 1'b1;
+        next_reason = 2'd2;
+      end else begin
+        next_first = base.bytes == 20'd0;
+        next_state.bytes = bytes_added;
+        next_excess = enq_excess;
+        if (bytes_added == 20'd0) begin
+          next_state.packets = 11'd0;
+        end else if (base.packets != 11'h7FF) begin
+          next_state.packets = base.packets + 11'd1;
+        end
+        next_state.age = 2'd0;
+      end
+    end else if (c_grant || c_visit) begin
+      if (base_uncorrectable && c_grant) begin
+        next_state = '0;
+        next_state.bound = 1'b1;
+        next_state.poison = 1'b1;
+        next_state.epoch = c_epoch;
+        next_keep_flags = 1'b0;
+        next_poison = 1'b1;
+        next_return = 1'b1;
+      end else if (c_visit && base_corrected) begin
+        // Leave a corrected word to the next stream operation, which reports it
+        next_write = 1'b0;
+      end else if (base_uncorrectable || base.poison || !base.bound) begin
+        // Leave the word alone, so a double error stays visible to later operations
+        next_uncorrectable = base_uncorrectable;
+        next_write = 1'b0;
+        next_return = c_grant;
+      end else if (balance_sum > 17'd16383) begin
+        // Return a grant that would take the balance past the credit-return field
+        next_write = 1'b0;
+        next_return = 1'b1;
+      end else begin
+        // Release the lesser of balance and backlog; a visit releases only when it holds a command credit
+        if (c_visit && !c_may_release) begin
+          next_release = 16'd0;
+        end else if (covered) begin
+          next_excess = grant_excess;
+          next_release = 16'(backlog);
+          next_state.balance = surplus[15:0];
+          next_state.bytes = 20'd0;
+          next_state.packets = 11'd0;
         end else begin
-          next_first = base.bytes == 20'd0;
-          next_state.bytes = bytes_added;
-          if (bytes_added == 20'd0) begin
-            next_state.packets = 11'd0;
-          end else if (base.packets != 11'h7FF) begin
-            next_state.packets = base.packets + 11'd1;
-          end
+          next_excess = grant_excess;
+          next_release = balance_sum[15:0];
+          next_state.balance = 16'd0;
+          next_state.bytes = remainder[19:0];
+        end
+        next_deq = next_release != 16'd0;
+        // Only visits of a marking pass count toward the two idle visits
+        if (c_grant || !idle) begin
           next_state.age = 2'd0;
+        end else if (c_mark && base.age != 2'd3) begin
+          next_state.age = base.age + 2'd1;
         end
-      end
-
-      KIND_GRANT, KIND_VISIT: begin
-        if (base_uncorrectable && c_kind == KIND_GRANT) begin
-          next_state = '0;
-          next_state.bound = 1'b1;
-          next_state.poison = 1'b1;
-          next_state.epoch = c_epoch;
-          next_keep_flags = 1'b0;
-          next_poison = 1'b1;
-          next_return = 1'b1;
-        end else if (c_kind == KIND_VISIT && base_corrected) begin
-          // Leave a corrected word to the next stream operation, which reports it
-          next_write = 1'b0;
-        end else if (base_uncorrectable || base.poison || !base.bound) begin
-          // Leave the word alone, so a double error stays visible to later operations
-          next_uncorrectable = base_uncorrectable;
-          next_write = 1'b0;
-          next_return = c_kind == KIND_GRANT;
-        end else if (balance_sum > 17'd16383) begin
-          // Return a grant that would take the balance past the credit-return field
-          next_write = 1'b0;
-          next_return = 1'b1;
-        end else begin
-          // Release the lesser of balance and backlog; a visit releases only when it holds a command credit
-          if (c_kind == KIND_VISIT && !c_may_release) begin
-            next_release = 16'd0;
-          end else if (!surplus[17]) begin
-            next_release = 16'(backlog);
-            next_state.balance = surplus[15:0];
-            next_state.bytes = 20'd0;
-            next_state.packets = 11'd0;
-          end else begin
-            next_release = balance_sum[15:0];
-            next_state.balance = 16'd0;
-            next_state.bytes = bytes_after_partial;
-          end
-          next_deq = next_release != 16'd0;
-          // Only visits of a marking pass count toward the two idle visits
-          if (c_kind == KIND_GRANT || !idle) begin
-            next_state.age = 2'd0;
-          end else if (c_mark && base.age != 2'd3) begin
-            next_state.age = base.age + 2'd1;
-          end
-          // Unbind on the second idle visit when nothing is on its way to the queue, and
-          // return whatever balance is left
-          if (c_kind == KIND_VISIT && c_may_unbind && idle && base.age != 2'd0) begin
-            if (enq_behind) begin
-              next_abort = 1'b1;
-            end else begin
-              next_state = '0;
-              next_keep_flags = 1'b0;
-              next_unbind = 1'b1;
-              next_return = 1'b1;
-            end
-          end
-        end
-      end
-
-      default: begin
-        // Forced unbind of a poisoned queue
-        if (base.bound && base.poison && !base_uncorrectable) begin
+        // Unbind on the second idle visit when nothing is on its way to the queue, and
+        // return whatever balance is left
+        if (c_visit && c_may_unbind && idle && base.age != 2'd0) begin
           if (enq_behind) begin
             next_abort = 1'b1;
-            next_write = 1'b0;
           end else begin
             next_state = '0;
             next_keep_flags = 1'b0;
             next_unbind = 1'b1;
             next_return = 1'b1;
           end
-        end else begin
-          next_uncorrectable = base_uncorrectable;
-          next_write = 1'b0;
         end
       end
-    endcase
+    end else begin
+      // Forced unbind of a poisoned queue
+      if (base.bound && base.poison && !base_uncorrectable) begin
+        if (enq_behind) begin
+          next_abort = 1'b1;
+          next_write = 1'b0;
+        end else begin
+          next_state = '0;
+          next_keep_flags = 1'b0;
+          next_unbind = 1'b1;
+          next_return = 1'b1;
+        end
+      end else begin
+        next_uncorrectable = base_uncorrectable;
+        next_write = 1'b0;
+      end
+    end
 
     // A visit writes only what it changes, so an injected error waits for the next stream operation
-    if (c_kind == KIND_VISIT && !next_unbind && !visit_changes) begin
+    if (c_visit && !next_unbind && !visit_changes) begin
       next_write = 1'b0;
     end
   end
@@ -697,25 +867,27 @@ module voqm_state_bank #(
 
   always_ff @(posedge clk) begin
     u_kind <= c_kind;
+    u_from <= {c_valid && !c_init && !c_enq && !c_grant, c_valid && !c_init && c_grant, c_valid && !c_init && c_enq};
     u_index <= c_index;
     u_state <= next_state;
     u_uncorrectable <= next_uncorrectable;
     u_write <= next_write;
-    u_hold <= c_kind == KIND_VISIT && base_corrected;
-    u_keep_flags <= next_keep_flags && c_from_u;
+    u_hold <= c_visit && base_corrected;
+    u_keep_flags <= next_keep_flags && c_from_u[3];
     u_resend <= c_resend;
-    u_old_demand <= next_old_demand;
+    u_new_excess <= next_excess;
+    u_old_excess <= (c_enq && c_new_bind) ? 18'd0 : old_excess;
     u_drop <= next_drop;
     u_reason <= next_reason;
     u_first <= next_first;
-    u_corrected <= base_corrected && c_kind != KIND_VISIT;
+    u_corrected <= base_corrected && !c_visit;
     u_deq <= next_deq;
     u_release <= next_release;
     u_packets <= (base.packets > 11'd31) ? 5'd31 : base.packets[4:0];
     u_return <= next_return;
-    u_epoch <= (next_unbind || c_kind == KIND_GRANT) ? ((c_kind == KIND_GRANT) ? c_epoch : base.epoch) : next_state.epoch;
-    u_unbind <= next_unbind;
-    u_unbind_credits <= (next_unbind && c_kind == KIND_VISIT) ? base.balance[13:0] : 14'd0;
+    u_epoch <= (next_unbind || c_grant) ? ((c_grant) ? c_epoch : base.epoch) : next_state.epoch;
+    u_unbind <= c_valid && !c_init && next_unbind;
+    u_unbind_credits <= (next_unbind && c_visit) ? base.balance[13:0] : 14'd0;
     u_abort <= next_abort;
     u_poison <= next_poison;
   end
@@ -723,6 +895,7 @@ module voqm_state_bank #(
   // Results, read by the stream that owns the operation
   assign res_valid = u_valid;
   assign res_source = (u_kind == KIND_ENQ) ? SOURCE_ENQ : ((u_kind == KIND_GRANT) ? SOURCE_GRANT : SOURCE_SCAN);
+  assign res_from = u_from;
   assign res_queue = queue_of(u_index);
   assign res_drop = u_drop;
   assign res_reason = u_reason;
@@ -741,12 +914,20 @@ module voqm_state_bank #(
 
   // Stage U to S: status request and unsent mark
   logic [13:0] new_demand;
+  logic        demand_changed;
   logic        unsent_before;
   logic        reported_before;
   logic        status_active;
   logic        status_want;
 
-  assign new_demand = demand_of(u_state.bytes, u_state.balance, unit);
+  // Demand for the request
+  assign new_demand = demand_of(u_new_excess);
+
+  // Compare the demands before their clamps: two demands are equal when the differences are
+  // equal or both clamp to the same end
+  assign demand_changed = !(u_new_excess == u_old_excess
+                            || (excess_clamps_low(u_new_excess) && excess_clamps_low(u_old_excess))
+                            || (excess_clamps_high(u_new_excess) && excess_clamps_high(u_old_excess)));
 
   // The state forwarded from U lacks the flags that its own status stage set
   assign unsent_before = u_keep_flags ? s_state.unsent : u_state.unsent;
@@ -759,7 +940,7 @@ module voqm_state_bank #(
       if (u_kind == KIND_VISIT) begin
         status_want = unsent_before || u_resend;
       end else if (u_kind != KIND_UNBIND) begin
-        status_want = new_demand != u_old_demand;
+        status_want = demand_changed;
       end
     end
   end
@@ -775,6 +956,7 @@ module voqm_state_bank #(
 
   always_ff @(posedge clk) begin
     status_source <= res_source;
+    status_from <= u_from & {3{status_want && status_room}};
     status_queue <= res_queue;
     status_demand <= new_demand;
     status_epoch <= u_state.epoch;
@@ -794,9 +976,11 @@ module voqm_state_bank #(
     if (!rst_n) begin
       s_valid <= 1'b0;
       w1_valid <= 1'b0;
+      w2_valid <= 1'b0;
     end else begin
       s_valid <= u_valid;
       w1_valid <= s_valid;
+      w2_valid <= w1_valid;
     end
   end
 
@@ -805,9 +989,13 @@ module voqm_state_bank #(
     s_state <= final_state;
     s_uncorrectable <= u_uncorrectable;
     s_write <= u_write || (status_active && !u_hold && (final_state.unsent != unsent_before || final_state.reported != reported_before));
+    w1_write <= s_write;
     w1_index <= s_index;
     w1_state <= s_state;
     w1_uncorrectable <= s_uncorrectable;
+    w2_index <= w1_index;
+    w2_state <= w1_state;
+    w2_uncorrectable <= w1_uncorrectable;
   end
 
   // Admissions are one a cycle, and a kept balance always fits its field
@@ -817,17 +1005,23 @@ module voqm_state_bank #(
   assert property (one_admission);
 
   property balance_fits;
-    @(posedge clk) disable iff (rst_n !== 1'b1) c_valid && !c_init && c_kind != KIND_ENQ && !surplus[17] |-> !surplus[16];
+    @(posedge clk) disable iff (rst_n !== 1'b1) c_valid && !c_init && !c_enq && !surplus[17] |-> !surplus[16];
   endproperty
 
   property partial_release_fits;
-    @(posedge clk) disable iff (rst_n !== 1'b1) c_valid && !c_init && c_kind != KIND_ENQ && surplus[17] |-> deficit[17:15] == 3'd0;
+    @(posedge clk) disable iff (rst_n !== 1'b1) c_valid && !c_init && !c_enq && surplus[17] |-> remainder[27:20] == 8'd0;
   endproperty
   assert property (partial_release_fits);
   assert property (balance_fits);
 
+  // The status figures computed beside the update match the state they describe
+  property status_excess_matches;
+    @(posedge clk) disable iff (rst_n !== 1'b1) status_active |-> u_new_excess == excess_of(u_state.bytes, u_state.balance, unit_hot[UNIT_LOW]);
+  endproperty
+  assert property (status_excess_matches);
+
   property enqueue_finds_binding;
-    @(posedge clk) disable iff (rst_n !== 1'b1) c_valid && !c_init && c_kind == KIND_ENQ && !c_new_bind |-> base.bound || base_uncorrectable;
+    @(posedge clk) disable iff (rst_n !== 1'b1) c_valid && !c_init && c_enq && !c_new_bind |-> base.bound || base_uncorrectable;
   endproperty
   assert property (enqueue_finds_binding);
 

@@ -53,9 +53,9 @@ module binder_tb;
 
   voqm_map_lookup u_map (
     .clk(clk), .rst_n(rst_n),
-    .init_start(init_start), .init_busy(init_busy),
+    .init_start(init_start), .init_clear(1'b0), .init_busy(init_busy),
     .front_valid(front_valid), .front_pair(front_pair), .front_take(front_take),
-    .select_load(select_load), .select_valid(select_valid), .select_entry(select_entry),
+    .select_load(select_load), .select_valid(select_valid), .select_entry(select_entry), .select_stored(),
     .select_release(select_release),
     .put_valid(map_put_valid), .put_pair(map_put_pair), .put_entry(map_put_entry),
     .room_one(room_one), .room_two(room_two)

@@ -22,13 +22,15 @@ build_bench() {
 # Run a bench once per seed; a run passes only on its own BENCH PASS line
 run_bench() {
   local top=$1
+  local extra=${2:-}
+  local tag=${extra//[^a-z0-9]/}
   for seed in $seeds; do
-    local log="$build/$top.seed$seed.log"
-    timeout 120 "$build/$top/sim" +seed="$seed" > "$log" 2>&1
+    local log="$build/$top.seed$seed$tag.log"
+    timeout 120 "$build/$top/sim" +seed="$seed" $extra > "$log" 2>&1
     if tail -n 5 "$log" | grep -q "^BENCH PASS"; then
-      echo "core unit: $top seed $seed passed"
+      echo "core unit: $top seed $seed${extra:+ $extra} passed"
     else
-      echo "core unit: $top seed $seed FAILED, see $log"
+      echo "core unit: $top seed $seed${extra:+ $extra} FAILED, see $log"
       failed=1
     fi
   done
@@ -39,6 +41,8 @@ if build_bench state_bank_tb "$root/tests/unit/core/state_bank_tb.sv" "$rtl/voqm
      "$rtl/voqm_secded_encode.sv" "$rtl/voqm_secded_decode.sv" "$rtl/voqm_sram_1r1w_128x64.sv" \
      "$rtl/models/fakeregfile_128x64.v"; then
   run_bench state_bank_tb
+  run_bench state_bank_tb +unit=8
+  run_bench state_bank_tb +unit=10
 else
   failed=1
 fi

@@ -5,7 +5,8 @@
 module state_bank_tb;
 
   localparam int NUM_BANKS = 8;
-  localparam int UNIT = 6;
+  // Credit unit as a power of two in bytes, 6 to 10, from +unit=N
+  int unit = 6;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
@@ -74,9 +75,9 @@ module state_bank_tb;
     .BANK(0)
   ) dut (
     .clk(clk), .rst_n(rst_n),
-    .init_start(init_start), .init_busy(init_busy),
+    .init_start(init_start), .init_count_lost(1'b1), .init_busy(init_busy),
     .lost_balance(lost_balance),
-    .cfg_credit_unit(4'(UNIT)),
+    .cfg_credit_unit(4'(unit)),
     .enq_valid(enq_valid), .enq_queue(enq_queue), .enq_new_bind(enq_new_bind), .enq_epoch(enq_epoch),
     .enq_length(enq_length), .enq_limit(enq_limit), .enq_admit(enq_admit),
     .grant_valid(grant_valid), .grant_queue(grant_queue), .grant_credits(grant_credits),
@@ -135,7 +136,7 @@ module state_bank_tb;
   int     threshold = 4000;
 
   function automatic int backlog(int bytes);
-    return (bytes + (1 << UNIT) - 1) >> UNIT;
+    return (bytes + (1 << unit) - 1) >> unit;
   endfunction
 
   function automatic int demand(int bytes, int balance);
@@ -256,7 +257,7 @@ module state_bank_tb;
               end else if (sum >= b) begin
                 exp_release = b; m.balance = sum - b; m.bytes = 0; m.packets = 0;
               end else begin
-                exp_release = sum; m.balance = 0; m.bytes -= sum << UNIT;
+                exp_release = sum; m.balance = 0; m.bytes -= sum << unit;
               end
               exp_deq = exp_release != 0;
               if (op.kind == 1 || !idle) m.age = 0;
@@ -326,13 +327,15 @@ module state_bank_tb;
   endfunction
 
   // Hold a request until its bank admits it
+  // Stimulus changes on the falling edge and admission is sampled a quarter period later, so
+  // no input moves on the rising edge that the bank samples.
   task automatic wait_admit(input int source);
     logic admitted;
     do begin
-      @(negedge clk);
+      #0.25;
       admitted = (source == 0) ? enq_admit : ((source == 1) ? grant_admit : scan_admit);
+      @(negedge clk);
     end while (!admitted);
-    @(posedge clk);
   endtask
 
   task automatic issue_enq(input int queue, input int length);
@@ -399,7 +402,7 @@ module state_bank_tb;
   endtask
 
   task automatic idle(input int cycles);
-    repeat (cycles) @(posedge clk);
+    repeat (cycles) @(negedge clk);
   endtask
 
   // Apply the reference's view of binds and unbinds that the streams would see
@@ -419,15 +422,17 @@ module state_bank_tb;
   initial begin
     int seed;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("unit=%d", unit)) unit = 6;
+    $display("state bank: credit unit of %0d bytes", 1 << unit);
     void'($urandom(seed));
     $display("state bank: reset and initialization");
-    repeat (4) @(posedge clk);
+    repeat (4) @(negedge clk);
     rst_n <= 1'b1;
-    @(posedge clk);
+    @(negedge clk);
     init_start <= 1'b1;
-    @(posedge clk);
+    @(negedge clk);
     init_start <= 1'b0;
-    while (init_busy) @(posedge clk);
+    while (init_busy) @(negedge clk);
     idle(2);
 
     $display("state bank: back-to-back enqueues to one queue");
@@ -435,7 +440,7 @@ module state_bank_tb;
     epoch_view[0] = 1;
     pending.push_back('{kind: 0, queue: 0, new_bind: 1, epoch: 1, amount: 100, limit: threshold - 100, may_unbind: 0, resend: 0, mark: 0, may_release: 0, admitted: 0});
     enq_valid <= 1'b1; enq_queue <= 10'd0; enq_new_bind <= 1'b1; enq_epoch <= 4'd1; enq_length <= 14'd100; enq_limit <= 21'(threshold - 100);
-    @(posedge clk);
+    @(negedge clk);
     enq_valid <= 1'b0;
     for (int i = 0; i < 6; i++) issue_enq(0, 700);
     idle(8);
@@ -455,6 +460,22 @@ module state_bank_tb;
     join
     idle(8);
 
+    $display("state bank: enqueues on every cycle leave room for grants to the same queue");
+    fork
+      begin
+        repeat (8) issue_enq(0, 10);
+      end
+      begin
+        for (int i = 0; i < 3; i++) begin
+          int start;
+          start = cycle;
+          issue_grant(0, 1);
+          if (cycle - start > 3) fail($sformatf("grant waited %0d cycles behind enqueues to its queue", cycle - start));
+        end
+      end
+    join
+    idle(8);
+
     $display("state bank: an enqueue behind an unbind makes it abort");
     bound_view[8] = 1;
     epoch_view[8] = 1;
@@ -469,7 +490,7 @@ module state_bank_tb;
     fork
       issue_scan(8, 1'b0, 1'b1, 1'b0);
       begin
-        @(posedge clk);
+        @(negedge clk);
         issue_enq(8, 64);
       end
     join
