@@ -257,7 +257,9 @@ Enqueue
 
 The byte count is the queue's backlog in bytes. A descriptor is dropped with
 reason 2 when the byte count plus its length would exceed ``THRESHOLD[dp]``,
-where dp is its drop precedence. Otherwise the byte count grows by the length
+where dp is its drop precedence. The threshold is sampled two cycles after
+the descriptor is accepted, so a write to a threshold register takes effect
+for descriptors accepted a few cycles after the copy lands. Otherwise the byte count grows by the length
 and the packet count by one. The packet count clears whenever the byte count
 reaches zero. A descriptor of length zero is enqueued and counted as a packet.
 
@@ -428,12 +430,12 @@ that reaches ``tm_clk`` while that domain is not ready is dropped.
      - ``CTRL``
      - RW
      - 0x1
-     - bit 0: drain scanner enable
+     - bit 0: unbind enable. With 0 the drain scanner still issues zero-credit releases and sends unsent statuses, but unbinds no queue
    * - 0x008
      - ``CREDIT_UNIT``
      - RW
      - 0x6
-     - bits 3:0: credit unit as a power of two in bytes, 6 to 10. Other values read back as written and are taken as 6
+     - bits 3:0: credit unit as a power of two in bytes, 6 to 10. Other values read back as written and are taken as 6. Change it only while no descriptor or grant is offered, since an update in flight may use the old unit
    * - 0x00C
      - ``HOLDOFF``
      - RW
@@ -511,4 +513,4 @@ that reaches ``tm_clk`` while that domain is not ready is dropped.
    * - 0x0B8
      - same-bank stall cycles
    * - 0x0BC
-     - ``BAL_LOST``: credits of balances lost at the last ``tm_clk`` reset
+     - ``BAL_LOST``: credits of balances lost at the last ``tm_clk`` reset alone. It reads 0 after a reset of both domains, when no balance is summed

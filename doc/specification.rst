@@ -254,10 +254,15 @@ Each bank serves one operation a cycle, from the enqueue stream, the grant
 stream or the drain scanner. The streams take priority over the scanner, and
 alternate when both want the same bank, whether or not they want the same
 queue. A loser stalls its own stream for the
-cycle. The update stage forwards from the two operations ahead of it and from
-the write in flight, so back-to-back operations on one queue see each other's
-result. The compare works against the threshold minus the length, computed at
-resolve, so it runs beside the 20-bit add and not after it.
+cycle. The update stage forwards from the operations ahead of it and from the
+writes in flight, so back-to-back operations on one queue see each other's
+result. The compare works against the threshold minus the length, computed
+when the descriptor enters the select stage, so it runs beside the 20-bit add
+and not after it. The credit unit is decoded once into one-hot registers, one
+copy for each shifter, and a grant's credits are turned into bytes a stage
+before the update. The new byte count of a grant comes from one subtract of
+the balance in bytes, beside the decision whether the balance covers the
+backlog.
 
 Admission to a bank takes a credit of the command output that the operation
 will use. A grant, a zero-credit release or an unbind also takes a credit of
@@ -300,7 +305,9 @@ descriptor slot. A queue found empty and not poisoned on two visits at least
    finds the queue unbound and is returned in full.
 
 A state read in the same cycle as a write of the same word returns the old
-word, so the update stage forwards from the last three updates of the bank.
+word. The state word is encoded a cycle before it is written, so that the
+macro's inputs come straight from registers, and the update stage forwards
+from the last four updates of the bank.
 
 A queue that holds both balance and backlog gets a release operation from the
 scanner, which behaves as a grant of zero credits.
