@@ -7,6 +7,7 @@ include tools/tools.mk
 include kit/kit.mk
 include flow/flow.mk
 include model/model.mk
+include scripts/checks.mk
 
 SIGNOFF_CONFIG := signoff/voqm.toml
 SIGNOFF_OUT := build/signoff

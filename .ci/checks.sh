@@ -26,8 +26,22 @@ make check-targets
 step "withdrawn macro in kit and netlists"
 make kit-check
 
+step "scan shift through every chain of the routed netlist"
+make scan-shift
+
+step "four-state power-up of the RTL and the synthesized netlist"
+make four-state
+
+step "equivalence of the routed netlist with the RTL"
+make equiv
+
+# The equivalence check's own fault test takes 20 to 30 minutes, so it runs outside CI
 step "own checks on planted faults"
 for test in tests/test_*.sh; do
+  if [ "$test" = tests/test_equiv.sh ]; then
+    echo "ci: $test runs outside CI (make test-checks)"
+    continue
+  fi
   sh "$test"
 done
 
