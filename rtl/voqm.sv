@@ -95,6 +95,8 @@ module voqm #(
   logic [NUM_BANKS-1:0] bank_busy;
   logic [NUM_BANKS-1:0][23:0] bank_lost;
   logic [31:0] bal_lost;
+  logic [16:0] lost_low;
+  logic [15:0] lost_high;
   logic        bal_lost_valid;
   logic        init_busy;
   logic [BANK_COUNT_BITS:0] sum_count;
@@ -105,16 +107,19 @@ module voqm #(
 
   assign init_busy = enq_map_busy || grant_map_busy || drain_busy || bank_busy != '0;
   assign sum_taken = sum_count == (BANK_COUNT_BITS+1)'(NUM_BANKS);
-  assign sum_done = sum_taken && !sum_adding;
+  assign sum_done = sum_taken && !sum_adding && !lost_low[16];
+  assign bal_lost = {lost_high, lost_low[15:0]};
 
   // Add the banks' lost balances one a cycle once they are done, while the maps finish
   // Each bank's sum is picked a cycle before it is added, to keep the pick out of the adder.
+  // The low half's carry goes into the high half a cycle later, to keep the adder short.
   always_ff @(posedge tm_clk) begin
     if (!tm_reset_n) begin
       init_start <= 1'b0;
       init_started <= 1'b0;
       tm_ready <= 1'b0;
-      bal_lost <= '0;
+      lost_low <= '0;
+      lost_high <= '0;
       bal_lost_valid <= 1'b0;
       sum_count <= '0;
       sum_adding <= 1'b0;
@@ -127,8 +132,11 @@ module voqm #(
       end
       sum_adding <= init_started && !init_start && bank_busy == '0 && !sum_taken;
       if (sum_adding) begin
-        bal_lost <= bal_lost + 32'(sum_term);
+        lost_low <= 17'(lost_low[15:0]) + 17'(sum_term[15:0]);
+      end else begin
+        lost_low[16] <= 1'b0;
       end
+      lost_high <= lost_high + 16'(sum_adding ? sum_term[23:16] : 8'd0) + 16'(lost_low[16]);
       if (init_started && !init_start && bank_busy == '0 && !sum_taken) begin
         sum_count <= sum_count + 1'b1;
       end
@@ -636,6 +644,7 @@ module voqm #(
   logic [31:0] update_return_data;
   logic        ev_grant_accepted;
   logic [1:0]  ev_grant_returned;
+  logic        grant_resolved_waiting;
 
   voqm_grant u_grant (
     .clk(tm_clk),
@@ -662,6 +671,7 @@ module voqm #(
     .bank_credits(grant_bank_credits),
     .bank_epoch(grant_bank_epoch),
     .bank_admit(grant_admit != '0),
+    .resolved_waiting(grant_resolved_waiting),
     .result_valid(src_valid[SOURCE_GRANT]),
     .result_queue(src_queue[SOURCE_GRANT]),
     .result_deq(src_deq[SOURCE_GRANT]),
@@ -736,6 +746,7 @@ module voqm #(
     .result_return(src_return[SOURCE_SCAN]),
     .result_return_credits(src_return_credits[SOURCE_SCAN]),
     .result_unbind(unbind_any),
+    .grant_waiting(grant_resolved_waiting),
     .result_unbind_epoch(unbind_epoch),
     .result_abort(src_abort[SOURCE_SCAN]),
     .result_pair(scan_result_pair),

@@ -172,21 +172,33 @@ module voqm_binder #(
     end
   end
 
+`ifndef SYNTHESIS
+  // Check only after a reset has acted, because the state before it is arbitrary
+  bit reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+    wait (rst_n === 1'b0);
+    repeat (2) @(posedge clk);
+    reset_seen = 1'b1;
+  end
+
   // A bind takes only an offered queue, and a queue is freed only while bound
   property bind_has_offer;
-    @(posedge clk) disable iff (rst_n !== 1'b1) bind_take |-> slot_valid[0];
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) bind_take |-> slot_valid[0];
   endproperty
   assert property (bind_has_offer);
 
   property free_only_bound;
-    @(posedge clk) disable iff (rst_n !== 1'b1) free_valid |-> !free_map[free_queue]
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) free_valid |-> !free_map[free_queue]
       && !(slot_valid[0] && slot_queue[0] == free_queue) && !(slot_valid[1] && slot_queue[1] == free_queue);
   endproperty
 
   property offers_differ;
-    @(posedge clk) disable iff (rst_n !== 1'b1) slot_valid == 2'b11 |-> slot_queue[0] != slot_queue[1];
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) slot_valid == 2'b11 |-> slot_queue[0] != slot_queue[1];
   endproperty
   assert property (offers_differ);
   assert property (free_only_bound);
+`endif
 
 endmodule

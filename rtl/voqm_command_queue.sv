@@ -140,15 +140,27 @@ module voqm_command_queue #(
     assign storage[i] = word;
   end
 
+`ifndef SYNTHESIS
+  // Check only after a reset has acted, because the state before it is arbitrary
+  bit reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+    wait (rst_n === 1'b0);
+    repeat (2) @(posedge clk);
+    reset_seen = 1'b1;
+  end
+
   // Credits cover every command from admission to the port
   property credits_cover_queue;
-    @(posedge clk) disable iff (rst_n !== 1'b1) {1'b0, credits} + {2'b0, stored} + {4'b0, out_valid} <= 5'd8;
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) {1'b0, credits} + {2'b0, stored} + {4'b0, out_valid} <= 5'd8;
   endproperty
   assert property (credits_cover_queue);
 
   property take_within_credits;
-    @(posedge clk) disable iff (rst_n !== 1'b1) {2'b0, take_count} <= credits;
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) {2'b0, take_count} <= credits;
   endproperty
   assert property (take_within_credits);
+`endif
 
 endmodule

@@ -48,6 +48,7 @@ module voqm_drain (
   input  logic        result_return,
   input  logic [13:0] result_return_credits,
   input  logic        result_unbind,
+  input  logic        grant_waiting,
   input  logic [3:0]  result_unbind_epoch,
   input  logic        result_abort,
   output logic [12:0] result_pair,
@@ -259,7 +260,14 @@ module voqm_drain (
   assign more_after = (remaining & ~(4'd1 << current)) != 4'd0;
   assign entry = word[16*current+2 +: 13];
   assign unbind_pending = (pipe_valid[2:0] & pipe_reserving[2:0]) != 3'd0;
-  assign reserving_ok = !unbind_pending && return_credit && reverse_room_two && map_room_two;
+
+  // An unbind at its update can leave a held token, and one token is held at a time, so the
+  // next unbind also waits for that cycle and for the token. Visits still go out meanwhile.
+  logic unbind_updating;
+  logic token_held;
+
+  assign unbind_updating = pipe_valid[3] && pipe_reserving[3];
+  assign reserving_ok = !unbind_pending && !unbind_updating && !token_held && return_credit && reverse_room_two && map_room_two;
 
   always_comb begin
     scan_valid = 1'b0;
@@ -271,7 +279,7 @@ module voqm_drain (
         scan_unbind = 1'b1;
       end else begin
         // Wait a few cycles for an unbind in flight or for a command credit, then go without
-        scan_valid = !(pass_marking && unbind_pending) && (scan_may_release || attempts[2]);
+        scan_valid = !(pass_marking && (unbind_pending || unbind_updating)) && (scan_may_release || attempts[2]);
         scan_may_unbind = pass_marking && reserving_ok;
       end
     end
@@ -451,38 +459,66 @@ module voqm_drain (
   assign clear_epoch = result_unbind_epoch;
   assign event_unbind = clear_valid;
 
-  // Release token: the queue is freed after every grant resolved before the clear has updated
+  // Release token: the queue is freed after every grant resolved before the clear has updated.
+  // A grant that resolved in an earlier cycle and still waits at admission holds the token. The
+  // token enters the cycle after that grant is admitted and frees the queue at the grant's update.
   logic [2:0]      token_valid;
   logic [2:0][9:0] token_queue;
+  logic [9:0]      token_held_queue;
+  logic            token_enter;
+
+  assign token_enter = (clear_valid || token_held) && !grant_waiting;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       token_valid <= '0;
+      token_held <= 1'b0;
     end else begin
-      token_valid <= {token_valid[1:0], clear_valid};
+      token_valid <= {token_valid[1:0], token_enter};
+      token_held <= (clear_valid || token_held) && grant_waiting;
     end
   end
 
   always_ff @(posedge clk) begin
-    token_queue <= {token_queue[1:0], clear_queue};
+    token_queue <= {token_queue[1:0], token_held ? token_held_queue : clear_queue};
+    if (clear_valid) begin
+      token_held_queue <= clear_queue;
+    end
   end
 
   assign free_valid = token_valid[2];
   assign free_queue = token_queue[2];
 
+`ifndef SYNTHESIS
+  // Check only after a reset has acted, because the state before it is arbitrary
+  bit reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+    wait (rst_n === 1'b0);
+    repeat (2) @(posedge clk);
+    reset_seen = 1'b1;
+  end
+
   property result_in_step;
-    @(posedge clk) disable iff (rst_n !== 1'b1) pipe_valid[3] |-> result_valid;
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) pipe_valid[3] |-> result_valid;
   endproperty
   assert property (result_in_step);
 
+  property held_token_alone;
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) token_held |-> !clear_valid;
+  endproperty
+  assert property (held_token_alone);
+
   property one_reserving_unbind;
-    @(posedge clk) disable iff (rst_n !== 1'b1) return_take |-> !unbind_pending;
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) return_take |-> !unbind_pending;
   endproperty
   assert property (one_reserving_unbind);
 
   property buffer_quiet_in_init;
-    @(posedge clk) disable iff (rst_n !== 1'b1) init_active |-> buffer_empty;
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) init_active |-> buffer_empty;
   endproperty
   assert property (buffer_quiet_in_init);
+`endif
 
 endmodule

@@ -29,6 +29,7 @@ module voqm_grant (
   output logic [13:0] bank_credits,
   output logic [3:0]  bank_epoch,
   input  logic        bank_admit,
+  output logic        resolved_waiting,
 
   input  logic        result_valid,
   input  logic [9:0]  result_queue,
@@ -71,13 +72,38 @@ module voqm_grant (
   end
 
   // Resolve: a credit grant of the pair's current binding goes to its bank
-  logic applies;
-  logic admitted;
+  logic       fresh_applies;
+  logic       applies;
+  logic       admitted;
+  logic       held;
+  logic       held_applies;
+  logic [9:0] held_queue;
 
-  assign applies = select_grant[31] && select_entry[15] && select_entry[4:1] == select_grant[30:27];
+  assign fresh_applies = select_grant[31] && select_entry[15] && select_entry[4:1] == select_grant[30:27];
+
+  // Keep the decision of the first cycle while the grant waits for admission. A clear of its
+  // pair after that cycle must not turn it into a return at resolve, because the release
+  // token waits behind it and its update returns it once the queue is unbound.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held <= 1'b0;
+    end else begin
+      held <= select_valid && !admitted;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!held) begin
+      held_applies <= fresh_applies;
+      held_queue <= select_entry[14:5];
+    end
+  end
+
+  assign applies = held ? held_applies : fresh_applies;
+  assign resolved_waiting = select_valid && held;
 
   assign bank_valid = select_valid && applies && dequeue_credit && return_credit;
-  assign bank_queue = select_entry[14:5];
+  assign bank_queue = held ? held_queue : select_entry[14:5];
   assign bank_credits = select_grant[13:0];
   assign bank_epoch = select_grant[30:27];
 
@@ -128,9 +154,21 @@ module voqm_grant (
   assign event_accepted = grant_pop;
   assign event_returned = 2'(resolve_return_valid) + 2'(update_return_valid);
 
+`ifndef SYNTHESIS
+  // Check only after a reset has acted, because the state before it is arbitrary
+  bit reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+    wait (rst_n === 1'b0);
+    repeat (2) @(posedge clk);
+    reset_seen = 1'b1;
+  end
+
   property result_in_step;
-    @(posedge clk) disable iff (rst_n !== 1'b1) pipe_valid[3] |-> result_valid;
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) pipe_valid[3] |-> result_valid;
   endproperty
   assert property (result_in_step);
+`endif
 
 endmodule

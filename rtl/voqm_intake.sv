@@ -232,15 +232,27 @@ module voqm_intake (
   assign event_ecc = push_valid && drop && reason == 2'd3;
   assign event_bind = bind_take;
 
+`ifndef SYNTHESIS
+  // Check only after a reset has acted, because the state before it is arbitrary
+  bit reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+    wait (rst_n === 1'b0);
+    repeat (2) @(posedge clk);
+    reset_seen = 1'b1;
+  end
+
   // Every admitted descriptor reaches its bank's result in step
   property result_in_step;
-    @(posedge clk) disable iff (rst_n !== 1'b1) pipe_valid[3] && pipe_bank[3] |-> result_valid;
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) pipe_valid[3] && pipe_bank[3] |-> result_valid;
   endproperty
   assert property (result_in_step);
 
   property skid_never_overflows;
-    @(posedge clk) disable iff (rst_n !== 1'b1) accept |-> !skid_valid || main_free;
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) accept |-> !skid_valid || main_free;
   endproperty
   assert property (skid_never_overflows);
+`endif
 
 endmodule

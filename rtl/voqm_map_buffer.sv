@@ -75,6 +75,8 @@ module voqm_map_buffer #(
   assign empty = entry_valid == '0;
 
   // Overlay buffered entries and the puts of this cycle on a word
+  // The puts are placed by shifts, because Yosys's SystemVerilog reader got the variable
+  // part-select writes wrong.
   always_comb begin
     query_mask = '0;
     query_word = '0;
@@ -86,8 +88,8 @@ module voqm_map_buffer #(
     end
     for (int p = 0; p < 2; p++) begin
       if (put_valid[p] && put_macro[p] == query_macro && put_row[p] == query_row) begin
-        query_mask[put_slot[p]] = 1'b1;
-        query_word[16*put_slot[p] +: 16] = put_entry[p];
+        query_mask = query_mask | (4'd1 << put_slot[p]);
+        query_word = (query_word & ~(64'hFFFF << {put_slot[p], 4'd0})) | (64'(put_entry[p]) << {put_slot[p], 4'd0});
       end
     end
   end
@@ -104,8 +106,8 @@ module voqm_map_buffer #(
     end
     for (int p = 0; p < 2; p++) begin
       if (put_valid[p] && put_macro[p] == load_macro && put_row[p] == load_row) begin
-        load_mask[put_slot[p]] = 1'b1;
-        load_word[16*put_slot[p] +: 16] = put_entry[p];
+        load_mask = load_mask | (4'd1 << put_slot[p]);
+        load_word = (load_word & ~(64'hFFFF << {put_slot[p], 4'd0})) | (64'(put_entry[p]) << {put_slot[p], 4'd0});
       end
     end
   end
@@ -246,10 +248,14 @@ module voqm_map_buffer #(
         end
         mask = 4'hF;
       end
+      // Write the put's slot by a constant index. Yosys's SystemVerilog reader got a variable
+      // part-select write here wrong, and binds were lost from the buffer in its netlist.
       for (int p = 0; p < 2; p++) begin
-        if (put_target[p][e]) begin
-          word[16*put_slot[p] +: 16] = put_entry[p];
-          mask[put_slot[p]] = 1'b1;
+        for (int s = 0; s < 4; s++) begin
+          if (put_target[p][e] && put_slot[p] == 2'(s)) begin
+            word[16*s +: 16] = put_entry[p];
+            mask[s] = 1'b1;
+          end
         end
       end
       entry_word[e] <= word;

@@ -240,10 +240,22 @@ module voqm_map_lookup (
     );
   end
 
+`ifndef SYNTHESIS
+  // Check only after a reset has acted, because the state before it is arbitrary
+  bit reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+    wait (rst_n === 1'b0);
+    repeat (2) @(posedge clk);
+    reset_seen = 1'b1;
+  end
+
   // The buffer drains before initialization starts, and initialization sees no lookup
   property buffer_quiet_in_init;
-    @(posedge clk) disable iff (rst_n !== 1'b1) init_active |-> buffer_empty && !select_valid && !read_valid;
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) init_active |-> buffer_empty && !select_valid && !read_valid;
   endproperty
   assert property (buffer_quiet_in_init);
+`endif
 
 endmodule

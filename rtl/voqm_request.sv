@@ -131,15 +131,27 @@ module voqm_request (
   assign event_return = send_return;
   assign event_status = send_status;
 
+`ifndef SYNTHESIS
+  // Check only after a reset has acted, because the state before it is arbitrary
+  bit reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+    wait (rst_n === 1'b0);
+    repeat (2) @(posedge clk);
+    reset_seen = 1'b1;
+  end
+
   // Reserved room never runs out, and statuses never overrun the queue
   property return_room_reserved;
-    @(posedge clk) disable iff (rst_n !== 1'b1) {1'b0, return_credits} + {1'b0, return_count} <= 5'd8 && {2'b0, return_take} <= return_credits;
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) {1'b0, return_credits} + {1'b0, return_count} <= 5'd8 && {2'b0, return_take} <= return_credits;
   endproperty
   assert property (return_room_reserved);
 
   property status_no_overflow;
-    @(posedge clk) disable iff (rst_n !== 1'b1) {1'b0, status_count} + {2'b0, status_arriving} <= 5'd8;
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) {1'b0, status_count} + {2'b0, status_arriving} <= 5'd8;
   endproperty
   assert property (status_no_overflow);
+`endif
 
 endmodule

@@ -998,31 +998,43 @@ module voqm_state_bank #(
     w2_uncorrectable <= w1_uncorrectable;
   end
 
+`ifndef SYNTHESIS
+  // Check only after a reset has acted, because the state before it is arbitrary
+  bit reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+    wait (rst_n === 1'b0);
+    repeat (2) @(posedge clk);
+    reset_seen = 1'b1;
+  end
+
   // Admissions are one a cycle, and a kept balance always fits its field
   property one_admission;
-    @(posedge clk) disable iff (rst_n !== 1'b1) $onehot0({enq_admit, grant_admit, scan_admit});
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) $onehot0({enq_admit, grant_admit, scan_admit});
   endproperty
   assert property (one_admission);
 
   property balance_fits;
-    @(posedge clk) disable iff (rst_n !== 1'b1) c_valid && !c_init && !c_enq && !surplus[17] |-> !surplus[16];
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) c_valid && !c_init && !c_enq && !surplus[17] |-> !surplus[16];
   endproperty
 
   property partial_release_fits;
-    @(posedge clk) disable iff (rst_n !== 1'b1) c_valid && !c_init && !c_enq && surplus[17] |-> remainder[27:20] == 8'd0;
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) c_valid && !c_init && !c_enq && surplus[17] |-> remainder[27:20] == 8'd0;
   endproperty
   assert property (partial_release_fits);
   assert property (balance_fits);
 
   // The status figures computed beside the update match the state they describe
   property status_excess_matches;
-    @(posedge clk) disable iff (rst_n !== 1'b1) status_active |-> u_new_excess == excess_of(u_state.bytes, u_state.balance, unit_hot[UNIT_LOW]);
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) status_active |-> u_new_excess == excess_of(u_state.bytes, u_state.balance, unit_hot[UNIT_LOW]);
   endproperty
   assert property (status_excess_matches);
 
   property enqueue_finds_binding;
-    @(posedge clk) disable iff (rst_n !== 1'b1) c_valid && !c_init && c_enq && !c_new_bind |-> base.bound || base_uncorrectable;
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) c_valid && !c_init && c_enq && !c_new_bind |-> base.bound || base_uncorrectable;
   endproperty
   assert property (enqueue_finds_binding);
+`endif
 
 endmodule
