@@ -421,7 +421,38 @@ Power, clock tree and test
 
 The grid has M1 and M2 rails, M5 and M6 straps, and an M7, M8 and M9 mesh. The
 block's power pins are its M9 straps. Macro grids join the macros' M4 pins
-with M5 straps. For IR analysis each single-port macro draws 4 mW and each
+with M5 and M6 straps, which join M7 where it crosses.
+
+.. list-table:: Grid
+   :header-rows: 1
+
+   * - Layer
+     - Width (um)
+     - Pitch (um)
+   * - M1, M2 rails
+     - 0.018
+     - 0.54 (every row)
+   * - M5 straps
+     - 0.12
+     - 5.4
+   * - M6 straps
+     - 0.288
+     - 10.8
+   * - M7 mesh
+     - 0.544
+     - 5.4
+   * - M8, M9 mesh
+     - 1.6
+     - 10.8
+   * - M5 over macros
+     - 0.216
+     - 2.7
+   * - M6 over macros
+     - 0.288
+     - 5.4
+
+The M7 pitch stays below the 8.36 um width of the state macro, so that every
+macro's M6 straps meet M7. For IR analysis each single-port macro draws 4 mW and each
 1R1W macro 5 mW, 108 mW in all. The static drop limit of 3% is the block's
 share, since the chip's own drop adds to it.
 
