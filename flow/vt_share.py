@@ -15,8 +15,10 @@ except OSError as error:
     print(f"vt_share: FAIL: {error}")
     sys.exit(2)
 
-masters = re.findall(r"\b\w+_ASAP7_75t_(L|SL|R)\b", text)
-cells = [flavour for flavour in masters]
+# Count logic cells only: fill, tap and decap cells carry no logic
+masters = re.findall(r"\b(\w+)_ASAP7_75t_(L|SL|R)\b", text)
+physical = ("FILLER", "TAPCELL", "DECAP")
+cells = [flavour for name, flavour in masters if not name.startswith(physical)]
 if not cells:
     print(f"vt_share: FAIL: no ASAP7 cells found in {sys.argv[1]}")
     sys.exit(2)
