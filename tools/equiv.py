@@ -83,7 +83,7 @@ def write_stages(arguments, sources, library_files, inputs):
     shutil.rmtree(stages, ignore_errors=True)
     synthesis = os.path.join(inputs, "synthesis")
     os.makedirs(synthesis, exist_ok=True)
-    environment = dict(os.environ, EQUIV_STAGES=stages, SYNTH_TOP=TOP, KIT_PLATFORM=arguments.kit,
+    environment = dict(os.environ, EQUIV_STAGES=stages, VOQM_SYNTHESIS="1", SYNTH_TOP=TOP, KIT_PLATFORM=arguments.kit,
                        SYNTH_SOURCES=" ".join(sources), SYNTH_SDC=arguments.sdc,
                        SYNTH_NETLIST=os.path.join(synthesis, "synth.v"), SYNTH_REPORTS=synthesis,
                        SYNTH_THREADS=str(arguments.threads))
