@@ -17,8 +17,16 @@ if {$voqm_mode eq "shift"} {
 # Clocks
 create_clock -name tm_clk -period $tm_period [get_ports tm_clk]
 create_clock -name fab_clk -period $fab_period [get_ports fab_clk]
-set_clock_uncertainty -setup 26 [get_clocks tm_clk]
-set_clock_uncertainty -setup 38 [get_clocks fab_clk]
+# Synthesis margin
+# Placement came out about 50 ps later than synthesis estimated on the bank update loop,
+# where synthesis had built ripple adders, so synthesis alone aims 60 ps short of each period.
+if {[info exists ::env(VOQM_SYNTHESIS)] && $::env(VOQM_SYNTHESIS) eq "1"} {
+  set synth_margin 60
+} else {
+  set synth_margin 0
+}
+set_clock_uncertainty -setup [expr {26 + $synth_margin}] [get_clocks tm_clk]
+set_clock_uncertainty -setup [expr {38 + $synth_margin}] [get_clocks fab_clk]
 set_clock_uncertainty -hold 8 [get_clocks {tm_clk fab_clk}]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [get_clocks {tm_clk fab_clk}]

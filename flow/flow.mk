@@ -37,7 +37,7 @@ synth: kit
 	  echo "synth: up to date"; \
 	else \
 	  echo "synth: $(words $(RTL_SOURCES)) sources"; \
-	  SYNTH_TOP=$(DESIGN) KIT_PLATFORM=$(KIT_PLATFORM) SYNTH_SOURCES="$(RTL_SOURCES)" SYNTH_SDC=$(SDC) \
+	  VOQM_SYNTHESIS=1 SYNTH_TOP=$(DESIGN) KIT_PLATFORM=$(KIT_PLATFORM) SYNTH_SOURCES="$(RTL_SOURCES)" SYNTH_SDC=$(SDC) \
 	  SYNTH_NETLIST=$(BUILD)/synth.v SYNTH_REPORTS=$(BUILD) SYNTH_THREADS=$(THREADS) \
 	    $(SYNTHESIZE) > $(BUILD)/synth.log 2>&1 || { tail -20 $(BUILD)/synth.log; exit 1; }; \
 	  $(PYTHON) kit/check_withdrawn.py build/kit $(BUILD)/synth.v && \
