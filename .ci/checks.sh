@@ -14,8 +14,8 @@ step() {
 step "function: lock, design, bench, coverage, mutants"
 signoff run signoff/voqm.toml --only lock,design,bench,coverage,mutants --out "$out/function" -j 8
 
-step "layout at full size through detailed routing"
-make final THREADS=8
+step "layout at full size through detailed routing and the ECO stage"
+make eco THREADS=8
 
 step "routed timing and router markers against the pending list"
 make check-flow
@@ -26,13 +26,13 @@ make check-targets
 step "withdrawn macro in kit and netlists"
 make kit-check
 
-step "scan shift through every chain of the routed netlist"
+step "scan shift through every chain of the ECO netlist"
 make scan-shift
 
 step "four-state power-up of the RTL and the synthesized netlist"
 make four-state
 
-step "equivalence of the routed netlist with the RTL"
+step "equivalence of the ECO netlist with the RTL"
 make equiv
 
 # The equivalence check's own fault test takes 20 to 30 minutes, so it runs outside CI

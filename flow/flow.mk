@@ -215,6 +215,14 @@ picture-final: final
 	  openroad -exit flow/picture.tcl > $(BUILD)/picture_final.log 2>&1 || { tail -20 $(BUILD)/picture_final.log; exit 1; }
 	@echo "picture: $(BUILD)/final.png"
 
+# Setup and hold by clock on the ECO's routed layout, with extracted wires
+timing-eco: eco
+	KIT_PLATFORM=$(KIT_PLATFORM) TIMING_DB=$(ORFS_RESULTS)/7_eco.odb TIMING_TREE=1 VOQM_SDC=$(SDC) \
+	  TIMING_SPEF=$(abspath $(BUILD))/timing_eco.spef \
+	  $(LAYOUT_RUN) flow/report_timing.tcl > $(BUILD)/timing_eco.rpt 2>&1 || { tail -20 $(BUILD)/timing_eco.rpt; exit 1; }
+	@grep '^timing:' $(BUILD)/timing_eco.rpt
+
 # Routed result against the pending list: negative slack or router markers must be listed
-check-flow: timing-stages
-	$(PYTHON) scripts/check_flow.py $(BUILD)/timing_final.rpt $(ORFS_WORK)/logs/asap7/$(DESIGN)/base/5_2_route.log signoff/pending
+# The ECO's layout is the one that sign-off reads.
+check-flow: timing-stages timing-eco
+	$(PYTHON) scripts/check_flow.py $(BUILD)/timing_eco.rpt $(BUILD)/eco.log signoff/pending

@@ -8,8 +8,8 @@ EQUIV_ENV = SYNTH_EXE="$(SYNTH_EXE)" EQUIVALENCE="$(EQUIVALENCE)"
 EQUIV_RUN = $(PYTHON) tools/equiv.py --kit $(KIT_PLATFORM) --threads $(THREADS)
 
 # Scan shift through every chain of the routed netlist
-SCAN_NETLIST ?= $(BUILD)/final.v
-scan-shift: $(if $(filter $(BUILD)/final.v,$(SCAN_NETLIST)),final)
+SCAN_NETLIST ?= $(BUILD)/eco.v
+scan-shift: $(if $(filter $(BUILD)/eco.v,$(SCAN_NETLIST)),eco)
 	$(CHECK_ENV) bash scripts/scan_shift.sh $(SCAN_NETLIST)
 
 # Four-state power-up run of the RTL and the synthesized netlist
@@ -19,9 +19,9 @@ four-state: $(if $(filter $(BUILD)/synth.v,$(FOUR_STATE_NETLIST)),synth)
 
 # Equivalence of the routed netlist with the RTL
 # EQUIV_NETLIST=$(BUILD)/place.v proves the placed netlist, written from the placed database.
-EQUIV_NETLIST ?= $(BUILD)/final.v
+EQUIV_NETLIST ?= $(BUILD)/eco.v
 EQUIV_BUDGET ?= 3600
-equiv: $(if $(filter $(BUILD)/place.v,$(EQUIV_NETLIST)),place,final)
+equiv: $(if $(filter $(BUILD)/place.v,$(EQUIV_NETLIST)),place,eco)
 	@if [ "$(EQUIV_NETLIST)" = "$(BUILD)/place.v" ]; then \
 	  NETLIST_FROM=$(ORFS_RESULTS)/3_place.odb NETLIST_TO=$(BUILD)/place.v $(LAYOUT_RUN) scripts/write_netlist.tcl \
 	    > $(BUILD)/place_netlist.log 2>&1 || { tail -20 $(BUILD)/place_netlist.log; exit 1; }; \

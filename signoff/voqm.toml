@@ -4,8 +4,8 @@ patience = 3
 
 [files]
 synth = "build/voqm/synth.v"
-def = "build/voqm/final.def"
-gds = "build/voqm/final.gds"
+def = "build/voqm/eco.def"
+gds = "build/voqm/eco.gds"
 
 [[mode]]
 name = "func"
