@@ -1,0 +1,119 @@
+Runs
+====
+
+One row for each run that decided something, failed ones too. Timing is the
+tm_clk setup WNS and TNS at the slow corner unless a row says otherwise, from
+the flow's own report at the last stage reached. Hold is the worst hold slack
+over both corners. Overflow counts gcell edges over capacity at the last
+global route, and DRC the router markers left. Area is the cell area with
+macros after synthesis, or the die area once placed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 12 14 10 10 8 10 6 14
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - 01
+     - b44658e
+     - synthesis
+     - -203.4
+     - -53.8
+     -
+     -
+     -
+     - 23,077 (8 banks), 21,280 (4 banks)
+   * - 02
+     - RTL not committed, flow 2c803a6
+     - placement
+     - -530.0
+     - -862.7
+     -
+     -
+     -
+     - 46,626 die
+   * - 03a
+     - RTL not committed, flow a5ea9cd
+     - GDS, sign-off timing
+     - -290.5 (sign-off)
+     - -229.8
+     - passed
+     -
+     -
+     -
+   * - 03b
+     - b44658e, flow a5ea9cd
+     - GDS, sign-off timing
+     - +10.5 (sign-off)
+     - 0
+     - +7.4 (sign-off, FF)
+     - 238
+     - 0
+     - 25,519 cells
+   * - 04
+     - 177441c
+     - placement
+     - -13.7
+     - -0.093
+     -
+     -
+     -
+     -
+   * - 05 A
+     - RTL not committed, grid a5ea9cd
+     - GDS, sign-off layout
+     -
+     -
+     -
+     - 140
+     - 0
+     - IR 17.39% (failed)
+   * - 05 C
+     - RTL not committed, grid 1b2fc84
+     - GDS, sign-off layout and decks
+     -
+     -
+     -
+     - 229
+     - 0
+     - IR 1.479%, DRC and LVS passed
+   * - 06
+     - 1b2fc84, clean checkout
+     - GDS, CI checks
+     - +23.5 (placement -50.9)
+     - 0
+     - +9.3
+     - 267
+     - 0
+     - 49,451 die
+   * - 07
+     - 27fc2ae, ECO as 0f58133, clean checkout
+     - GDS and ECO, CI layout checks
+     - +31.8 (placement +6.1)
+     - 0
+     - +16.8
+     - at the last global route, all with free tracks
+     - 0
+     - 49,622 die
+   * - 08
+     - 1881f53
+     - sign-off function checks
+     -
+     -
+     -
+     -
+     -
+     - mutants 26 of 30 and 14 of 20
+
+Records: ``01-first-synthesis.rst``, ``02-first-placement.rst``,
+``03-first-gds.rst``, ``04-placement-timing.rst``, ``05-power-grid.rst``,
+``06-ci-clean-checkout.rst``, ``07-synthesis-margin-and-eco.rst``,
+``08-function-checks.rst``. The routed layout picture is ``layout.png``
+(run 07, after the ECO).
