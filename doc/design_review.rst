@@ -90,12 +90,12 @@ review of the plan. Bench runs are named by their ``+test`` argument.
      - A packet that arrives at a queue holding leftover balance cannot be released without a new grant; reporting the whole backlog instead lets the balance grow until it overflows
      - high
      - status reports demand beyond the balance; the scanner issues a zero-credit release for a queue with balance and backlog
-     - run 12, case C
+     - ``review`` run, case C
    * - S4
      - One pair streaming descriptors reads its map macro every cycle, so a buffered write to that macro never drains, and an unbind's clear finds no room
      - high
      - stated buffer depth, an entry reserved before each bind resolves and each unbind is admitted, and a pending write takes the macro ahead of a lookup when the buffer is full or an entry has waited too long
-     - run 12, case D
+     - ``review`` run, case D
    * - S5
      - A reset of one domain clears a FIFO pointer that reaches the other domain before the reset does, so the reader takes an old entry as new and applies a grant twice
      - high

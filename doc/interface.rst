@@ -345,7 +345,7 @@ Outcomes of meeting requests
    * - A counter read while a snapshot is in progress
      - The transfer waits (``hreadyout`` low) until the snapshot is complete
    * - An ECC injection and an update of the same queue
-     - The injection applies to the next state write of that queue after the command reaches ``tm_clk``
+     - The injection applies to the next state write of that queue after the command reaches ``tm_clk``. A later write of the same word replaces the damaged one, so an injected single error may be removed before any read reports it
 
 Resets
 ------
