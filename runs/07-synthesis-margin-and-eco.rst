@@ -61,6 +61,8 @@ them. Its layout is now the one that CI checks and sign-off reads.
 Outline: box 281.88 x 176.04 um, notch 112.75 x 70.47 um, 62.0% utilization
 over the L core (25,363 of 40,889 um2). All floorplan and scan targets pass;
 scan shift passes through all 15,062 flops; the ECO netlist is proved
-equivalent to the RTL; the four-state run passes. Sign-off's timing groups
+equivalent to the RTL; the four-state run passes. The sign-off command's
+early check on the placed layout passed lock aside (placement, sdc,
+constrained and exceptions, SIGNOFF PARTIAL). Sign-off's timing groups
 were run on run 06's layout only (slack, electrical and corners passed); they
 were not run on this one.
