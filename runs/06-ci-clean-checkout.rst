@@ -86,3 +86,16 @@ synthesis chose because its own estimate showed slack. The same RTL placed at
 placed at -13.7 ps (run 04), so the margin is thin and moves with placement.
 Routed timing meets. A synthesis margin on the clock, so that synthesis aims
 short of the period and builds faster adders, is tried in run 07.
+
+The sign-off command's timing group on this layout (``--only timing``, 4
+cores, 31 min)::
+
+    PASS  slack        36 of 36 items passed, 892 s
+    PASS  corners      11 of 11 items passed, 892 s
+    PASS  exceptions   3 of 3 items passed, 1885 s
+    PASS  constrained  19 of 19 items passed, 1886 s
+    PASS  clocks       16 of 16 items passed, 1886 s
+    PASS  sdc          21 of 21 items passed, 1887 s
+    figures: period_ns=0.87 setup_slack_ns=0.030219 hold_slack_ns=0.006425 timed_endpoints=64158 exceptions=7 excepted_endpoints=1592 max_delays_ns=12.92
+
+Electrical and parasitics passed as well.

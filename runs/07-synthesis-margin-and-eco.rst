@@ -63,6 +63,7 @@ over the L core (25,363 of 40,889 um2). All floorplan and scan targets pass;
 scan shift passes through all 15,062 flops; the ECO netlist is proved
 equivalent to the RTL; the four-state run passes. The sign-off command's
 early check on the placed layout passed lock aside (placement, sdc,
-constrained and exceptions, SIGNOFF PARTIAL). Sign-off's timing groups
-were run on run 06's layout only (slack, electrical and corners passed); they
-were not run on this one.
+constrained and exceptions, SIGNOFF PARTIAL). The sign-off command's timing group on the ECO layout passed slack (36 of 36
+items: setup and hold in both modes at every corner), electrical, parasitics
+and corners; its clocks, sdc, constrained and exceptions items had not ended
+when this record was written.

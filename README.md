@@ -22,7 +22,7 @@ The figures below name the run that made them, and runs/README.rst gives each ru
 | fab_clk setup at SS, routed and ECO | 1,250 ps, WNS >= 0 | +218.1 ps | 07 |
 | Hold, routed and ECO, slow and fast corners in the flow | >= 0 | +16.8 ps | 07 |
 | tm_clk setup at placement, SS, scan flops, OCV | within 5% of the period (-43 ps) | +6.1 ps | 07 |
-| Sign-off setup and hold in func and shift at SS, TT and FF | >= 0 | passed on run 06's layout (setup, hold, electrical, corners); not run on run 07's | 06 |
+| Sign-off setup and hold in func and shift at SS, TT and FF | >= 0 | run 06: every timing check passed, setup +30.2 ps, hold +6.4 ps; run 07: slack, electrical, parasitics and corners passed | 06, 07 |
 | Descriptors per 1,000 tm_clk cycles | >= 1,000 | 1,000 | 08, bench `workload` |
 | Grants per 1,000 fab_clk cycles | >= 1,000 | 1,000 | 08, bench `workload` |
 | Enqueue latency | <= 8 tm_clk cycles | 7 | 08, every bench run |
@@ -58,7 +58,9 @@ Closed:
   both corners, routing on M2 to M7, the ECO stage and the hand-off views.
   Placement timing is within the 5% bar and routed timing meets at SS in the
   flow's own extracted timing (run 07).
-- Sign-off's timing groups on run 06's layout, and its layout and deck groups
+- Sign-off's timing group on run 06's layout (slack, clocks, electrical, sdc,
+  constrained, exceptions, corners, parasitics) and its slack, electrical,
+  parasitics and corners on run 07's, and its layout and deck groups
   (placement, macros, grid, routing, power, IR, DRC, LVS) on run 05 C.
 - The project's own checks: floorplan and scan targets, withdrawn macro, SLVT
   share, scan shift, four-state power-up, equivalence, clock skew and
