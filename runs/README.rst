@@ -111,9 +111,18 @@ macros after synthesis, or the die area once placed.
      -
      -
      - mutants 26 of 30 and 14 of 20
+   * - 09
+     - ca7abfc, clean checkout
+     - CI in one piece, through the ECO
+     - passed
+     -
+     - passed
+     -
+     - 0
+     - every CI check passed, 24 min 22 s
 
 Records: ``01-first-synthesis.rst``, ``02-first-placement.rst``,
 ``03-first-gds.rst``, ``04-placement-timing.rst``, ``05-power-grid.rst``,
 ``06-ci-clean-checkout.rst``, ``07-synthesis-margin-and-eco.rst``,
-``08-function-checks.rst``. The routed layout picture is ``layout.png``
+``08-function-checks.rst``, ``09-ci.rst``. The routed layout picture is ``layout.png``
 (run 07, after the ECO).

@@ -62,6 +62,8 @@ Closed:
   constrained, exceptions, corners, parasitics) and its slack, electrical,
   parasitics and corners on run 07's, and its layout and deck groups
   (placement, macros, grid, routing, power, IR, DRC, LVS) on run 05 C.
+- CI (`.ci/run`) from a clean checkout of commit ca7abfc with an empty home
+  folder: every check passed in 24 min 22 s (run 09).
 - The project's own checks: floorplan and scan targets, withdrawn macro, SLVT
   share, scan shift, four-state power-up, equivalence, clock skew and
   insertion at the port registers, hold-buffer count, and the routed-result
@@ -69,9 +71,6 @@ Closed:
 
 Open:
 
-- CI as a whole has not yet run from a clean checkout of the last commit in
-  one piece: run 06 ran `.ci/run` on commit 1b2fc84 and stopped at the mutant
-  check, and runs 07 and 08 ran the rest of its steps on the later commits.
 - A whole `signoff run signoff/voqm.toml` on one layout (gate simulation,
   structure, crossings, the sign-off equivalence and RTL checks, and the
   timing and layout groups on the same database) has not been run. RTL freeze
