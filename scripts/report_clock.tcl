@@ -116,9 +116,59 @@ foreach clock {tm_clk fab_clk} {
     $clock [llength $port_times] $low $high $port_mean [expr {$high - $low}] $farthest]
 }
 
+# Report each macro's clock lead over the tm_clk registers that feed it
+# Fab_clk registers that reach a macro through the grant FIFO's read mux are left out.
+set macros 0
+set leads {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set cell [get_cells [$inst getName]]
+  incr macros
+  set clock_pins {}
+  set data_pins {}
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if {[get_property $pin is_clock]} {
+      lappend clock_pins $pin
+    } else {
+      lappend data_pins $pin
+    }
+  }
+  set feeding {}
+  foreach start [get_fanin -to $data_pins -flat -startpoints_only] {
+    if {[get_property $start is_port] || ![get_property $start is_register_clock]} {
+      continue
+    }
+    if {"tm_clk" ni [lmap item [get_property $start clocks] {get_property $item name}]} {
+      continue
+    }
+    lappend feeding [middle_arrival $start]
+  }
+  if {![llength $clock_pins] || ![llength $feeding]} {
+    puts "report_clock: FAIL: macro [get_full_name $cell] has no clock pin or no feeding register"
+    incr failures
+    continue
+  }
+  set feeding_mean [expr {[tcl::mathop::+ {*}$feeding] / [llength $feeding]}]
+  foreach pin $clock_pins {
+    set lead [expr {$feeding_mean - [middle_arrival $pin]}]
+    lappend leads $lead
+    puts [format "report_clock: macro %-48s %-5s %6.1f ps, %4d feeding registers at %6.1f ps, lead %5.1f ps" \
+      [get_full_name $cell] [get_property $pin lib_pin_name] [middle_arrival $pin] [llength $feeding] $feeding_mean $lead]
+  }
+}
+if {$macros == 0} {
+  puts "report_clock: FAIL: no macros found"
+  incr failures
+} else {
+  puts [format "report_clock: macro clock lead over the feeding registers %.1f to %.1f ps at %d pins of %d macros" \
+    [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] [llength $leads] $macros]
+}
+
 report_clock_skew
 if {$failures} {
-  puts "report_clock: FAIL: $failures clock(s) without registers"
+  puts "report_clock: FAIL: $failures clock or macro report(s) incomplete"
   exit 1
 }
 puts "report_clock: done"
