@@ -33,6 +33,12 @@ if [ -f "$tree" ]; then
   # The tree's database gives both clocks and their port registers
   echo "test_report_clock: reading $tree"
   expect 0 "report_clock: fab_clk .* port registers, insertion" "$tree" constraints/voqm.sdc SS
+  expect 0 "report_clock: macro clock lead over the feeding registers" "$tree" constraints/voqm.sdc SS
+
+  # Constraints without tm_clk leave the macros with no feeding register
+  echo "test_report_clock: constraints without tm_clk"
+  printf 'create_clock -name fab_clk -period 1250 [get_ports fab_clk]\n' > "$scratch/fab_only.sdc"
+  expect 1 "has no clock pin or no feeding register" "$tree" "$scratch/fab_only.sdc" SS
 else
   echo "test_report_clock: FAILED: $tree is missing, run make cts first"
   failures=$((failures + 1))
