@@ -28,9 +28,11 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_
 export GDS_ALLOW_EMPTY = fake.*
 
 # Floorplan
-# The outline is solved from the netlist for 62% utilization over the L-shaped core.
+# The outline was solved from the netlist for 62% utilization over the L-shaped core, and
+# is held at that box (width and height in um) since RTL freeze. Leave it empty to solve again.
 export L_CORE_UTILIZATION = 0.62
 export L_CORE_MARGIN = 1.08
+export FROZEN_OUTLINE = 281.88 176.04
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/outline.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pins.tcl

@@ -48,6 +48,16 @@ for {set step 0} {$step < 60} {incr step} {
 set row_height 0.27
 set height [expr {ceil($high / $row_height) * $row_height}]
 set width [expr {ceil($aspect * $height / $row_height) * $row_height}]
+puts [format "outline: solved box %.2f x %.2f um" $width $height]
+
+# Hold the frozen box instead
+if {[info exists ::env(FROZEN_OUTLINE)] && [llength $::env(FROZEN_OUTLINE)] > 0} {
+  if {[llength $::env(FROZEN_OUTLINE)] != 2} {
+    utl::error FLW 961 "outline: FROZEN_OUTLINE must be a width and a height, not '$::env(FROZEN_OUTLINE)'"
+  }
+  lassign $::env(FROZEN_OUTLINE) width height
+  puts [format "outline: frozen box %.2f x %.2f um" $width $height]
+}
 set core_l [expr {($width - 2 * $margin) * ($height - 2 * $margin) - ($share * $width - $margin) * ($share * $height - $margin)}]
 
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $width $height]
