@@ -27,7 +27,7 @@ ROUTE_INPUTS := $(BUILD)/cts.stamp flow/global_route_setup.tcl flow/global_route
 FINAL_INPUTS := $(BUILD)/route.stamp flow/final_setup.tcl
 
 .PHONY: synth floorplan place cts route final eco views clock-report clock-report-final signoff-timing \
-        signoff-layout-timing picture picture-final timing-place timing-stages check-targets
+        signoff-layout-timing picture picture-final layout-picture timing-place timing-stages check-targets
 
 # Synthesis
 synth: kit
@@ -214,6 +214,13 @@ picture-final: final
 	QT_QPA_PLATFORM=offscreen KIT_PLATFORM=$(KIT_PLATFORM) PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=$(BUILD)/final.png \
 	  openroad -exit flow/picture.tcl > $(BUILD)/picture_final.log 2>&1 || { tail -20 $(BUILD)/picture_final.log; exit 1; }
 	@echo "picture: $(BUILD)/final.png"
+
+# Picture of the ECO layout for runs/layout.png, scaled to 700 pixels wide
+layout-picture: eco
+	QT_QPA_PLATFORM=offscreen KIT_PLATFORM=$(KIT_PLATFORM) PICTURE_DEF=$(BUILD)/eco.def PICTURE_PNG=$(BUILD)/eco.png \
+	  openroad -exit flow/picture.tcl > $(BUILD)/picture_eco.log 2>&1 || { tail -20 $(BUILD)/picture_eco.log; exit 1; }
+	convert $(BUILD)/eco.png -resize 700x -colors 256 runs/layout.png
+	@echo "picture: runs/layout.png"
 
 # Setup and hold by clock on the ECO's routed layout, with extracted wires
 timing-eco: eco
