@@ -120,9 +120,18 @@ macros after synthesis, or the die area once placed.
      -
      - 0
      - every CI check passed, 24 min 22 s
+   * - 10
+     - 6e59d5f
+     - GDS and ECO, whole sign-off
+     - +39.1 (sign-off)
+     - 0
+     - +5.9 (sign-off, FF)
+     -
+     - 0
+     - 49,622 die; 28 checks passed, record missing
 
 Records: ``01-first-synthesis.rst``, ``02-first-placement.rst``,
 ``03-first-gds.rst``, ``04-placement-timing.rst``, ``05-power-grid.rst``,
 ``06-ci-clean-checkout.rst``, ``07-synthesis-margin-and-eco.rst``,
-``08-function-checks.rst``, ``09-ci.rst``. The routed layout picture is ``layout.png``
-(run 07, after the ECO).
+``08-function-checks.rst``, ``09-ci.rst``, ``10-whole-signoff.rst``. The routed layout picture is ``layout.png``
+(run 10, after the ECO, drawn from its DEF by ``flow/picture.tcl``).
