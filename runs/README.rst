@@ -130,6 +130,10 @@ macros after synthesis, or the die area once placed.
      - 0
      - 49,622 die; 28 checks passed, record missing
 
+``signoff.csv`` holds the main figures that the sign-off command compares in
+its record check. The command itself writes it (``signoff run
+signoff/voqm.toml --record``), and it was last written by run 12.
+
 Records: ``01-first-synthesis.rst``, ``02-first-placement.rst``,
 ``03-first-gds.rst``, ``04-placement-timing.rst``, ``05-power-grid.rst``,
 ``06-ci-clean-checkout.rst``, ``07-synthesis-margin-and-eco.rst``,
