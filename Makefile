@@ -27,5 +27,9 @@ ci:
 	bash .ci/checks.sh
 
 # Whole sign-off
-signoff:
-	signoff run $(SIGNOFF_CONFIG)
+# The layout is built through the ECO stage, the project's own checks run first, and the
+# sign-off command last, so that every failure is seen in one pass.
+signoff: eco
+	$(MAKE) --no-print-directory check-flow check-targets kit-check scan-shift four-state equiv clock-report-final
+	python3 flow/vt_share.py $(BUILD)/eco.v
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/voqm
