@@ -129,6 +129,33 @@ macros after synthesis, or the die area once placed.
      -
      - 0
      - 49,622 die; 28 checks passed, record missing
+   * - 11
+     - 942ef53, clean checkout
+     - CI in one piece, through the ECO
+     - +31.8 (flow)
+     - 0
+     - +16.8 (flow)
+     -
+     - 0
+     - every CI check passed, 25 min 39 s; mutants 27 of 30 and 15 of 20
+   * - 12
+     - 942ef53, layout of run 10
+     - sign-off figures recorded
+     - +39.1 (sign-off)
+     - 0
+     - +5.9 (sign-off, FF)
+     -
+     - 0
+     - 18 figures written to ``signoff.csv``
+   * - 13
+     - 207e107, layout of run 10
+     - whole sign-off
+     - +39.1 (sign-off)
+     - 0
+     - +5.9 (sign-off, FF)
+     -
+     - 0
+     - SIGNOFF PASS, 29 checks passed
 
 ``signoff.csv`` holds the main figures that the sign-off command compares in
 its record check. The command itself writes it (``signoff run
@@ -137,5 +164,6 @@ signoff/voqm.toml --record``), and it was last written by run 12.
 Records: ``01-first-synthesis.rst``, ``02-first-placement.rst``,
 ``03-first-gds.rst``, ``04-placement-timing.rst``, ``05-power-grid.rst``,
 ``06-ci-clean-checkout.rst``, ``07-synthesis-margin-and-eco.rst``,
-``08-function-checks.rst``, ``09-ci.rst``, ``10-whole-signoff.rst``. The routed layout picture is ``layout.png``
+``08-function-checks.rst``, ``09-ci.rst``, ``10-whole-signoff.rst``,
+``11-ci.rst``, ``12-signoff-pass.rst`` (runs 12 and 13). The routed layout picture is ``layout.png``
 (run 10, after the ECO, drawn from its DEF by ``flow/picture.tcl``).

@@ -12,74 +12,105 @@ north-east corner to the packet buffer controller.
 
 ![Routed layout](runs/layout.png)
 
-The figures below name the run that made them, and runs/README.rst gives each run's commit. Run 07 is the layout of commit 27fc2ae with the ECO stage that commit 0f58133 makes part of the flow, and run 08 the function checks of commit 1881f53; the RTL is the same in all three.
+The block is signed off: the whole sign-off command gave SIGNOFF PASS on
+commit 207e107 (run 13). Each figure below names its run and commit, and
+runs/README.rst keeps the table of runs. The layout of runs 10 to 13 is one
+ECO layout, built from the same flow inputs at commits 6e59d5f and 942ef53
+(the clean checkout of run 11) with the same DEF.
 
 ## Targets and results
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| tm_clk setup at SS, routed and ECO, flow's extracted timing | 870 ps, WNS >= 0 | +31.8 ps | 07 |
-| fab_clk setup at SS, routed and ECO | 1,250 ps, WNS >= 0 | +218.1 ps | 07 |
-| Hold, routed and ECO, slow and fast corners in the flow | >= 0 | +16.8 ps | 07 |
-| tm_clk setup at placement, SS, scan flops, OCV | within 5% of the period (-43 ps) | +6.1 ps | 07 |
-| Sign-off setup and hold in func and shift at SS, TT and FF | >= 0 | run 06: every timing check passed, setup +30.2 ps, hold +6.4 ps; run 07: slack, electrical, parasitics and corners passed | 06, 07 |
-| Descriptors per 1,000 tm_clk cycles | >= 1,000 | 1,000 | 08, bench `workload` |
-| Grants per 1,000 fab_clk cycles | >= 1,000 | 1,000 | 08, bench `workload` |
-| Enqueue latency | <= 8 tm_clk cycles | 7 | 08, every bench run |
-| Grant latency | <= 11 (the bench fails above 10) | 9 in zero-delay simulation | 08, every bench run |
-| Credit conservation in the bind-and-unbind race | every credit, per pair and epoch | conserved | 08, bench `race` |
-| Withdrawn `fakeram_256x128` | in no kit view or netlist | in none of 196 kit files and the netlists | 07 |
-| Starting utilization over the L core | 62% | 62.0% (25,363 of 40,889 um2) | 07 |
-| Outline | 1.6:1 box, 40% notch | box 281.88 x 176.04 um (49,622 um2), notch 112.75 x 70.47 um | 07 |
-| SLVT share | <= 28% of cells | 13.7% of logic cells | 06 |
-| Static IR drop | <= 3% on VDD and on VSS | 1.479% VDD, 1.168% VSS (estimate, typical-only macro views) | 05 C |
-| Power at the workload | | 245.0 mW (estimate) | 05 C |
-| Router violations, opens, shorts | 0 | 0 | 07 (router), 05 C (sign-off) |
-| DRC and LVS | no class of error beyond a stock block's | passed | 05 C |
-| Scan chains | 16; 0 to 13 on tm_clk, 14 and 15 on fab_clk | 16 chains, 15,062 flops; shift check passes | 07 |
-| Equivalence of the last netlist with the RTL | proved | equivalent, scan_en at 0 | 07 |
-| Testbench and coverage | 12 runs pass; 90% of lines and branches | 12 of 12; 99.5% of lines, 98.8% of branches | 08 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, and 14 of 20 | 08 |
-| Cells | about 80,000 | 68,660 after synthesis; about 82,000 after routing, fill and taps aside | 07 |
+| Sign-off, whole command | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, 5 with nothing to judge | 13, 207e107 |
+| tm_clk setup, sign-off, func at SS, TT, FF | 870 ps, slack >= 0 | +39.1, +209.1, +266.6 ps | 13, 207e107 |
+| Setup, sign-off, shift at SS | 10 ns, slack >= 0 | +670.8 ps | 13, 207e107 |
+| Hold, sign-off, func and shift at SS, TT, FF | >= 0 | +20.0, +9.6, +5.9 ps | 13, 207e107 |
+| fab_clk setup at SS, routed and ECO, flow's extracted timing | 1,250 ps, WNS >= 0 | +218.1 ps | 11, 942ef53 |
+| tm_clk setup at placement, SS, scan flops, OCV | within 5% of the period (-43 ps) | +6.1 ps | 07, 27fc2ae |
+| Port skew at SS, tm_clk and fab_clk | sign-off's bar, 43.5 and 62.5 ps | 23.4 ps, 3.7 ps | 13, 207e107 |
+| Clock insertion at the port registers, SS, own report | | tm_clk 204.1 to 238.2 ps (skew 34.1 ps), fab_clk 130.0 to 135.0 ps | 10, 6e59d5f |
+| Macro clock lead over the registers that feed each macro, SS, own report | about 60 ps | 38.8 to 90.9 ps, 25 macros | 10, e00702a |
+| Hold buffers, own count | counted at each run | 7 on macro inputs, 5,091 in all (2,970 on scan inputs) | 10, 6e59d5f |
+| Descriptors per 1,000 tm_clk cycles | >= 1,000 | 1,000 | 13, bench `workload` |
+| Grants per 1,000 fab_clk cycles | >= 1,000 | 1,000 | 13, bench `workload` |
+| Enqueue latency | <= 8 tm_clk cycles | 7 | 13, every bench run |
+| Grant latency | <= 11 (the bench fails above 10) | 9 in zero-delay simulation | 13, every bench run |
+| Credit conservation in the bind-and-unbind race | every credit, per pair and epoch | conserved | 13, bench `race` |
+| Gate-level simulation | every run, synthesized and final netlist | 24 of 24, from three random starts and all ones | 13, 207e107 |
+| Withdrawn `fakeram_256x128` | in no kit view or netlist | in none of 196 kit files and the netlists | 11, 942ef53 |
+| Starting utilization over the L core | 62% | 62.0% (25,363 of 40,889 um2) | 11, 942ef53 |
+| Outline, frozen | 1.6:1 box, 40% notch | box 281.88 x 176.04 um (49,622 um2), notch 112.75 x 70.47 um | 13, 207e107 |
+| SLVT share | <= 28% of cells | 13.3% of 68,635 cells after synthesis, 8.1% of 80,516 in the ECO netlist | 10, 6e59d5f |
+| Static IR drop | <= 3% on VDD and on VSS | 1.328% VDD, 1.288% VSS (estimate, typical-only macro views) | 13, 207e107 |
+| Power at the workload, TT | | 245.8 mW, 213.5 mW of it in the macros (estimate) | 13, 207e107 |
+| Router violations, opens, shorts | 0 | 0 | 13, 207e107 |
+| DRC and LVS | no class of error beyond a stock block's | passed | 13, 207e107 |
+| Scan chains | 16; 0 to 13 on tm_clk, 14 and 15 on fab_clk | 16 chains, 15,062 flops; shift check passes | 11, 942ef53 |
+| Equivalence, final netlist to synthesized netlist and to the RTL | proved | 15,062 of 15,062 registers proved against synthesis; against the RTL, 481 of 47,820 compare points rest on random cycles | 13, 207e107 |
+| Equivalence of the ECO netlist with the RTL, own check | proved | equivalent, scan_en at 0 | 11, 942ef53 |
+| Clock-domain crossings | every crossing listed with its scheme | 10,245 crossings, every one listed | 13, 207e107 |
+| Testbench and coverage | 12 runs pass; 90% of lines and branches | 12 of 12; 99.5% of lines, 98.8% of branches | 13, 207e107 |
+| Mutants | 85% of 30, and 70% of 20 in control logic | 27 of 30, and 15 of 20 | 13, 207e107 |
+| Cells | about 80,000 | 68,635 after synthesis; 80,516 placed after routing, fill and taps aside | 13, 207e107 |
+
+## RTL freeze
+
+The RTL is frozen. Its files in `rtl/` last changed in commit 1dc53f8, and
+the freeze is declared at commit 0f17ffe, which holds the outline that 62%
+starting utilization over the L core gave:
+
+| Outline | Value |
+|---|---|
+| Bounding box | 281.88 x 176.04 um, 49,622 um2 |
+| Notch, north-east corner | 112.75 x 70.47 um |
+| L core | 40,889 um2, 62.0% utilized at placement by 25,363 um2 of cells and macros |
+
+The flow now takes the box from `FROZEN_OUTLINE` in `flow/config.mk` and
+prints beside it the box that the netlist would give. A later RTL change needs
+a reason from a report, a review or a failing test.
 
 ## Status
-
-The block is not signed off: the whole sign-off command has not yet been run
-on one layout. What has been run is listed here. Every check that has been
-run on the last commit passes, so `signoff/pending` holds no row.
 
 Closed:
 
 - Specification, interface and review table (`doc/`), and both protocol
   models, which pass (`make model`, outside CI).
 - Full-size RTL with all 25 macros, `NUM_BANKS` = 8 (run 01), and the
-  testbench, whose 12 runs pass in Verilator and in the four-state simulator.
+  testbench, whose 12 runs pass in Verilator, in the four-state simulator and
+  on both gate-level netlists.
 - The layout flow from RTL to GDS on the L floorplan, with scan, clock trees,
   both corners, routing on M2 to M7, the ECO stage and the hand-off views.
-  Placement timing is within the 5% bar and routed timing meets at SS in the
-  flow's own extracted timing (run 07).
-- Sign-off's timing group on run 06's layout (slack, clocks, electrical, sdc,
-  constrained, exceptions, corners, parasitics) and its slack, electrical,
-  parasitics and corners on run 07's, and its layout and deck groups
-  (placement, macros, grid, routing, power, IR, DRC, LVS) on run 05 C.
-- CI (`.ci/run`) from a clean checkout of commit ca7abfc with an empty home
-  folder: every check passed in 24 min 22 s (run 09).
+- The whole sign-off command, SIGNOFF PASS in both modes at SS, TT and FF
+  (run 13). `signoff/pending` holds no row.
+- CI (`.ci/run`) from a clean checkout of commit 942ef53 with its own home
+  folder: every check passed in 25 min 39 s (run 11).
 - The project's own checks: floorplan and scan targets, withdrawn macro, SLVT
   share, scan shift, four-state power-up, equivalence, clock skew and
-  insertion at the port registers, hold-buffer count, and the routed-result
-  check against the pending list. Each has a test that plants a fault.
+  insertion at the port registers, macro clock lead, hold-buffer count, and
+  the routed-result check against the pending list. Each has a test that
+  plants a fault.
+- RTL freeze, with the outline above.
 
 Open:
 
-- A whole `signoff run signoff/voqm.toml` on one layout (gate simulation,
-  structure, crossings, the sign-off equivalence and RTL checks, and the
-  timing and layout groups on the same database) has not been run. RTL freeze
-  is not declared yet.
-- The SRAM clock taps land 0 to 30 ps after the registers rather than 60 ps
-  before them; hold passes with few buffers on macro inputs (run 03).
+- The macro clocks lead the registers that feed them by 38.8 to 90.9 ps at SS
+  instead of about 60 ps. The enqueue-map macros at the west end of their row
+  have the least lead, and the grant-map macros nearest the tree's root the
+  most. At FF the leads are 14.1 to 61.9 ps. Hold passes at every corner, with
+  7 hold buffers on macro inputs.
 - Figures on paths through the SRAMs, power and IR drop are estimates, since
   the macros have a typical timing view only. Sign-off adds the
-  specification's macro power to the macros' own Liberty power.
+  specification's 4 mW and 5 mW for each macro to the macros' own Liberty
+  power, so the drop is judged at about twice the macro power that the
+  specification gives (213.5 mW against 108 mW).
+- The crossing FIFOs' reset handshake rests on simulation and a bounded
+  formal check of 60 steps. An unbounded attempt (property-directed
+  reachability) had not ended after an hour.
+- Three of the 30 mutants and five of the 20 in control logic survive the
+  bench; `tb/README.rst` lists them with what was found.
+- The sign-off command's DRC deck samples 105 of the die's 522 windows, and
+  its RTL check rests 481 of 47,820 compare points on random cycles.
 - The design is flat, so flat timing across a hierarchy does not apply.
 
 ## Using the repository
@@ -90,10 +121,11 @@ Open:
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the layout flow, stage by stage, into `build/voqm/` |
 | `make eco` | the ECO stage on the routed database |
 | `make views` | LEF, Liberty and SPEF per corner, and the routed netlist |
+| `make layout-picture` | `runs/layout.png`, drawn from the ECO layout |
 | `make check-targets`, `make check-flow`, `make kit-check` | the project's own checks of the placed and routed layout |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make bench` | the testbench through the sign-off command |
-| `make signoff` | the whole sign-off |
+| `make signoff` | the layout through the ECO stage, the project's own checks, then the whole sign-off command |
 | `.ci/run` | what CI runs, through `make ci` |
 
 The test command is `make ci`. `build/` may be a link to a folder elsewhere;
