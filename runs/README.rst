@@ -156,6 +156,15 @@ macros after synthesis, or the die area once placed.
      -
      - 0
      - SIGNOFF PASS, 29 checks passed
+   * - 14
+     - d52bfa5, clean checkout
+     - ``make signoff``: layout, own checks, whole sign-off
+     - +39.1 (sign-off)
+     - 0
+     - +5.9 (sign-off, FF)
+     -
+     - 0
+     - own checks passed; SIGNOFF PASS, 60 min 39 s
 
 ``signoff.csv`` holds the main figures that the sign-off command compares in
 its record check. The command itself writes it (``signoff run
@@ -165,5 +174,5 @@ Records: ``01-first-synthesis.rst``, ``02-first-placement.rst``,
 ``03-first-gds.rst``, ``04-placement-timing.rst``, ``05-power-grid.rst``,
 ``06-ci-clean-checkout.rst``, ``07-synthesis-margin-and-eco.rst``,
 ``08-function-checks.rst``, ``09-ci.rst``, ``10-whole-signoff.rst``,
-``11-ci.rst``, ``12-signoff-pass.rst`` (runs 12 and 13). The routed layout picture is ``layout.png``
+``11-ci.rst``, ``12-signoff-pass.rst`` (runs 12 and 13), ``14-make-signoff.rst``. The routed layout picture is ``layout.png``
 (run 10, after the ECO, drawn from its DEF by ``flow/picture.tcl``).

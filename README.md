@@ -13,7 +13,9 @@ north-east corner to the packet buffer controller.
 ![Routed layout](runs/layout.png)
 
 The block is signed off: the whole sign-off command gave SIGNOFF PASS on
-commit 207e107 (run 13). Each figure below names its run and commit, and
+commit 207e107 (run 13), and `make signoff` from a clean checkout of commit
+d52bfa5 rebuilt the layout, passed the project's own checks and gave SIGNOFF
+PASS again (run 14). Each figure below names its run and commit, and
 runs/README.rst keeps the table of runs. The layout of runs 10 to 13 is one
 ECO layout, built from the same flow inputs at commits 6e59d5f and 942ef53
 (the clean checkout of run 11) with the same DEF.
@@ -22,7 +24,7 @@ ECO layout, built from the same flow inputs at commits 6e59d5f and 942ef53
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off, whole command | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, 5 with nothing to judge | 13, 207e107 |
+| Sign-off, whole command | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, 5 with nothing to judge | 13, 207e107; 14, d52bfa5 |
 | tm_clk setup, sign-off, func at SS, TT, FF | 870 ps, slack >= 0 | +39.1, +209.1, +266.6 ps | 13, 207e107 |
 | Setup, sign-off, shift at SS | 10 ns, slack >= 0 | +670.8 ps | 13, 207e107 |
 | Hold, sign-off, func and shift at SS, TT, FF | >= 0 | +20.0, +9.6, +5.9 ps | 13, 207e107 |
@@ -82,7 +84,8 @@ Closed:
 - The layout flow from RTL to GDS on the L floorplan, with scan, clock trees,
   both corners, routing on M2 to M7, the ECO stage and the hand-off views.
 - The whole sign-off command, SIGNOFF PASS in both modes at SS, TT and FF
-  (run 13). `signoff/pending` holds no row.
+  (run 13), and `make signoff` from a clean checkout (run 14).
+  `signoff/pending` holds no row.
 - CI (`.ci/run`) from a clean checkout of commit 942ef53 with its own home
   folder: every check passed in 25 min 39 s (run 11).
 - The project's own checks: floorplan and scan targets, withdrawn macro, SLVT
