@@ -164,14 +164,14 @@ clock-report: cts
 	done
 	$(PYTHON) scripts/count_hold_buffers.py $(BUILD)/cts.def
 
-# The same on the routed layout with extracted wires
-clock-report-final: final
+# The same on the ECO stage's routed layout, which sign-off reads, with extracted wires
+clock-report-final: eco
 	@for corner in SS FF; do \
-	  KIT_PLATFORM=$(KIT_PLATFORM) CLOCK_DB=$(ORFS_RESULTS)/6_final.odb VOQM_SDC=$(SDC) CLOCK_CORNER=$$corner CLOCK_EXTRACT=1 \
+	  KIT_PLATFORM=$(KIT_PLATFORM) CLOCK_DB=$(ORFS_RESULTS)/7_eco.odb VOQM_SDC=$(SDC) CLOCK_CORNER=$$corner CLOCK_EXTRACT=1 \
 	    $(LAYOUT_RUN) scripts/report_clock.tcl > $(BUILD)/clock_final_$$corner.rpt 2>&1 || { tail -20 $(BUILD)/clock_final_$$corner.rpt; exit 1; }; \
 	  grep '^report_clock:' $(BUILD)/clock_final_$$corner.rpt; \
 	done
-	$(PYTHON) scripts/count_hold_buffers.py $(BUILD)/final.def
+	$(PYTHON) scripts/count_hold_buffers.py $(BUILD)/eco.def
 
 # Sign-off timing of the final layout
 signoff-timing: final

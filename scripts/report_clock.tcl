@@ -116,10 +116,11 @@ foreach clock {tm_clk fab_clk} {
     $clock [llength $port_times] $low $high $port_mean [expr {$high - $low}] $farthest]
 }
 
-# Report each macro's clock lead over the tm_clk registers that feed it
+# Report each macro's clock lead over the tm_clk registers that feed it, and its input hold
 # Fab_clk registers that reach a macro through the grant FIFO's read mux are left out.
 set macros 0
 set leads {}
+set hold_slacks {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -151,11 +152,13 @@ foreach inst [[ord::get_db_block] getInsts] {
     continue
   }
   set feeding_mean [expr {[tcl::mathop::+ {*}$feeding] / [llength $feeding]}]
+  set hold_slack [tcl::mathfunc::min {*}[lmap pin $data_pins {get_property $pin slack_min}]]
+  lappend hold_slacks $hold_slack
   foreach pin $clock_pins {
     set lead [expr {$feeding_mean - [middle_arrival $pin]}]
     lappend leads $lead
-    puts [format "report_clock: macro %-48s %-5s %6.1f ps, %4d feeding registers at %6.1f ps, lead %5.1f ps" \
-      [get_full_name $cell] [get_property $pin lib_pin_name] [middle_arrival $pin] [llength $feeding] $feeding_mean $lead]
+    puts [format "report_clock: macro %-48s %-5s %6.1f ps, %4d feeding registers at %6.1f ps, lead %5.1f ps, input hold slack %6.1f ps" \
+      [get_full_name $cell] [get_property $pin lib_pin_name] [middle_arrival $pin] [llength $feeding] $feeding_mean $lead $hold_slack]
   }
 }
 if {$macros == 0} {
@@ -164,6 +167,8 @@ if {$macros == 0} {
 } else {
   puts [format "report_clock: macro clock lead over the feeding registers %.1f to %.1f ps at %d pins of %d macros" \
     [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] [llength $leads] $macros]
+  puts [format "report_clock: macro input hold slack %.1f to %.1f ps at %s" \
+    [tcl::mathfunc::min {*}$hold_slacks] [tcl::mathfunc::max {*}$hold_slacks] $corner]
 }
 
 report_clock_skew
