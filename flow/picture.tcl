@@ -8,13 +8,15 @@ read_lef $kit/lef/fakeram_256x64.lef
 read_lef $kit/lef/fakeregfile_128x64.lef
 read_def $::env(PICTURE_DEF)
 
-# Drop the power grid from this session, so cells and macros show
-foreach net [[ord::get_db_block] getNets] {
-  foreach wire [$net getSWires] {
-    odb::dbSWire_destroy $wire
-  }
+# Show the floorplan: macros, cells, the notch and the pins, without wires
+set options {}
+foreach {control value} {
+  "Shape Types/Routing/*" false "Nets/Power" false "Nets/Ground" false
+  "Instances/Physical/*" false "Misc/Instances/*" false "Misc/Scale bar" true
+} {
+  lappend options -display_option [list $control $value]
 }
-save_image -width 1400 [file normalize $::env(PICTURE_PNG)]
+save_image -width 1400 {*}$options [file normalize $::env(PICTURE_PNG)]
 if {![file exists $::env(PICTURE_PNG)]} {
   error "picture: no image written"
 }
