@@ -6,6 +6,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 include kit/kit.mk
 include flow/flow.mk
+include flow/handoff.mk
 include model/model.mk
 include scripts/checks.mk
 
@@ -27,9 +28,9 @@ ci:
 	bash .ci/checks.sh
 
 # Whole sign-off
-# The layout is built through the ECO stage, the project's own checks run first, and the
-# sign-off command last, so that every failure is seen in one pass.
-signoff: eco
+# The layout is built through the ECO stage and the hand-off views, the project's own checks
+# run first, and the sign-off command last, so that every failure is seen in one pass.
+signoff: handoff
 	$(MAKE) --no-print-directory check-flow check-targets kit-check scan-shift four-state equiv clock-report-final
 	python3 flow/vt_share.py $(BUILD)/eco.v
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/voqm

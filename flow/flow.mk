@@ -26,7 +26,7 @@ ROUTE_INPUTS := $(BUILD)/cts.stamp flow/global_route_setup.tcl flow/global_route
                 tools/route_finish.tcl
 FINAL_INPUTS := $(BUILD)/route.stamp flow/final_setup.tcl
 
-.PHONY: synth floorplan place cts route final eco views clock-report clock-report-final signoff-timing \
+.PHONY: synth floorplan place cts route final eco clock-report clock-report-final signoff-timing \
         signoff-layout-timing picture picture-final layout-picture timing-place timing-stages check-targets
 
 # Synthesis
@@ -134,26 +134,6 @@ MERGE_GDS = KLAYOUT_CMD=$$(command -v klayout) GDS_ALLOW_EMPTY='fake.*' $(FLOW_H
   -rd in_files="$(KIT_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT_PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds" \
   -rd seal_file="" -rd tech_file=$(ORFS_WORK)/objects/asap7/$(DESIGN)/base/klayout.lyt -rd layer_map= \
   -r $(FLOW_HOME)/util/def2stream.py
-
-# Hand-off views: abstract, Liberty and SPEF for each corner, routed netlist and constraints
-# Each corner is written in a session of its own, from constraints without port drivers.
-VIEWS := $(BUILD)/views
-VIEW_INPUTS := $(BUILD)/final.stamp flow/views.tcl $(SDC)
-views: final
-	@if $(STAMP) fresh $(VIEWS)/views.stamp $(VIEW_INPUTS); then \
-	  echo "views: up to date"; \
-	else \
-	  mkdir -p $(VIEWS) && \
-	  grep -v '^set_driving_cell' $(SDC) > $(VIEWS)/voqm_views.sdc && \
-	  cp $(SDC) $(VIEWS)/voqm.sdc && \
-	  for corner in SS TT FF; do \
-	    KIT_PLATFORM=$(KIT_PLATFORM) VIEW_DB=$(ORFS_RESULTS)/6_final.odb VIEW_SDC=$(VIEWS)/voqm_views.sdc \
-	    VIEW_CORNER=$$corner VIEW_DIR=$(abspath $(VIEWS)) $(LAYOUT_RUN) flow/views.tcl > $(VIEWS)/views_$$corner.log 2>&1 \
-	      || { tail -20 $(VIEWS)/views_$$corner.log; exit 1; }; \
-	    grep '^views:' $(VIEWS)/views_$$corner.log; \
-	  done && \
-	  $(STAMP) save $(VIEWS)/views.stamp $(VIEW_INPUTS); \
-	fi
 
 # Skew and insertion delay at the port registers, and the hold buffer count, after the tree
 clock-report: cts

@@ -1,6 +1,5 @@
-# Hand-off views for one corner
+# Timing views of the routed block at one corner
 
-# Check the inputs
 foreach name {KIT_PLATFORM VIEW_DB VIEW_SDC VIEW_CORNER VIEW_DIR} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "views: $name is not set"
@@ -14,6 +13,9 @@ foreach path [list $::env(VIEW_DB) $::env(VIEW_SDC)] {
 set kit $::env(KIT_PLATFORM)
 set corner $::env(VIEW_CORNER)
 set out $::env(VIEW_DIR)
+if {[info exists ::env(THREADS)]} {
+  set_thread_count $::env(THREADS)
+}
 
 # Read one corner alone
 # With several corners loaded, the fast view takes the slow clock-to-output.
@@ -28,11 +30,6 @@ read_liberty $kit/lib/NLDM/fakeram_256x64.lib
 read_liberty $kit/lib/NLDM/fakeregfile_128x64.lib
 read_db $::env(VIEW_DB)
 
-# Read the constraints without port drivers
-# A driving cell on the clock port is counted into every arc of the model.
-set ::clock_tree_built 1
-read_sdc $::env(VIEW_SDC)
-
 # Extract the routed wires
 # ASAP7 has one set of extraction rules, so the SPEF is the same at every corner. Timing
 # sees the extracted wires only once the SPEF is read back.
@@ -40,14 +37,11 @@ extract_parasitics -ext_model_file $kit/rcx_patterns.rules
 write_spef $out/voqm_$corner.spef
 read_spef $out/voqm_$corner.spef
 
-# Write the timing model without the clock's source latency
-set_propagated_clock [all_clocks]
-set_clock_latency -source 0 [all_clocks]
-write_timing_model $out/voqm_$corner.lib
+# Read the constraints without port drivers
+# A driving cell on the clock port is counted into every arc of the model.
+set ::clock_tree_built 1
+read_sdc $::env(VIEW_SDC)
 
-# Write the abstract and the netlist once
-if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $out/voqm.lef
-  write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $out/voqm.v
-}
+# Write the timing model
+write_timing_model -library_name voqm_$corner $out/voqm_$corner.lib
 puts "views: $corner written to $out"
