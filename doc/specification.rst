@@ -126,6 +126,12 @@ read in parallel in no cycle and a lookup reads one macro. The eight-way select
 of the macro's word and the four-way entry select take the cycle after the
 read, beside the macro row, which keeps both latency bounds.
 
+The memory map (``doc/memory_map.csv``) gives each of the 25 macro instances
+with its copy, bank, the pair or queue bits that select it, its row and entry
+bits, its word layout, and its place and orientation in the routed layout.
+``make handoff`` writes it from the ECO database, and sign-off holds the
+committed table equal to the one built.
+
 ``make kit`` builds a run-time copy of the kit without any view of the
 withdrawn macro, and every flow step reads that copy. A check fails when the
 name appears in a kit view or a netlist.

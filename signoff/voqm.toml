@@ -15,6 +15,15 @@ sdc = ["constraints/voqm.sdc"]
 name = "shift"
 sdc = ["constraints/voqm.sdc"]
 
+# Hand-off tables, written from the ECO database by make handoff
+[[rebuilt]]
+committed = "doc/pin_order.csv"
+built = "build/handoff/pin_order.csv"
+
+[[rebuilt]]
+committed = "doc/memory_map.csv"
+built = "build/handoff/memory_map.csv"
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["rtl/models/fakeram_256x64.v"]
