@@ -15,7 +15,7 @@ HANDOFF_INPUTS := $(BUILD)/eco.stamp $(sort $(SDC_FUNC) $(SDC_SHIFT)) flow/hando
                   flow/view_abstract.tcl scripts/check_lef.py scripts/pin_order.tcl scripts/memory_map.tcl \
                   scripts/handoff_files.sh
 
-.PHONY: handoff
+.PHONY: handoff test-handoff
 
 handoff: eco
 	@if $(STAMP) fresh $(VIEWS)/handoff.stamp $(HANDOFF_INPUTS); then \
@@ -49,3 +49,6 @@ handoff: eco
 	  $(STAMP) save $(VIEWS)/handoff.stamp $(HANDOFF_INPUTS); \
 	fi
 
+# The abstract check on planted faults
+test-handoff: handoff
+	bash tests/test_check_lef.sh
