@@ -15,7 +15,7 @@ HANDOFF_INPUTS := $(BUILD)/eco.stamp $(sort $(SDC_FUNC) $(SDC_SHIFT)) flow/hando
                   flow/view_abstract.tcl scripts/check_lef.py scripts/pin_order.tcl scripts/memory_map.tcl \
                   scripts/handoff_files.sh
 
-.PHONY: handoff test-handoff
+.PHONY: handoff handoff-load test-handoff
 
 handoff: eco
 	@if $(STAMP) fresh $(VIEWS)/handoff.stamp $(HANDOFF_INPUTS); then \
@@ -48,6 +48,10 @@ handoff: eco
 	  bash scripts/handoff_files.sh $(HANDOFF) && \
 	  $(STAMP) save $(VIEWS)/handoff.stamp $(HANDOFF_INPUTS); \
 	fi
+
+# Load each view once in a fresh session of the tool that reads it
+handoff-load: handoff
+	KIT_PLATFORM=$(KIT_PLATFORM) LAYOUT_RUN="$(LAYOUT_RUN)" bash scripts/load_views.sh $(HANDOFF)
 
 # The abstract check on planted faults
 test-handoff: handoff
