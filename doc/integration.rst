@@ -1,72 +1,271 @@
 Integration notes
 =================
 
-These notes are for the chip team that places eight ``voqm`` instances, one
-for each ingress port group. The block is delivered flat, as one hardened
-level, with the views listed below.
+``voqm`` is delivered as one flat hardened block. The chip carries eight
+instances, one for each ingress port group. The block is an L: a bounding box
+of 281.88 x 176.04 um less a notch of 112.75 x 70.47 um at the north-east
+corner, which the packet buffer controller takes. Every view below is written
+from the layout after the ECO stage, which is the layout that sign-off judges.
 
 Hand-off views
 --------------
 
+``make handoff`` writes every view into ``build/handoff/``, together with
+``files.csv``, which gives each file's size, SHA-256 checksum and content. It
+builds the layout through the ECO stage first where that is not up to date,
+and ``make signoff`` runs it before the sign-off command. From a checkout of
+the repository:
+
+.. code-block:: sh
+
+   make handoff THREADS=8
+   make handoff-load
+   make test-handoff
+
+``build/`` may be a link to a folder elsewhere. The logs of each session are
+kept in ``build/voqm/views/``.
+
 .. list-table::
    :header-rows: 1
+   :widths: 30 30 40
 
    * - View
-     - Made by
-   * - GDS
-     - ``make gds``
+     - File in ``build/handoff/``
+     - Written by
+   * - GDS, standard cells merged
+     - ``voqm.gds``
+     - the ECO stage, copied
+   * - Routed database
+     - ``voqm.odb``
+     - the ECO stage, copied. Only the place-and-route tool of ``tools/README.rst`` reads it
+   * - Routed design as DEF, with the notch obstructions
+     - ``voqm.def``
+     - the ECO stage, copied
    * - LEF abstract
-     - ``make views``
-   * - Liberty timing views, one per corner (SS, TT, FF)
-     - ``make views``, one session for each corner
-   * - Netlist after routing
-     - ``make views``
-   * - SPEF, one per corner
-     - ``make views``
-   * - Constraints by mode
-     - ``constraints/``
+     - ``voqm.lef``
+     - ``flow/view_abstract.tcl``, checked by ``scripts/check_lef.py``
+   * - Netlist after the ECO, without fill, decap and tap cells
+     - ``voqm.v``
+     - the ECO stage, copied
+   * - Liberty timing models at SS, TT and FF, functional mode
+     - ``voqm_SS.lib``, ``voqm_TT.lib``, ``voqm_FF.lib``
+     - ``flow/views.tcl``, one session for each corner
+   * - SPEF at SS, TT and FF
+     - ``voqm_SS.spef``, ``voqm_TT.spef``, ``voqm_FF.spef``
+     - ``flow/views.tcl``
+   * - Constraints of functional mode and of scan shift
+     - ``voqm_func.sdc``, ``voqm_shift.sdc``
+     - ``flow/view_sdc.tcl``
    * - Pin order
-     - ``flow/pins.tcl`` and the LEF
+     - ``pin_order.csv``
+     - ``scripts/pin_order.tcl``, committed as ``doc/pin_order.csv``
    * - Rebanked memory map
-     - *Juazeiro-VOQM specification*, section Memories
+     - ``memory_map.csv``
+     - ``scripts/memory_map.tcl``, committed as ``doc/memory_map.csv``
 
-Placing the block
------------------
+The constraints are written back by the timer after it has read the project's
+constraints on the routed block, so they name only ports, pins, cells and
+numbers. They read without the project's environment variables and without
+the sign-off installation. Each port delay refers to the clock pin of one port
+register whose clock arrives at the mean of all of them (``-reference_pin``).
 
-The block is an L. The packet buffer controller sits in the notch at the
-north-east corner. The descriptor and enqueue ports face it on the notch's
-vertical edge, the dequeue ports on its horizontal edge. The fabric credit
-link leaves on the west edge and AHB-Lite and scan on the south edge. The
-notch is blocked for placement and routing on every layer inside the block, so
-you can route the packet buffer controller's own nets over it only at the top
-level above M9.
+Each timing model is written in a session of its own with one corner loaded,
+from the functional constraints less their ``set_driving_cell`` lines, because
+a driving cell on the clock port would be counted into every arc. The timer
+warns that the models leave out the exceptions given with ``-to`` or
+``-through``, which are the bounds between the two clocks and on the Gray
+pointers. Without them a model is tighter than the block, never looser. ASAP7 has one set of extraction rules, so the three SPEF files
+carry the same parasitics. The committed pin order and memory map must equal
+the built ones, which sign-off checks.
 
-Supplies enter on the block's M9 straps. Place bumps or the chip's M9 mesh so
-that every strap is fed. The block's own static drop is held to 3% of the
-supply. The chip's drop adds to it, so share out the chip-level budget
-accordingly.
+``make handoff-load`` loads each view once in a fresh session of the tool that
+reads it, and fails when a view does not load or a tool warns while it loads.
+The Liberty, netlist, constraints and SPEF go into the timer (OpenSTA), the
+LEF and DEF into OpenROAD, the database into the place-and-route tool and the
+GDS into KLayout. ``make test-handoff`` shows that the abstract check fails on
+planted faults.
 
-Clocks and resets
------------------
+Outline and pins
+----------------
 
-``tm_clk`` and ``fab_clk`` are asynchronous. Drive ``tm_clk`` from the pin near
-the notch's inner corner. Hold each reset low for at least 8 cycles of its own
-clock while both clocks run. The fabric's end of the credit link must share
-``fab_rst_n``, because both ends restart their link credits from their reset
-values. The fabric must echo in each grant the epoch of the pair's latest
-request and answer every request within 16 hold-off periods.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 10 10
+
+   * - Edge
+     - Interfaces
+     - Layer
+     - Pins
+   * - notch west (x = 169.128 um)
+     - descriptor in, enqueue command out, ``tm_clk`` and ``tm_rst_n`` next to the inner corner
+     - M4
+     - 150
+   * - notch south (y = 105.570 um)
+     - dequeue command out
+     - M5
+     - 42
+   * - west
+     - fabric credit link, ``fab_clk`` and ``fab_rst_n``
+     - M4
+     - 70
+   * - south
+     - scan, then AHB-Lite at the east end
+     - M5
+     - 119
+
+``doc/pin_order.csv`` gives every signal port with its direction, interface,
+edge, layer and the centre of its pin in um, counter-clockwise from the
+south-west corner. Each pin is 0.024 x 0.2 um and touches its edge.
+
+The abstract is a rectangle, because the kit's technology LEF has no overlap
+layer for a rectilinear outline. A floorplan that puts the packet buffer
+controller in the notch must allow that overlap itself, and its cells and
+wires there stand on the block's obstructions.
+
+Blockages by layer
+------------------
+
+Inside the block the notch holds no cell, wire or via. The abstract carries
+the obstructions below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Layers
+     - Obstruction in the abstract
+   * - M1 to M9
+     - the whole bounding box, notch included. The block routes signals on M2 to M7, and M8 and M9 carry its power grid
+   * - V0 to V9, Pad
+     - the notch only, from (169.208, 105.650) um to the north-east corner. The obstruction stands 80 nm inside the notch, so that the rails and pins on its edges keep their spacing
+   * - LVTN, LVTP, SLVTN, SLVTP
+     - the whole bounding box
+
+``scripts/check_lef.py`` checks, at each ``make handoff``, that the abstract
+blocks the notch on every routing and cut layer of the kit, carries every
+obstruction of the layout, puts every signal pin on one of the four edges, and
+has both supply pins on M9.
+
+Power
+-----
+
+``VDD`` and ``VSS`` are the block's M9 straps, 26 of each, 1.6 um wide on a
+10.8 um pitch, ``VDD`` from x = 7.48 um and ``VSS`` from x = 4.28 um. They run
+from y = 1.071 um to 174.969 um west of the notch line and to 104.65 um below
+the notch. Feed every strap from above through V9, which the abstract leaves
+open outside the notch, by bumps on the straps or by the chip's mesh.
+
+Sign-off's static analysis takes every strap as an ideal supply over its whole
+shape. On that basis the drop is 1.328% on ``VDD`` and 1.288% on ``VSS`` (run 13),
+against the specification's 3%, which is the block's share of the IR-drop
+budget. The chip's own drop from its bumps to the straps adds to the block's,
+so the chip's share must be set with the block's 3% taken out. The block
+draws 245.8 mW at TT on the testbench workload (run 13), 213.5 mW of it in the
+macros, so eight instances draw about 2.0 W.
 
 Timing at the boundary
 ----------------------
 
-Port budgets are counted from the mean clock arrival at the port registers:
-350 ps for the packet buffer ports, 480 ps for the fabric link and 625 ps for
-AHB-Lite, with a minimum delay of 0 ps on every port. Every port is driven by a
-register or drives one register directly.
+Every port is driven by a register or drives one register directly, and every
+budget is the delay outside the block, counted from the mean arrival of the
+port's clock at the block's port registers. The chip times its side against
+the Liberty models, whose arcs include the block's clock insertion (at SS,
+``tm_clk`` reaches its 302 port registers 204.1 to 238.2 ps after the clock
+pin, 214.7 ps on average, run 14).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 14 14
+
+   * - Ports
+     - Clock
+     - Maximum (ps)
+     - Minimum (ps)
+   * - ``desc_*``, ``enq_*``, ``deq_*``, ``tm_rst_n``
+     - ``tm_clk``
+     - 350
+     - 0
+   * - ``fab_grant_*``, ``fab_req_*``, ``fab_rst_n``
+     - ``fab_clk``
+     - 480
+     - 0
+   * - ``ahb_*``
+     - ``fab_clk``
+     - 625
+     - 0
+   * - ``scan_in[13:0]``, ``scan_out[13:0]``
+     - ``tm_clk``
+     - 350
+     - 0
+   * - ``scan_in[15:14]``, ``scan_out[15:14]``
+     - ``fab_clk``
+     - 350
+     - 0
+   * - ``scan_en``
+     - both
+     - 350
+     - 0
+
+Every input, the clocks included, is driven by ``BUFx4_ASAP7_75t_L``, and
+every output drives 4 fF. ``tm_clk`` has a period of 870 ps and ``fab_clk``
+1,250 ps in functional mode, both 10 ns in scan shift. The clocks are
+asynchronous to each other, and every crossing lies inside the block.
+
+The figures below rest on the macros' single typical timing view and are
+estimates: slack on paths into and out of the macros, and the macros' hold
+margin (the constraints derate the macros by 10% where the cells get 5%), the
+power above and the IR drop that follows from it. The timing models' port
+arcs start and end at registers and pass through no macro.
+
+Clocks and resets
+-----------------
+
+Drive ``tm_clk`` into its pin next to the notch's inner corner and ``fab_clk``
+into its pin on the west edge. At power-up:
+
+1. Start both clocks and assert ``tm_rst_n`` and ``fab_rst_n`` together.
+2. Hold both low for at least 8 cycles of the slower clock.
+3. Release them. The fabric's end of the credit link shares ``fab_rst_n`` and
+   must send no grant and no request-link credit before the 6th rising edge
+   of ``fab_clk`` after the release.
+4. Wait until ``desc_ready`` rises, a little over 512 ``tm_clk`` cycles after
+   the release, while the memories are initialized. Bit 0 of ``STATUS``
+   (0x020) shows the same over AHB-Lite.
+
+Either reset may later be asserted alone, for at least 8 cycles of its own
+clock, while both clocks run. What each reset alone loses is given in the
+*Juazeiro-VOQM interface*, section Resets.
 
 Test
 ----
 
-The block has 16 scan chains. Chains 0 to 13 are clocked by ``tm_clk`` and 14
-and 15 by ``fab_clk``. ``scan_en`` is held at 0 in functional operation and at 1
-in shift, at 100 MHz on both clocks.
+Scan uses ``scan_en``, ``scan_in[15:0]`` and ``scan_out[15:0]`` on the south
+edge. Hold ``scan_en`` at 0 in functional operation and at 1 to shift, at
+100 MHz on both clocks. Every flop is a scan flop, and the ICG cells take
+``scan_en`` as their test enable. The ASAP7 scan flop has only an inverted
+output, so each flop inverts the bit it passes on, and your pattern must
+allow for the inversions of each chain. ``make scan-shift`` traces every
+chain with its inversions through the netlist and shifts a pattern through
+it.
+
+.. list-table:: Scan chains of the layout of runs 10 to 14
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+   * - 0
+     - ``tm_clk``
+     - 1,002
+   * - 1 to 13
+     - ``tm_clk``
+     - 1,003 each
+   * - 14
+     - ``fab_clk``
+     - 510
+   * - 15
+     - ``fab_clk``
+     - 511
+
+The 15,062 flops are stitched by place after the first global placement, so
+the chain lengths and orders follow the layout and are rebuilt with it.

@@ -123,12 +123,13 @@ Open:
 | `make kit` | run-time copy of the ASAP7 platform without the withdrawn `fakeram_256x128` |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the layout flow, stage by stage, into `build/voqm/` |
 | `make eco` | the ECO stage on the routed database |
-| `make views` | LEF, Liberty and SPEF per corner, and the routed netlist |
+| `make handoff` | every hand-off view from the ECO layout into `build/handoff/`, with a file list |
+| `make handoff-load` | each hand-off view loaded once in a fresh session of its tool |
 | `make layout-picture` | `runs/layout.png`, drawn from the ECO layout |
 | `make check-targets`, `make check-flow`, `make kit-check` | the project's own checks of the placed and routed layout |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make bench` | the testbench through the sign-off command |
-| `make signoff` | the layout through the ECO stage, the project's own checks, then the whole sign-off command |
+| `make signoff` | the layout through the ECO stage and the hand-off views, the project's own checks, then the whole sign-off command |
 | `.ci/run` | what CI runs, through `make ci` |
 
 The test command is `make ci`. `build/` may be a link to a folder elsewhere;
@@ -147,7 +148,9 @@ equivalence.
   floorplan and clocking
 - `doc/interface.rst`: ports, message formats, registers, resets and the
   outcome of requests that meet
-- `doc/integration.rst`: notes for the chip team
+- `doc/integration.rst`: notes for the chip team, with the hand-off views
+- `doc/pin_order.csv`, `doc/memory_map.csv`: the pin order and the rebanked
+  memory map, written from the ECO layout by `make handoff`
 - `doc/design_review.rst`: the review of the plan and what covers each finding
 - `doc/models.rst`: the protocol models
 - `runs/`: the table of runs and a record of each run that decided something
