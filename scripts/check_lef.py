@@ -93,6 +93,11 @@ def covers(outer, inner):
             and outer[2] >= inner[2] - TOLERANCE and outer[3] >= inner[3] - TOLERANCE)
 
 
+def overlaps(first, second):
+    return (first[0] < second[2] - TOLERANCE and second[0] < first[2] - TOLERANCE
+            and first[1] < second[3] - TOLERANCE and second[1] < first[3] - TOLERANCE)
+
+
 def edge_of(box, die, notch):
     x0, y0, x1, y1 = box
     if abs(x0 - die[0]) < TOLERANCE and y0 >= die[1] and y1 <= die[3]:
@@ -181,6 +186,14 @@ def main():
             if covers(notch, box) and box[1] > notch[1] + TOLERANCE:
                 failures += fail(f"pin {name} has a strap inside the notch at {box}")
         print(f"check_lef: {name}: {len(pin['shapes'])} straps on {args.supply_layer}")
+
+        # Keep the layers above the straps open over them, so that the chip can feed them
+        above = list(layers)[list(layers).index(args.supply_layer) + 1:]
+        for layer in above:
+            for _, box in pin["shapes"]:
+                if any(overlaps(outer, box) for outer in obstructions.get(layer, [])):
+                    failures += fail(f"{layer} is blocked over the {name} strap at {box}")
+                    break
 
     if failures:
         print(f"check_lef: {failures} faults")

@@ -54,6 +54,11 @@ echo "test_check_lef: supply straps on M8"
 awk '/^  PIN VDD$/ { supply = 1 } supply && /LAYER M9/ { sub(/M9/, "M8"); supply = 0 } { print }' "$lef" > "$scratch/low_supply.lef"
 expect 1 "pin VDD has .* on \['M8'\]" "$scratch/low_supply.lef"
 
+# Block Pad over the whole box, as the tool's own abstract does
+echo "test_check_lef: Pad blocked over the supply straps"
+awk '/^    LAYER Pad ;/ { print; getline; print "     RECT  0 0 281.88 176.04 ;"; next } { print }' "$lef" > "$scratch/pad_blocked.lef"
+expect 1 "Pad is blocked over the VDD strap" "$scratch/pad_blocked.lef"
+
 if [ "$failures" -ne 0 ]; then
   echo "test_check_lef: $failures case(s) failed"
   exit 1
