@@ -143,8 +143,8 @@ the obstructions below.
 
 ``scripts/check_lef.py`` checks, at each ``make handoff``, that the abstract
 blocks the notch on every routing and cut layer of the kit, carries every
-obstruction of the layout, puts every signal pin on one of the four edges, and
-has both supply pins on M9.
+obstruction of the layout, puts every signal pin on one of the four edges, has
+both supply pins on M9, and leaves V9 and Pad open over them.
 
 Power
 -----
@@ -159,15 +159,15 @@ Sign-off's static analysis takes every strap as an ideal supply over its whole
 shape. On that basis the drop is 1.328% on ``VDD`` and 1.288% on ``VSS`` (run 13),
 against the specification's 3%, which is the block's share of the IR-drop
 budget. The chip's own drop from its bumps to the straps adds to the block's,
-so the chip's share must be set with the block's 3% taken out. The block
-draws 245.8 mW at TT on the testbench workload (run 13), 213.5 mW of it in the
-macros, so eight instances draw about 2.0 W.
+so the chip's budget must leave the block its 3%. The block draws 245.8 mW at
+TT on the testbench workload (run 13), 213.5 mW of it in the macros, so eight
+instances draw about 2.0 W.
 
 Timing at the boundary
 ----------------------
 
-Every port is driven by a register or drives one register directly, and every
-budget is the delay outside the block, counted from the mean arrival of the
+Every functional input is sampled by a register and every output comes from
+one. Every budget is the delay outside the block, counted from the mean arrival of the
 port's clock at the block's port registers. The chip times its side against
 the Liberty models, whose arcs include the block's clock insertion (at SS,
 ``tm_clk`` reaches its 302 port registers 204.1 to 238.2 ps after the clock
@@ -211,12 +211,6 @@ every output drives 4 fF. ``tm_clk`` has a period of 870 ps and ``fab_clk``
 1,250 ps in functional mode, both 10 ns in scan shift. The clocks are
 asynchronous to each other, and every crossing lies inside the block.
 
-The figures below rest on the macros' single typical timing view and are
-estimates: slack on paths into and out of the macros, and the macros' hold
-margin (the constraints derate the macros by 10% where the cells get 5%), the
-power above and the IR drop that follows from it. The timing models' port
-arcs start and end at registers and pass through no macro.
-
 Clocks and resets
 -----------------
 
@@ -243,29 +237,45 @@ Scan uses ``scan_en``, ``scan_in[15:0]`` and ``scan_out[15:0]`` on the south
 edge. Hold ``scan_en`` at 0 in functional operation and at 1 to shift, at
 100 MHz on both clocks. Every flop is a scan flop, and the ICG cells take
 ``scan_en`` as their test enable. The ASAP7 scan flop has only an inverted
-output, so each flop inverts the bit it passes on, and your pattern must
-allow for the inversions of each chain. ``make scan-shift`` traces every
-chain with its inversions through the netlist and shifts a pattern through
-it.
+output, so a chain with an odd number of flops delivers its bits inverted at
+``scan_out``. ``make scan-shift`` traces every chain through the netlist after
+the ECO and shifts a pattern through it.
 
-.. list-table:: Scan chains of the layout of runs 10 to 14
+.. list-table:: Scan chains of the layout of runs 10 to 14, traced by ``make scan-shift`` in run 15
    :header-rows: 1
 
    * - Chain
      - Clock
      - Flops
+     - Inverted at ``scan_out``
    * - 0
      - ``tm_clk``
      - 1,002
+     - no
    * - 1 to 13
      - ``tm_clk``
      - 1,003 each
+     - yes
    * - 14
      - ``fab_clk``
      - 510
+     - no
    * - 15
      - ``fab_clk``
      - 511
+     - yes
 
 The 15,062 flops are stitched by place after the first global placement, so
 the chain lengths and orders follow the layout and are rebuilt with it.
+
+Estimates
+---------
+
+The macros have a single typical timing and power view, so these figures are
+estimates: slack on paths into and out of the 25 macros and their hold margin
+(the constraints derate the macros by 10% where the cells get 5%), the power
+of the workload, and the IR drop that follows from it. Sign-off adds the
+specification's 4 mW for each single-port macro and 5 mW for each 1R1W macro
+to the macros' own power, so the drop is judged at 213.5 mW of macro power
+against the 108 mW that the specification gives. The timing models' port arcs
+start and end at registers and pass through no macro.

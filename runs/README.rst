@@ -165,6 +165,15 @@ macros after synthesis, or the die area once placed.
      -
      - 0
      - own checks passed; SIGNOFF PASS, 60 min 39 s
+   * - 15
+     - 94e22e2, clean clone, layout of run 14
+     - hand-off views from the ECO layout, loaded once each
+     - +31.9 (timer on the views)
+     - 0
+     - +7.3 (timer on the views, FF)
+     -
+     - 0
+     - 15 views, every one loaded; tables equal the committed ones
 
 ``signoff.csv`` holds the main figures that the sign-off command compares in
 its record check. The command itself writes it (``signoff run
@@ -174,5 +183,6 @@ Records: ``01-first-synthesis.rst``, ``02-first-placement.rst``,
 ``03-first-gds.rst``, ``04-placement-timing.rst``, ``05-power-grid.rst``,
 ``06-ci-clean-checkout.rst``, ``07-synthesis-margin-and-eco.rst``,
 ``08-function-checks.rst``, ``09-ci.rst``, ``10-whole-signoff.rst``,
-``11-ci.rst``, ``12-signoff-pass.rst`` (runs 12 and 13), ``14-make-signoff.rst``. The routed layout picture is ``layout.png``
+``11-ci.rst``, ``12-signoff-pass.rst`` (runs 12 and 13), ``14-make-signoff.rst``,
+``15-handoff.rst``. The routed layout picture is ``layout.png``
 (run 10, after the ECO, drawn from its DEF by ``flow/picture.tcl``).
