@@ -400,13 +400,28 @@ frozen figures are in the README.
    * - Lower band, west edge
      - fabric link and crossing FIFOs
    * - Lower band, east of about x = 110 um and under the notch
-     - grant resolve beside the binder near the notch's inner corner, the eight queue-state macros with their bank pipelines, the reverse map, and both command queues next to their pins
-   * - South edge, east end
-     - AHB-Lite slave, registers and counters
+     - grant resolve beside the binder near the notch's inner corner, the eight queue-state macros in one row with their bank pipelines above and below it, and both command queues next to their pins
+   * - South-east corner
+     - the reverse map, flush with the south and east edges, pins facing west
 
 Each region is sized for at most 65% standard-cell density at placement. The
 ``fakeram`` pins lie on the macros' west edges on M4, so a row uses R0 and MY
 only. Channels between macros are kept free of standard cells.
+
+Two rules keep global routing within capacity. First, nothing blocks the band
+below the state row where it meets the notch line, because every path between
+the west arm and the banks crosses that line under the notch. The reverse map
+therefore stands in the south-east corner, at the far end of the band, and the
+state row opens with an R0 macro whose pins face west into the cells, followed
+by three facing pairs and an MY macro whose pins face a channel along the east
+edge. That edge channel has rows and takes cells. Second, the entry selects of
+a map row's eight macros and its bank select meet at the row's centre, so
+global placement holds the cells beside each row's centre to 40% (40 x 30 um
+below the enqueue row and 80 x 40 um above the grant row), and aims its cell
+inflation at 85% of the routing capacity.
+Detailed placement no longer sees these limits. The AHB-Lite logic is placed
+where its connections take it, and its pins stay on the south edge clear of
+the reverse map.
 
 .. list-table:: Pins
    :header-rows: 1

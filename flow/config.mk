@@ -44,7 +44,11 @@ export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 # Placement
 export PLACE_DENSITY = 0.60
 export TNS_END_PERCENT = 100
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_done.tcl
+
+# Inflate cells where global routes would fill more than 85% of the tracks
+# At the default aim of 100%, scattered gcell edges stayed over capacity at global route.
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.85
 
 # Clock tree
 # Repair waits for the hook, which reads the constraints again once the port budgets can

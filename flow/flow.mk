@@ -20,7 +20,7 @@ ORFS = $(LAYOUT_MAKE) DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(ORFS_W
 
 FLOORPLAN_INPUTS := $(BUILD)/synth.v $(SDC) $(FLOW_CONFIG) flow/notch.tcl flow/outline.tcl flow/floorplan.tcl \
                     flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl
-PLACE_INPUTS := $(BUILD)/floorplan.stamp $(wildcard flow/scan_stitch.tcl)
+PLACE_INPUTS := $(BUILD)/floorplan.stamp flow/scan_stitch.tcl flow/global_place_done.tcl
 CTS_INPUTS := $(BUILD)/place.stamp flow/cts_setup.tcl flow/cts.tcl flow/macro_taps.tcl
 ROUTE_INPUTS := $(BUILD)/cts.stamp flow/global_route_setup.tcl flow/global_route_report.tcl flow/congestion_map.py \
                 tools/route_finish.tcl
@@ -85,7 +85,8 @@ route: cts
 	else \
 	  $(ORFS) do-route && \
 	  DEF_FROM=$(ORFS_RESULTS)/5_route.odb DEF_TO=$(BUILD)/route.def $(LAYOUT_RUN) flow/write_def.tcl && \
-	  grep '^global route:' $(ORFS_LOGS)/5_1_grt.log && \
+	  grep '^global route:' $(ORFS_LOGS)/5_1_grt.log | tee $(BUILD)/global_route.txt && \
+	  grep -A11 'Final congestion report' $(ORFS_LOGS)/5_1_grt.log | tail -n +2 | tee -a $(BUILD)/global_route.txt && \
 	  $(PYTHON) flow/congestion_map.py --def $(BUILD)/cts.def --congestion $(ORFS_REPORTS)/congestion.rpt \
 	    --lef $(KIT_PLATFORM)/lef/fakeram_256x64.lef $(KIT_PLATFORM)/lef/fakeregfile_128x64.lef \
 	    --out $(BUILD)/congestion.png && \
@@ -209,7 +210,8 @@ timing-eco: eco
 	  $(LAYOUT_RUN) flow/report_timing.tcl > $(BUILD)/timing_eco.rpt 2>&1 || { tail -20 $(BUILD)/timing_eco.rpt; exit 1; }
 	@grep '^timing:' $(BUILD)/timing_eco.rpt
 
-# Routed result against the pending list: negative slack or router markers must be listed
+# Routed result against the pending list: negative slack, router markers or overflow at the
+# last global route must be listed
 # The ECO's layout is the one that sign-off reads.
 check-flow: timing-stages timing-eco
-	$(PYTHON) scripts/check_flow.py $(BUILD)/timing_eco.rpt $(BUILD)/eco.log signoff/pending
+	$(PYTHON) scripts/check_flow.py $(BUILD)/timing_eco.rpt $(BUILD)/eco.log $(BUILD)/global_route.txt signoff/pending

@@ -84,26 +84,63 @@ block_cells $core_x0 [expr {$enqueue_y - 1.0}] [expr {$enqueue_x1 + 1.0}] $core_
 set grant_x1 [place_row $grant_map $core_x0 $core_y0 $channel $gap]
 block_cells $core_x0 $core_y0 [expr {$grant_x1 + 1.0}] [expr {$core_y0 + $map_height + 1.0}]
 
-# Reverse map east of the grant row, pins facing its own channel
-set reverse_x [expr {$grant_x1 + $channel}]
+# Thin out the cells beside each map row's centre for global placement
+# The entry selects of all eight macros and the bank select meet at the row's centre, and
+# their wires fill the horizontal layers there at the core's usual density. Partial
+# blockages hold the cells there to 40% in global placement, 40 x 30 um below the enqueue
+# row and 80 x 40 um above the grant row, where the fabric link and AHB wires also pass.
+# The hook after global placement drops them, since detailed placement would take them
+# for hard blockages over the tap cells.
+proc thin_cells {x0 y0 x1 y1} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set blockage [odb::dbBlockage_create $block [expr {round($x0 * $micron)}] [expr {round($y0 * $micron)}] \
+    [expr {round($x1 * $micron)}] [expr {round($y1 * $micron)}]]
+  $blockage setMaxDensity 40.0
+}
+set enqueue_centre [expr {($core_x0 + $enqueue_x1) / 2}]
+thin_cells [expr {$enqueue_centre - 20.0}] [expr {$enqueue_y - 31.0}] [expr {$enqueue_centre + 20.0}] [expr {$enqueue_y - 1.0}]
+set grant_centre [expr {($core_x0 + $grant_x1) / 2}]
+thin_cells [expr {$grant_centre - 40.0}] [expr {$core_y0 + $map_height + 1.0}] [expr {$grant_centre + 40.0}] [expr {$core_y0 + $map_height + 41.0}]
+
+# Reverse map in the south-east corner, pins facing west
+# Every path between the west arm and the banks under the state row passes the notch
+# line below the state row. The map stands at the far end of that band, where it blocks
+# no path, and faces the banks and the scanner's unbind logic.
+set reverse_x [expr {$core_x1 - $map_width}]
 place_macro -macro_name [lindex $reverse_map 0] -location [list $reverse_x $core_y0] -orientation R0
 [$block findInst [lindex $reverse_map 0]] setPlacementStatus FIRM
-set reverse_x1 [expr {$reverse_x + $map_width}]
-block_cells $grant_x1 $core_y0 [expr {$reverse_x1 + 1.0}] [expr {$core_y0 + $map_height + 1.0}]
+block_cells [expr {$reverse_x - 1.0}] $core_y0 $core_x1 [expr {$core_y0 + $map_height + 1.0}]
 
-# Queue-state macros under the notch, centred between the notch line and the east edge
-# The row sits above the reverse map's top so that the AHB logic keeps the south-east corner.
+# Queue-state macros under the notch, flush with the east edge
+# The bank logic reaches its macros from the west and from the band under the notch, so
+# the row opens with an R0 macro whose pins face west into the cells, and its facing
+# pairs follow back to back. The last macro is MY, with its pins in a channel along the
+# east edge. The row sits above the reverse map's top, with the bank logic above and
+# below it.
 set state_master [[$block findInst [lindex $queue_state 0]] getMaster]
 set state_width [to_microns [$state_master getWidth]]
 set state_height [to_microns [$state_master getHeight]]
-set pairs [expr {[llength $queue_state] / 2}]
-set state_row_width [expr {2 * $pairs * $state_width + $pairs * $channel + ($pairs - 1) * $gap}]
-set state_x [expr {($notch_x0 + $core_x1 - $state_row_width) / 2}]
+set count [llength $queue_state]
+set state_row_width [expr {$count * $state_width + ($count / 2 - 1) * $channel + ($count / 2) * $gap}]
+set state_x [expr {$core_x1 - $channel - $state_row_width}]
 set state_y [expr {$core_y0 + $map_height + 4.0}]
 if {$state_y + $state_height > $notch_y0 - 10.0} {
   utl::error FLW 913 "macros: no room for the queue-state row under the notch"
 }
-set state_x1 [place_row $queue_state $state_x $state_y $channel $gap]
+if {$state_x < $notch_x0 + $channel} {
+  utl::error FLW 914 "macros: no room for the queue-state row east of the notch line"
+}
+set x $state_x
+set index 0
+foreach name $queue_state {
+  set orientation [expr {$index % 2 ? "MY" : "R0"}]
+  place_macro -macro_name $name -location [list $x $state_y] -orientation $orientation
+  [$block findInst $name] setPlacementStatus FIRM
+  set x [expr {$x + $state_width + ($index % 2 ? $channel : $gap)}]
+  incr index
+}
+set state_x1 [expr {$x - $channel}]
 block_cells [expr {$state_x - 1.0}] [expr {$state_y - 1.0}] [expr {$state_x1 + 1.0}] [expr {$state_y + $state_height + 1.0}]
 puts [format "macros: enqueue row to x = %.2f, grant row to x = %.2f, reverse map at x = %.2f, queue state %.2f to %.2f at y = %.2f" \
   $enqueue_x1 $grant_x1 $reverse_x $state_x $state_x1 $state_y]

@@ -53,9 +53,10 @@ proc spread_pins {names layer along edge from to inward} {
 
 # Packet buffer ports and tm_clk on the notch's west edge
 # The clock and reset sit next to the inner corner, and the pins stay below the
-# enqueue map row, whose M4 blockage reaches the notch line.
+# enqueue map row, whose M4 blockage reaches the notch line. They start 3 um above the
+# corner, where the notch's obstruction already takes part of each gcell's tracks.
 set notch_west [ports_matching {tm_clk tm_rst_n desc_valid desc_ready desc_data* enq_valid enq_ready enq_data*}]
-spread_pins $notch_west M4 y $notch_x0 $notch_y0 [expr {$core_y1 - $map_height - 2.0}] -1
+spread_pins $notch_west M4 y $notch_x0 [expr {$notch_y0 + 3.0}] [expr {$core_y1 - $map_height - 2.0}] -1
 
 # Dequeue commands on the notch's south edge
 set notch_south [ports_matching {deq_valid deq_ready deq_data*}]
@@ -65,13 +66,15 @@ spread_pins $notch_south M5 x $notch_y0 [expr {$notch_x0 + 10.0}] [expr {$die_x1
 set west [ports_matching {fab_grant_valid fab_grant_data* fab_grant_credit fab_clk fab_rst_n fab_req_valid fab_req_data* fab_req_credit}]
 spread_pins $west M4 y 0 [expr {$map_height + 4.0}] [expr {$notch_y0 - 2.0}] 1
 
-# Scan on the south edge, then AHB-Lite at the east end
+# Scan on the south edge, then AHB-Lite, clear of the reverse map in the south-east corner
 set scan [ports_matching {scan_en scan_in* scan_out*}]
 set ahb [ports_matching {ahb_*}]
+set map_width [to_microns [[[ord::get_db] findMaster fakeram_256x64] getWidth]]
 set south_from [expr {$notch_x0 + 8.0}]
-set south_split [expr {$south_from + ($die_x1 - 4.0 - $south_from) * [llength $scan] / ([llength $scan] + [llength $ahb])}]
+set south_to [expr {$die_x1 - $map_width - 2.0}]
+set south_split [expr {$south_from + ($south_to - $south_from) * [llength $scan] / ([llength $scan] + [llength $ahb])}]
 spread_pins $scan M5 x 0 $south_from $south_split 1
-spread_pins $ahb M5 x 0 $south_split [expr {$die_x1 - 4.0}] 1
+spread_pins $ahb M5 x 0 $south_split $south_to 1
 
 # Every port must have its place
 set placed [concat $notch_west $notch_south $west $scan $ahb]

@@ -23,11 +23,16 @@ def listed(rows, check):
     return any(row == f"voqm:{check}" or row.startswith(f"voqm:{check}:") for row in rows)
 
 
+def listed_own(rows, key):
+    # Rows of the project's own checks have keys without a colon
+    return key in rows
+
+
 def main():
-    if len(sys.argv) != 4:
-        print("usage: check_flow.py TIMING_REPORT ROUTE_LOG PENDING")
+    if len(sys.argv) != 5:
+        print("usage: check_flow.py TIMING_REPORT ROUTE_LOG GLOBAL_ROUTE_REPORT PENDING")
         return 2
-    timing_path, route_path, pending_path = sys.argv[1:]
+    timing_path, route_path, global_route_path, pending_path = sys.argv[1:]
     rows = pending_rows(pending_path)
     failures = 0
 
@@ -59,6 +64,19 @@ def main():
         print(f"check_flow: {count} router markers")
         if count > 0 and not listed(rows, "routing"):
             print("check_flow: FAIL: router markers that the pending list does not name")
+            failures += 1
+
+    # Read the overflow of the last global route
+    with open(global_route_path) as handle:
+        overflow = re.findall(r"^global route: after repair (\d+) gcell edges over capacity", handle.read(), re.M)
+    if not overflow:
+        print(f"check_flow: FAIL: no overflow count of the last global route in {global_route_path}")
+        failures += 1
+    else:
+        edges = int(overflow[-1])
+        print(f"check_flow: {edges} gcell edges over capacity at the last global route")
+        if edges > 0 and not listed_own(rows, "overflow"):
+            print("check_flow: FAIL: global route overflow that the pending list does not name")
             failures += 1
 
     print("check_flow: FAIL" if failures else "check_flow: PASS")

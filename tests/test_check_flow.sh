@@ -9,7 +9,8 @@ failures=0
 
 expect() {
   # expect STATUS TEXT: the check must exit with STATUS and print TEXT
-  python3 scripts/check_flow.py "$scratch/timing.rpt" "$scratch/route.log" "$scratch/pending" > "$scratch/out.txt" 2>&1
+  python3 scripts/check_flow.py "$scratch/timing.rpt" "$scratch/route.log" "$scratch/global_route.txt" "$scratch/pending" \
+    > "$scratch/out.txt" 2>&1
   got=$?
   if [ "$got" -eq "$1" ] && grep -q -- "$2" "$scratch/out.txt"; then
     echo "test_check_flow: ok: exit $got, '$2'"
@@ -28,6 +29,10 @@ timing: outputs  WNS    181.8 ps  TNS        0.0 ps  0 failing endpoints
 timing: hold     WNS      7.4 ps  0 failing endpoints
 REPORT
 echo "route: 0 router markers left after finish_route" > "$scratch/route.log"
+cat > "$scratch/global_route.txt" <<'REPORT'
+global route: first pass 3 gcell edges over capacity, 3 tracks of overflow, worst 1
+global route: after repair 0 gcell edges over capacity, 0 tracks of overflow, worst 0
+REPORT
 : > "$scratch/pending"
 echo "test_check_flow: clean inputs"
 expect 0 "check_flow: PASS"
@@ -52,6 +57,27 @@ echo "route: 0 router markers left after finish_route" > "$scratch/route.log"
 sed -i '/hold/d' "$scratch/timing.rpt"
 echo "test_check_flow: missing hold line"
 expect 1 "no 'hold' line"
+
+# Plant overflow at the last global route, with clean timing
+cat > "$scratch/timing.rpt" <<'REPORT'
+timing: tm_clk   WNS      3.2 ps  TNS        0.0 ps  0 failing endpoints
+timing: fab_clk  WNS    233.5 ps  TNS        0.0 ps  0 failing endpoints
+timing: outputs  WNS    181.8 ps  TNS        0.0 ps  0 failing endpoints
+timing: hold     WNS      7.4 ps  0 failing endpoints
+REPORT
+sed -i 's/after repair 0 gcell/after repair 6 gcell/' "$scratch/global_route.txt"
+echo "test_check_flow: unlisted global route overflow"
+expect 1 "global route overflow that the pending list does not name"
+
+# List it as pending
+echo "overflow  6 gcell edges over capacity" > "$scratch/pending"
+echo "test_check_flow: listed global route overflow"
+expect 0 "check_flow: PASS"
+
+# Drop the overflow count
+: > "$scratch/global_route.txt"
+echo "test_check_flow: missing overflow count"
+expect 1 "no overflow count"
 
 if [ "$failures" -ne 0 ]; then
   echo "test_check_flow: $failures failed"
