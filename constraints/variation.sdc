@@ -1,0 +1,12 @@
+# On-chip variation
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Typical-only SRAM views
+# The SRAM macros have a typical Liberty view only, so they get twice the derate of the cells.
+set sram_cells [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64}]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late 1.10 -cell_delay $sram_cells
