@@ -20,6 +20,8 @@ SCAN_OUTPUT = "scan_out"
 # Reference findings that leave values open in the RTL
 OPEN_VALUE_FINDINGS = ("x", "undriven", "full_case", "parallel_case")
 SYNTHESIS = shlex.split(os.environ.get("SYNTH_EXE", "gatesyn"))
+# Synthesis settings that make passes on, so that the stages run repeats the flow's synthesis
+SYNTH_SETTINGS = ("SYNTH_SETUP_MARGIN", "SYNTH_SETUP_UNCERTAINTY")
 EQUIVALENCE = shlex.split(os.environ.get("EQUIVALENCE", "eqcheck --config"))
 VERDICTS = {0: "EQUIVALENT", 1: "NOT EQUIVALENT", 2: "NO ANSWER", 3: "CANDIDATE REFUSED",
             4: "JOB, LIBRARY OR GOLDEN REFUSED", 5: "TOOL COULD NOT RUN"}
@@ -76,14 +78,21 @@ def write_stages(arguments, sources, library_files, inputs):
     """Synthesize again with stages, unless the stages of the same inputs are there."""
     stages = os.path.join(inputs, "st")
     stamp_file = os.path.join(inputs, "stages.stamp")
-    stamp = stamp_of(sources + [arguments.sdc, "tools/synth.tcl", "tools/equiv_stages.tcl"] + library_files)
+    missing = [name for name in SYNTH_SETTINGS if name not in os.environ]
+    if missing:
+        fail(f"synthesis settings {', '.join(missing)} are not set (make equiv passes them)")
+    settings = {name: os.environ[name] for name in SYNTH_SETTINGS}
+    # The mode file sources the shared constraint files beside it
+    constraints = sorted(glob.glob(os.path.join(os.path.dirname(arguments.sdc), "*.sdc")))
+    stamp = stamp_of(sources + constraints + ["tools/synth.tcl", "tools/equiv_stages.tcl"] + library_files)
+    stamp += " " + json.dumps(settings, sort_keys=True)
     if os.path.isdir(stages) and os.path.exists(stamp_file) and open(stamp_file).read() == stamp:
         say(f"stages in {stages} are up to date")
         return
     shutil.rmtree(stages, ignore_errors=True)
     synthesis = os.path.join(inputs, "synthesis")
     os.makedirs(synthesis, exist_ok=True)
-    environment = dict(os.environ, EQUIV_STAGES=stages, VOQM_SYNTHESIS="1", SYNTH_TOP=TOP, KIT_PLATFORM=arguments.kit,
+    environment = dict(os.environ, EQUIV_STAGES=stages, SYNTH_TOP=TOP, KIT_PLATFORM=arguments.kit,
                        SYNTH_SOURCES=" ".join(sources), SYNTH_SDC=arguments.sdc,
                        SYNTH_NETLIST=os.path.join(synthesis, "synth.v"), SYNTH_REPORTS=synthesis,
                        SYNTH_THREADS=str(arguments.threads))
@@ -177,7 +186,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--work", default="build/equiv")
     parser.add_argument("--kit", default="build/kit/asap7")
-    parser.add_argument("--sdc", default="constraints/voqm.sdc")
+    parser.add_argument("--sdc", default="constraints/voqm_func.sdc")
     parser.add_argument("--synth-netlist", default="build/voqm/synth.v")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--budget", type=int, default=3600, help="wall-clock budget of the proof in seconds")

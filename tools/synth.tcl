@@ -37,7 +37,25 @@ set_flatten_separator .
 set_thread_count $::env(SYNTH_THREADS)
 
 read_rtl -top $top {*}$sources
+
+# Functional constraints
+# The constraints source the sign-off command's clock arrival helper, which lies outside
+# the folders that an SDC file may read by default.
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+
+# Synthesis margin on each clock's setup uncertainty
+# The constraints' own uncertainty cannot be queried here, so the settings give it per clock.
+set margin $::env(SYNTH_SETUP_MARGIN)
+set uncertainty $::env(SYNTH_SETUP_UNCERTAINTY)
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  if {![dict exists $uncertainty $name]} {
+    error "synthesis: SYNTH_SETUP_UNCERTAINTY gives no setup uncertainty for clock $name"
+  }
+  set setup [expr {[dict get $uncertainty $name] + $margin}]
+  set_clock_uncertainty -setup $setup [get_clocks $name]
+  puts "synthesis: $name setup uncertainty $setup ps"
+}
 
 synthesize -effort medium
 
