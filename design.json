@@ -46,7 +46,7 @@
   "model": "tb/voqm_ref_model.sv",
   "macros": ["fakeram_256x64", "fakeregfile_128x64"],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/voqm.sdc"]},
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/voqm_func.sdc"]},
   "goal": {"figure": null, "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

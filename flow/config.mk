@@ -8,7 +8,7 @@ export DESIGN_NAME = voqm
 export DESIGN_NICKNAME = voqm
 export PLATFORM = asap7
 export PLATFORM_DIR = $(VOQM_ROOT)/build/kit/asap7
-export SDC_FILE = $(VOQM_ROOT)/constraints/voqm.sdc
+export SDC_FILE = $(VOQM_ROOT)/constraints/voqm_func.sdc
 export VOQM_SDC = $(SDC_FILE)
 export ASAP7_USE_VT = LVT SLVT
 export CORNER = WC
@@ -19,8 +19,12 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
-# Scan enable left free during layout, so that shift paths get hold repair
-export VOQM_SCAN_FREE = 1
+# Scan enable
+# The functional constraints hold scan_en at 0. The stock flow's copy of them and each hook
+# that reads them again release it (flow/scan_enable.tcl), so that the shift paths through
+# the scan muxes also get hold repair. Only the stock flow reads this file, so the ECO
+# stage and the timing and clock reports that make runs directly keep scan_en at 0.
+export SCAN_ENABLE_FREE = 1
 
 # Memories
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef

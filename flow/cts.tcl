@@ -27,6 +27,7 @@ unsuppress_message STA 3442
 # once the tree is built, and the flow has dropped the path of its own SDC by now.
 set ::clock_tree_built 1
 read_sdc $::env(VOQM_SDC)
+source [file join $::env(FLOW_SCRIPTS) scan_enable.tcl]
 estimate_parasitics -placement
 
 # Hang the macros on the register tree, earlier than the registers

@@ -24,6 +24,7 @@ foreach {corner tag} {slow SS fast FF} {
 read_db $::env(ECO_FROM)
 set ::clock_tree_built 1
 read_sdc $::env(VOQM_SDC)
+source [file join [file dirname [info script]] scan_enable.tcl]
 source $kit/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set_routing_layers -signal M2-M7 -clock M4-M7

@@ -9,8 +9,14 @@ ORFS_LOGS := $(ORFS_WORK)/logs/asap7/$(DESIGN)/base
 ORFS_REPORTS := $(ORFS_WORK)/reports/asap7/$(DESIGN)/base
 STAMP := flow/stamp.sh
 RTL_SOURCES ?= $(sort $(wildcard rtl/*.sv))
-SDC := constraints/voqm.sdc
 FLOW_CONFIG := flow/config.mk
+
+# Constraints
+# The layout reads the functional mode. Each mode file sources the shared files beside it,
+# so every stamp covers all of them.
+SDC := constraints/voqm_func.sdc
+SDC_SHIFT := constraints/voqm_shift.sdc
+SDC_FILES := $(filter-out $(SDC_SHIFT),$(sort $(wildcard constraints/*.sdc)))
 
 # The platform overwrites DONT_USE_CELLS, so the list is given on the command line.
 # DFFHQx4 has no scan twin.
@@ -18,8 +24,8 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 ORFS = $(LAYOUT_MAKE) DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(ORFS_WORK) FLOW_HOME=$(FLOW_HOME) \
        DONT_USE_CELLS='$(DONT_USE)'
 
-FLOORPLAN_INPUTS := $(BUILD)/synth.v $(SDC) $(FLOW_CONFIG) flow/notch.tcl flow/outline.tcl flow/floorplan.tcl \
-                    flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl
+FLOORPLAN_INPUTS := $(BUILD)/synth.v $(SDC_FILES) $(FLOW_CONFIG) flow/notch.tcl flow/outline.tcl flow/floorplan.tcl \
+                    flow/scan_swap.tcl flow/scan_enable.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl
 PLACE_INPUTS := $(BUILD)/floorplan.stamp flow/scan_stitch.tcl flow/global_place_done.tcl
 CTS_INPUTS := $(BUILD)/place.stamp flow/cts_setup.tcl flow/cts.tcl flow/macro_taps.tcl
 ROUTE_INPUTS := $(BUILD)/cts.stamp flow/global_route_setup.tcl flow/global_route_report.tcl flow/congestion_map.py \
@@ -29,29 +35,49 @@ FINAL_INPUTS := $(BUILD)/route.stamp flow/final_setup.tcl
 .PHONY: synth floorplan place cts route final eco clock-report clock-report-final signoff-timing \
         signoff-layout-timing picture picture-final layout-picture timing-place timing-stages check-targets
 
+# Synthesis margin
+# Placement came out about 50 ps later than synthesis estimated on the bank update loop,
+# where synthesis had built ripple adders, so synthesis alone aims 60 ps short of each
+# period. The synthesis script adds the margin to each clock's setup uncertainty after it
+# reads the functional constraints. It cannot read that uncertainty back from them, so it
+# is repeated here and checked against the clock constraints before each run.
+SYNTH_SETUP_MARGIN := 60
+SYNTH_SETUP_UNCERTAINTY := tm_clk 26 fab_clk 38
+SYNTH_SETTINGS = SYNTH_SETUP_MARGIN=$(SYNTH_SETUP_MARGIN) SYNTH_SETUP_UNCERTAINTY="$(SYNTH_SETUP_UNCERTAINTY)"
+SYNTH_INPUTS = $(RTL_SOURCES) $(SDC_FILES) tools/synth.tcl build/kit/kit.hash
+
 # Synthesis
 synth: kit
 	@mkdir -p $(BUILD)
 	@if [ -z "$(RTL_SOURCES)" ]; then echo "synth: no RTL in rtl/"; exit 1; fi
-	@if $(STAMP) fresh $(BUILD)/synth.stamp $(RTL_SOURCES) $(SDC) tools/synth.tcl build/kit/kit.hash; then \
+	@set -- $(SYNTH_SETUP_UNCERTAINTY); while [ $$# -ge 2 ]; do \
+	  grep -qx "set_clock_uncertainty -setup $$2 \[get_clocks $$1\]" constraints/clocks.sdc || \
+	    { echo "synth: the constraints give $$1 no setup uncertainty of $$2 ps, as SYNTH_SETUP_UNCERTAINTY says"; exit 1; }; \
+	  shift 2; \
+	done
+	@echo "$(SYNTH_SETTINGS)" > $(BUILD)/synth.settings
+	@if $(STAMP) fresh $(BUILD)/synth.stamp $(SYNTH_INPUTS) $(BUILD)/synth.settings; then \
 	  echo "synth: up to date"; \
 	else \
-	  echo "synth: $(words $(RTL_SOURCES)) sources"; \
-	  VOQM_SYNTHESIS=1 SYNTH_TOP=$(DESIGN) KIT_PLATFORM=$(KIT_PLATFORM) SYNTH_SOURCES="$(RTL_SOURCES)" SYNTH_SDC=$(SDC) \
+	  echo "synth: $(words $(RTL_SOURCES)) sources, setup margin $(SYNTH_SETUP_MARGIN) ps"; \
+	  $(SYNTH_SETTINGS) SYNTH_TOP=$(DESIGN) KIT_PLATFORM=$(KIT_PLATFORM) SYNTH_SOURCES="$(RTL_SOURCES)" SYNTH_SDC=$(SDC) \
 	  SYNTH_NETLIST=$(BUILD)/synth.v SYNTH_REPORTS=$(BUILD) SYNTH_THREADS=$(THREADS) \
 	    $(SYNTHESIZE) > $(BUILD)/synth.log 2>&1 || { tail -20 $(BUILD)/synth.log; exit 1; }; \
 	  $(PYTHON) kit/check_withdrawn.py build/kit $(BUILD)/synth.v && \
 	  $(PYTHON) flow/vt_share.py $(BUILD)/synth.v && \
-	  $(STAMP) save $(BUILD)/synth.stamp $(RTL_SOURCES) $(SDC) tools/synth.tcl build/kit/kit.hash; \
+	  $(STAMP) save $(BUILD)/synth.stamp $(SYNTH_INPUTS) $(BUILD)/synth.settings; \
 	fi
 
 # Floorplan, macros, pins, taps and power grid
+# The stock flow gets a copy of the constraints that sources the mode file where it stands,
+# since the shared files are found beside it, and then releases scan_en.
 floorplan: synth
 	@if $(STAMP) fresh $(BUILD)/floorplan.stamp $(FLOORPLAN_INPUTS); then \
 	  echo "floorplan: up to date"; \
 	else \
 	  mkdir -p $(ORFS_RESULTS) && \
-	  cp $(BUILD)/synth.v $(ORFS_RESULTS)/1_2_yosys.v && cp $(SDC) $(ORFS_RESULTS)/1_2_yosys.sdc && \
+	  cp $(BUILD)/synth.v $(ORFS_RESULTS)/1_2_yosys.v && \
+	  printf 'source %s\nsource %s\n' $(abspath $(SDC)) $(abspath flow/scan_enable.tcl) > $(ORFS_RESULTS)/1_2_yosys.sdc && \
 	  $(ORFS) do-1_synth do-floorplan && \
 	  DEF_FROM=$(ORFS_RESULTS)/2_floorplan.odb DEF_TO=$(BUILD)/floorplan.def $(LAYOUT_RUN) flow/write_def.tcl && \
 	  $(STAMP) save $(BUILD)/floorplan.stamp $(FLOORPLAN_INPUTS); \
@@ -110,7 +136,7 @@ final: route
 # The DEF is written beside the stock flow's own, because the KLayout technology finds its
 # LEF files relative to the DEF's folder, and a DEF streamed from elsewhere loses its vias.
 ECO_SPEF_DIR ?=
-ECO_INPUTS := $(BUILD)/final.stamp flow/eco.tcl tools/route_finish.tcl \
+ECO_INPUTS := $(BUILD)/final.stamp flow/eco.tcl flow/scan_enable.tcl tools/route_finish.tcl \
               $(if $(ECO_SPEF_DIR),$(ECO_SPEF_DIR)/SS.spef $(ECO_SPEF_DIR)/FF.spef)
 eco: final
 	@if $(STAMP) fresh $(BUILD)/eco.stamp $(ECO_INPUTS); then \

@@ -4,14 +4,10 @@ HANDOFF := build/handoff
 VIEWS := $(BUILD)/views
 ECO_DB := $(ORFS_RESULTS)/7_eco.odb
 
-# Constraints by mode
-# Both modes still come from one file, whose mode SIGNOFF_MODE selects.
-SDC_FUNC := constraints/voqm.sdc
-SDC_SHIFT := constraints/voqm.sdc
 
 VIEW_RUN = KIT_PLATFORM=$(KIT_PLATFORM) VIEW_DB=$(ECO_DB) THREADS=$(THREADS) $(LAYOUT_RUN)
 TABLE_RUN = TABLE_DB=$(ECO_DB) $(LAYOUT_RUN)
-HANDOFF_INPUTS := $(BUILD)/eco.stamp $(sort $(SDC_FUNC) $(SDC_SHIFT)) flow/handoff.mk flow/view_sdc.tcl flow/views.tcl \
+HANDOFF_INPUTS := $(BUILD)/eco.stamp $(SDC_FILES) $(SDC_SHIFT) flow/handoff.mk flow/view_sdc.tcl flow/views.tcl \
                   flow/view_abstract.tcl scripts/check_lef.py scripts/pin_order.tcl scripts/memory_map.tcl \
                   scripts/handoff_files.sh
 
@@ -23,9 +19,9 @@ handoff: eco
 	else \
 	  rm -rf $(HANDOFF) && mkdir -p $(HANDOFF) $(VIEWS) && \
 	  echo "handoff: constraints by mode" && \
-	  SIGNOFF_MODE=func VIEW_SDC=$(SDC_FUNC) VIEW_OUT=$(HANDOFF)/voqm_func.sdc VIEW_WORK=$(VIEWS) \
+	  VIEW_MODE=func VIEW_SDC=$(SDC) VIEW_OUT=$(HANDOFF)/voqm_func.sdc VIEW_WORK=$(VIEWS) \
 	    $(VIEW_RUN) flow/view_sdc.tcl > $(VIEWS)/sdc_func.log 2>&1 || { tail -20 $(VIEWS)/sdc_func.log; exit 1; }; \
-	  SIGNOFF_MODE=shift VIEW_SDC=$(SDC_SHIFT) VIEW_OUT=$(HANDOFF)/voqm_shift.sdc VIEW_WORK=$(VIEWS) \
+	  VIEW_MODE=shift VIEW_SDC=$(SDC_SHIFT) VIEW_OUT=$(HANDOFF)/voqm_shift.sdc VIEW_WORK=$(VIEWS) \
 	    $(VIEW_RUN) flow/view_sdc.tcl > $(VIEWS)/sdc_shift.log 2>&1 || { tail -20 $(VIEWS)/sdc_shift.log; exit 1; }; \
 	  grep -v '^set_driving_cell' $(HANDOFF)/voqm_func.sdc > $(VIEWS)/voqm_model.sdc && \
 	  for corner in SS TT FF; do \

@@ -13,6 +13,7 @@ if {[info exists ::env(TIMING_TREE)] && $::env(TIMING_TREE) eq "1"} {
   set ::clock_tree_built 1
 }
 read_sdc $::env(VOQM_SDC)
+source [file join [file dirname [info script]] scan_enable.tcl]
 source $kit/setRC.tcl
 
 # Estimate the wires, or extract the routed ones

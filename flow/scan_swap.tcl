@@ -55,3 +55,4 @@ puts "scan swap: $swapped flops swapped to scan flops"
 # Read the constraints again
 # Rebuilding a flop drops every exception that named it, such as the Gray-pointer bounds.
 read_sdc $::env(VOQM_SDC)
+source [file join $::env(FLOW_SCRIPTS) scan_enable.tcl]

@@ -1,12 +1,12 @@
 # Constraints of one mode, as the timer applies them to the routed block
 
-foreach name {KIT_PLATFORM VIEW_DB VIEW_SDC VIEW_OUT VIEW_WORK SIGNOFF_MODE} {
+foreach name {KIT_PLATFORM VIEW_DB VIEW_SDC VIEW_OUT VIEW_WORK VIEW_MODE} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "view_sdc: $name is not set"
   }
 }
 set kit $::env(KIT_PLATFORM)
-set mode $::env(SIGNOFF_MODE)
+set mode $::env(VIEW_MODE)
 if {[info exists ::env(THREADS)]} {
   set_thread_count $::env(THREADS)
 }

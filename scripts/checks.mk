@@ -3,8 +3,8 @@
 .PHONY: scan-shift four-state equiv test-checks
 
 CHECK_ENV = SIMULATE="$(SIMULATE)" SYNTHESIZE="$(SYNTHESIZE)" KIT_PLATFORM=$(KIT_PLATFORM) PYTHON=$(PYTHON) \
-            THREADS=$(THREADS)
-EQUIV_ENV = SYNTH_EXE="$(SYNTH_EXE)" EQUIVALENCE="$(EQUIVALENCE)"
+            THREADS=$(THREADS) $(SYNTH_SETTINGS)
+EQUIV_ENV = SYNTH_EXE="$(SYNTH_EXE)" EQUIVALENCE="$(EQUIVALENCE)" $(SYNTH_SETTINGS)
 EQUIV_RUN = $(PYTHON) tools/equiv.py --kit $(KIT_PLATFORM) --threads $(THREADS)
 
 # Scan shift through every chain of the routed netlist

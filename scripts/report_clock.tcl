@@ -31,6 +31,7 @@ puts "report_clock: reading $::env(CLOCK_DB) at $corner"
 read_db $::env(CLOCK_DB)
 set ::clock_tree_built 1
 read_sdc $::env(VOQM_SDC)
+source [file join [file dirname [info script]] .. flow scan_enable.tcl]
 source $kit/setRC.tcl
 
 # Estimate or extract the wires

@@ -9,11 +9,11 @@ gds = "build/voqm/eco.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/voqm.sdc"]
+sdc = ["constraints/voqm_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/voqm.sdc"]
+sdc = ["constraints/voqm_shift.sdc"]
 
 # Hand-off tables, written from the ECO database by make handoff
 [[rebuilt]]

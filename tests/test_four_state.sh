@@ -18,6 +18,18 @@ if [ -z "$SYNTHESIZE" ]; then
 fi
 KIT_PLATFORM=${KIT_PLATFORM:-$PWD/build/kit/asap7}
 
+# Take the synthesis settings from the flow unless given
+for setting in SYNTH_SETUP_MARGIN SYNTH_SETUP_UNCERTAINTY; do
+  if [ -z "$(printenv $setting)" ]; then
+    value=$(make -s --no-print-directory -f flow/flow.mk --eval 'print-%: ; @echo $($*)' print-$setting 2> /dev/null)
+    if [ -z "$value" ]; then
+      echo "test_four_state: FAILED: no $setting in flow/flow.mk"
+      exit 1
+    fi
+    export $setting="$value"
+  fi
+done
+
 expect() {
   # expect STATUS TEXT KIND ARGUMENTS..: the check must exit with STATUS and print TEXT, or else
   # the case counts as a failure (KIND fault) or as a listed miss (KIND miss)
@@ -55,7 +67,7 @@ synthesize() {
   sources=$(python3 -c "import json, sys; print(' '.join(sys.argv[1] + '/' + f[4:] for f in json.load(open('design.json'))['files']))" \
     "$scratch/$1")
   echo "test_four_state: synthesizing $1"
-  SYNTH_TOP=voqm KIT_PLATFORM=$KIT_PLATFORM SYNTH_SOURCES="$sources" SYNTH_SDC=constraints/voqm.sdc \
+  SYNTH_TOP=voqm KIT_PLATFORM=$KIT_PLATFORM SYNTH_SOURCES="$sources" SYNTH_SDC=constraints/voqm_func.sdc \
     SYNTH_NETLIST=$scratch/$1.v SYNTH_REPORTS=$scratch SYNTH_THREADS=${THREADS:-4} $SYNTHESIZE > "$scratch/$1.log" 2>&1
   if [ ! -s "$scratch/$1.v" ]; then
     echo "test_four_state: FAILED: synthesis of $1 wrote no netlist"

@@ -25,15 +25,15 @@ expect() {
 
 # Missing inputs and an unknown corner are failures, not an empty report
 echo "test_report_clock: missing inputs"
-expect 2 "FAIL: $scratch/missing.odb does not exist" "$scratch/missing.odb" constraints/voqm.sdc SS
+expect 2 "FAIL: $scratch/missing.odb does not exist" "$scratch/missing.odb" constraints/voqm_func.sdc SS
 if [ -f "$tree" ]; then
   expect 2 "FAIL: $scratch/missing.sdc does not exist" "$tree" "$scratch/missing.sdc" SS
-  expect 2 "FAIL: 0 XX libraries found" "$tree" constraints/voqm.sdc XX
+  expect 2 "FAIL: 0 XX libraries found" "$tree" constraints/voqm_func.sdc XX
 
   # The tree's database gives both clocks and their port registers
   echo "test_report_clock: reading $tree"
-  expect 0 "report_clock: fab_clk .* port registers, insertion" "$tree" constraints/voqm.sdc SS
-  expect 0 "report_clock: macro clock lead over the feeding registers" "$tree" constraints/voqm.sdc SS
+  expect 0 "report_clock: fab_clk .* port registers, insertion" "$tree" constraints/voqm_func.sdc SS
+  expect 0 "report_clock: macro clock lead over the feeding registers" "$tree" constraints/voqm_func.sdc SS
 
   # Constraints without tm_clk leave the macros with no feeding register
   echo "test_report_clock: constraints without tm_clk"
