@@ -230,6 +230,43 @@ Either reset may later be asserted alone, for at least 8 cycles of its own
 clock, while both clocks run. What each reset alone loses is given in the
 *Juazeiro-VOQM interface*, section Resets.
 
+Constraints
+-----------
+
+Each mode has one constraint file, which you read alone with ``read_sdc`` from
+any working folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - File
+     - Clocks
+     - ``scan_en``
+   * - Functional
+     - ``constraints/voqm_func.sdc``
+     - ``tm_clk`` 870 ps, ``fab_clk`` 1,250 ps
+     - held at 0
+   * - Scan shift
+     - ``constraints/voqm_shift.sdc``
+     - both 10 ns
+     - held at 1
+
+A mode file sources the shared files beside it, one for the clocks, one for
+the ports of each clock, and one each for the scan ports, on-chip variation and
+the crossings, so keep the folder together when you copy it. The port budgets
+count from the mean clock arrival at the registers, which the sign-off
+installation's ``/opt/signoff/sdc.tcl`` computes, so that file must be present
+where you read the constraints. On a layout with a clock tree, set
+``::clock_tree_built`` to 1 before ``read_sdc``. The clocks are then propagated
+and each budget counts from the tree's mean arrival. Without it the clocks are
+ideal and the budgets count from the clock edge.
+
+The layout flow reads the functional file and then releases ``scan_en``, so
+that the shift paths through the scan muxes also get hold repair. Synthesis
+adds 60 ps to the setup uncertainty of both clocks. Neither change is in the
+constraint files.
+
 Test
 ----
 
