@@ -205,9 +205,11 @@ timing-stages: final
 	@grep '^timing:' $(BUILD)/timing_final.rpt
 
 # Floorplan and scan targets
-check-targets: place
+# The chains are checked on the ECO layout, because the clock tree stage orders them again.
+check-targets: eco
 	$(PYTHON) scripts/check_targets.py --floorplan $(BUILD)/floorplan.def --placed $(BUILD)/place.def \
-	  --config $(FLOW_CONFIG) --lef $(addprefix $(KIT_PLATFORM)/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
+	  --chains $(BUILD)/eco.def --config $(FLOW_CONFIG) \
+	  --lef $(addprefix $(KIT_PLATFORM)/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
 	  asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeregfile_128x64.lef)
 
 # Placed picture

@@ -16,6 +16,7 @@ ALL_LAYERS = [f"M{index}" for index in range(1, 10)]
 MACRO_ORIENTATIONS = {"N": "R0", "FN": "MY"}
 SCAN_CHAINS = 16
 TM_CHAINS = 14
+REPEATER_DEPTH = 32
 
 # Ports by interface and the edge each must sit on
 PORT_SIDES = [
@@ -102,7 +103,8 @@ def parse_statement(design, section, text):
             design["pins"][name] = None
     elif section == "NETS" and text.startswith("-"):
         name = text.split()[1]
-        design["nets"][name] = re.findall(r"\( (\S+) (\S+) \)", text)
+        pins = re.split(r"\s\+\s", text, maxsplit=1)[0]
+        design["nets"][name] = re.findall(r"\( (\S+) (\S+) \)", pins)
     elif section == "BLOCKAGES" and text.startswith("-"):
         kind = "placement" if text.startswith("- PLACEMENT") else "layer"
         layer = re.search(r"- LAYER (\w+)", text)
@@ -274,10 +276,10 @@ def trace_chains(design):
         return None
 
     def scan_loads(net, seen):
-        """Scan flops whose SI hangs on this net, through buffers that repair added."""
+        """Scan flops whose SI hangs on this net, through the buffers of placement and hold repair."""
         found = []
         frontier = [net]
-        for _ in range(6):
+        for _ in range(REPEATER_DEPTH):
             following = []
             for current in frontier:
                 for owner, pin in design["nets"].get(current, []):
@@ -305,16 +307,20 @@ def trace_chains(design):
             chain.append(flop)
             net = net_of.get((flop, "QN"))
         end = None
-        for _ in range(8):
-            if net is None:
-                break
-            ports = [pin for owner, pin in design["nets"][net] if owner == "PIN" and pin.startswith("scan_out")]
+        frontier = [net] if net is not None else []
+        visited = set(frontier)
+        for _ in range(REPEATER_DEPTH):
+            ports = [pin for current in frontier for owner, pin in design["nets"][current]
+                     if owner == "PIN" and pin.startswith("scan_out")]
             if ports:
-                end = ports[0]
+                end = ports[0] if len(ports) == 1 else ",".join(sorted(ports))
                 break
-            buffers = [owner for owner, pin in design["nets"][net]
-                       if pin == "A" and masters.get(owner, "").startswith(("BUF", "HB"))]
-            net = net_of.get((buffers[0], "Y")) if len(buffers) == 1 else None
+            following = [net_of.get((owner, "Y")) for current in frontier for owner, pin in design["nets"][current]
+                         if pin == "A" and masters.get(owner, "").startswith(("BUF", "INV", "HB"))]
+            frontier = [item for item in following if item is not None and item not in visited]
+            visited.update(frontier)
+            if not frontier:
+                break
         chains.append((chain, end))
     return chains, clock_port
 
@@ -356,6 +362,7 @@ def main():
     parser = argparse.ArgumentParser(description="Hold the layout to the floorplan and scan targets")
     parser.add_argument("--floorplan", required=True, help="DEF after the floorplan step")
     parser.add_argument("--placed", required=True, help="DEF after detailed placement")
+    parser.add_argument("--chains", help="DEF whose scan chains are checked, by default the placed one")
     parser.add_argument("--config", required=True, help="flow settings (make syntax)")
     parser.add_argument("--lef", nargs="+", required=True, help="LEF files that size the masters")
     arguments = parser.parse_args()
@@ -368,10 +375,14 @@ def main():
         floorplan = read_def(arguments.floorplan)
         print(f"check_targets: reading {arguments.placed}")
         placed = read_def(arguments.placed)
+        chain_layout = placed
+        if arguments.chains:
+            print(f"check_targets: reading {arguments.chains}")
+            chain_layout = read_def(arguments.chains)
     except (OSError, ValueError, IndexError, AttributeError) as error:
         print(f"check_targets: FAIL: cannot read the inputs: {error}")
         return 2
-    for name, design in (("floorplan", floorplan), ("placed", placed)):
+    for name, design in (("floorplan", floorplan), ("placed", placed), ("chain", chain_layout)):
         if "die" not in design or not design["components"]:
             print(f"check_targets: FAIL: the {name} DEF has no die area or no components")
             return 2
@@ -384,7 +395,7 @@ def main():
     check_pins(report, placed, notch)
     check_macros(report, placed, sizes)
     check_scan(report, placed)
-    check_chains(report, placed)
+    check_chains(report, chain_layout)
     check_layers(report, settings)
 
     if report.failures:

@@ -57,6 +57,17 @@ check 1 "desc_valid at (200.00, 0.10) not on the notch west edge" $floorplan "$s
 awk '/^NETS/ {nets = 1} nets && / SI \)/ && !done {sub(/ SI \)/, " SE )"); done = 1} {print}' $placed > "$scratch/chain.def"
 check 1 "FAIL: every scan flop on exactly one chain" $floorplan "$scratch/chain.def" flow/config.mk
 
+# Cut one chain in a separate chain layout, with the placed layout intact
+python3 scripts/check_targets.py --floorplan $floorplan --placed $placed --chains "$scratch/chain.def" \
+  --config flow/config.mk --lef $lefs > "$scratch/out.txt" 2>&1
+got=$?
+if [ "$got" -eq 1 ] && grep -q "FAIL: every scan flop on exactly one chain" "$scratch/out.txt"; then
+  echo "test_check_targets: ok: exit $got, chains read from the --chains layout"
+else
+  echo "test_check_targets: FAILED: a cut chain in the --chains layout was not found, exit $got"
+  failures=$((failures + 1))
+fi
+
 # Route signals on M8
 sed 's/^export MAX_ROUTING_LAYER = .*/export MAX_ROUTING_LAYER = M8/' flow/config.mk > "$scratch/config.mk"
 check 1 "FAIL: signal routing layers M2..M8" $floorplan $placed "$scratch/config.mk"
