@@ -1,5 +1,8 @@
 # After the clock tree
 
+# Order the scan chains by leaf clock driver
+source [file join $::env(FLOW_SCRIPTS) scan_order.tcl]
+
 # Drop the placement's port delays
 # A delay with a reference pin is added beside an older one without and does not replace
 # it. Left in, the old delays launch every input at the ideal edge, about 200 ps before the

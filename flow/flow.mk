@@ -27,7 +27,7 @@ ORFS = $(LAYOUT_MAKE) DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(ORFS_W
 FLOORPLAN_INPUTS := $(BUILD)/synth.v $(SDC_FILES) $(FLOW_CONFIG) flow/notch.tcl flow/outline.tcl flow/floorplan.tcl \
                     flow/scan_swap.tcl flow/scan_enable.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl
 PLACE_INPUTS := $(BUILD)/floorplan.stamp flow/scan_stitch.tcl flow/global_place_done.tcl
-CTS_INPUTS := $(BUILD)/place.stamp flow/cts_setup.tcl flow/cts.tcl flow/macro_taps.tcl
+CTS_INPUTS := $(BUILD)/place.stamp flow/cts_setup.tcl flow/cts.tcl flow/scan_order.tcl flow/macro_taps.tcl
 ROUTE_INPUTS := $(BUILD)/cts.stamp flow/global_route_setup.tcl flow/global_route_report.tcl flow/congestion_map.py \
                 tools/route_finish.tcl
 FINAL_INPUTS := $(BUILD)/route.stamp flow/final_setup.tcl
