@@ -20,7 +20,7 @@ make eco THREADS=8
 step "routed timing and router markers against the pending list"
 make check-flow
 
-step "placed layout against the floorplan and scan targets"
+step "placed layout against the floorplan targets, ECO layout against the scan targets"
 make check-targets
 
 step "withdrawn macro in kit and netlists"

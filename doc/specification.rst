@@ -486,3 +486,11 @@ Every flop is a scan flop. Chains 0 to 13 are on ``tm_clk`` and 14 and 15 on
 ``fab_clk``, so no chain crosses a domain, and no chain ends on a
 synchronizer's first stage. Clock gates are ICG cells whose test enable is
 ``scan_en``.
+
+The chains are stitched by location after global placement and ordered again
+once the clock tree is built. The flops of each domain are grouped by the
+clock buffer that drives them, the groups are ordered along a short path, and
+the path is cut into chains of equal length (1,002 or 1,003 flops on
+``tm_clk``, 510 or 511 on ``fab_clk``). Two consecutive flops on one leaf see
+almost no skew between them, so the shift path needs hold buffers only where a
+chain moves to another leaf.
