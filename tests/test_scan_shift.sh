@@ -71,9 +71,12 @@ echo "test_scan_shift: cutting chain 3 at $victim"
 edit "$netlist" "$scratch/cut.v" "$victim" SI scan_cut && expect 1 "chain  3 not traced" "$scratch/cut.v"
 
 # Hold one flop of chain 14 out of shift, so that it captures its function input
+# Which flop that is follows the chain order, and an input that is unknown in the shift run
+# leaves the scan output unknown instead of wrong.
 victim=$(flop 14 100)
 echo "test_scan_shift: tying scan enable low at $victim"
-edit "$netlist" "$scratch/held.v" "$victim" SE "1'b0" && expect 1 "14  fab_clk.*FAIL: shift: pattern broken" "$scratch/held.v"
+edit "$netlist" "$scratch/held.v" "$victim" SE "1'b0" \
+  && expect 1 "14  fab_clk.*FAIL: shift: \(pattern broken\|scan_out never known\)" "$scratch/held.v"
 
 # Cross chains 1 and 2 at the same place, so that both keep their lengths
 first=$(flop 1 300)
