@@ -174,6 +174,15 @@ macros after synthesis, or the die area once placed.
      -
      - 0
      - 15 views, every one loaded; tables equal the committed ones
+   * - 20
+     - 69df295
+     - sign-off function checks
+     -
+     -
+     -
+     -
+     -
+     - mutants 28 of 30 and 17 of 20
 
 ``signoff.csv`` holds the main figures that the sign-off command compares in
 its record check. The command itself writes it (``signoff run
@@ -184,5 +193,5 @@ Records: ``01-first-synthesis.rst``, ``02-first-placement.rst``,
 ``06-ci-clean-checkout.rst``, ``07-synthesis-margin-and-eco.rst``,
 ``08-function-checks.rst``, ``09-ci.rst``, ``10-whole-signoff.rst``,
 ``11-ci.rst``, ``12-signoff-pass.rst`` (runs 12 and 13), ``14-make-signoff.rst``,
-``15-handoff.rst``. The routed layout picture is ``layout.png``
+``15-handoff.rst``, ``20-mutant-survivors.rst``. The routed layout picture is ``layout.png``
 (run 10, after the ECO, drawn from its DEF by ``flow/picture.tcl``).

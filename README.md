@@ -110,8 +110,9 @@ Open:
 - The crossing FIFOs' reset handshake rests on simulation and a bounded
   formal check of 60 steps. An unbounded attempt (property-directed
   reachability) had not ended after an hour.
-- Three of the 30 mutants and five of the 20 in control logic survive the
-  bench; `tb/README.rst` lists them with what was found.
+- Two of the 30 mutants and three of the 20 in control logic survive the
+  bench (run 20, commit 69df295); `tb/README.rst` lists them with the reason
+  that the ports do not show each.
 - The sign-off command's DRC deck samples 105 of the die's 522 windows, and
   its RTL check rests 481 of 47,820 compare points on random cycles.
 - The design is flat, so flat timing across a hierarchy does not apply.
