@@ -12,8 +12,9 @@ include scripts/checks.mk
 
 SIGNOFF_CONFIG := signoff/voqm.toml
 SIGNOFF_OUT := build/signoff
+SIGNOFF_FLAGS ?=
 
-.PHONY: ci bench early signoff
+.PHONY: ci bench early signoff release
 
 # Testbench, design checks and mutants
 bench:
@@ -33,4 +34,8 @@ ci:
 signoff: handoff
 	$(MAKE) --no-print-directory check-flow check-targets kit-check scan-shift four-state equiv clock-report-final
 	python3 flow/vt_share.py $(BUILD)/eco.v
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/voqm
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/voqm
+
+# Release: the whole sign-off under the release bars, with nothing open
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
