@@ -4,16 +4,16 @@ voqm,bench_deq_latency,9
 voqm,bench_desc_per_kcycle,1000
 voqm,bench_enq_latency,7
 voqm,bench_grant_per_kcycle,1000
-voqm,cell_area_um2,12247.6
+voqm,cell_area_um2,11887.8
 voqm,core_area_um2,36553.8
 voqm,die_area_um2,49622.2
-voqm,excepted_endpoints,1594
+voqm,excepted_endpoints,1598
 voqm,exceptions,7
-voqm,hold_slack_ns,0.005908
+voqm,hold_slack_ns,0.005122
 voqm,max_delays_ns,12.92
 voqm,period_ns,0.87
-voqm,power_mw,245.824
-voqm,setup_slack_ns,0.039139
+voqm,power_mw,245.69
+voqm,setup_slack_ns,0.038486
 voqm,synth_cells,68635
 voqm,timed_endpoints,64156
-voqm,wire_length_um,783397
+voqm,wire_length_um,740989
