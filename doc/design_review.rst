@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work, by
 working concrete cases through it. Each row gives the failing case, its
 severity, the fix now in the specification and the run or check that covers
 it. Rows R1 to R12 come from the first review and S1 to S5 from a second
-review of the plan. Bench runs are named by their ``+test`` argument.
+review of the plan. Rows T1 to T5 come from a review of the floorplan change
+that moved the reverse map to the south-east corner (run 16). Bench runs are named by their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -101,3 +102,28 @@ review of the plan. Bench runs are named by their ``+test`` argument.
      - high
      - a reset handshake on each crossing FIFO: the running side stops and acknowledges before both pointers are cleared
      - ``fab_reset`` case E, the FIFO's own unit test with skewed synchronizer paths
+   * - T1
+     - The placement screens at the map rows' centres push the select registers of each copy about 40 um off their row, so the select cycle from the farthest macro grows from about 100 um to about 180 um of wire, on the path that the requirements name as a risk
+     - medium
+     - none in the floorplan; the select cycle is timed at sign-off, and a shortfall would be mended by a placement region for the select registers
+     - sign-off setup at SS (run 22)
+   * - T2
+     - The binder's writes and the scanner's address reach the reverse map in the south-east corner over up to 234 um in one cycle, above the plan's 200 um per hop; after the clock tree the map's address input was 101 ps short before repair
+     - low
+     - none; repair closes it, and sign-off times it
+     - sign-off setup at SS (run 22)
+   * - T3
+     - AHB-Lite pins spread to the east end of the south edge lie under the reverse map and its halo, and four of them leave over the macro's pin edge
+     - low
+     - the south-edge pins stop 2 um short of the reverse map's footprint
+     - the pin order table and the layout picture (run 16)
+   * - T4
+     - The channel along the east edge, into which the last state macro's pins face, holds cells and tap cells, while the specification keeps channels between macros free of cells
+     - low
+     - the specification allows cells in a channel along the die's edge; the three inner channels stay free
+     - global route and detailed routing with no marker in the channel (run 16)
+   * - T5
+     - The region table still puts the AHB-Lite logic at the south edge's east end, which the reverse map now takes
+     - low (documents)
+     - the specification's region table and the macro script's comments follow the change
+     - this table

@@ -174,6 +174,42 @@ macros after synthesis, or the die area once placed.
      -
      - 0
      - 15 views, every one loaded; tables equal the committed ones
+   * - 16
+     - d31b32f
+     - GDS and ECO at 8 threads; floorplan for global routing
+     - +31.2 (flow)
+     - 0
+     - +25.7 (flow)
+     - 2 (was 278)
+     - 0
+     - 49,622 die; 1,212 hold buffers
+   * - 17
+     - d84f54c, own worktree, 4 threads, old floorplan
+     - GDS and ECO; chains ordered by clock leaf
+     - +16.6 (flow)
+     - 0
+     - +17.9 (flow)
+     - 44
+     - 0
+     - scan-input hold buffers 4,111 to 244
+   * - 18
+     - trial floorplans, 4 threads
+     - clock tree; three tap choices
+     -
+     -
+     -
+     -
+     -
+     - macros 12.9 to 69.0 ps late at best; none kept
+   * - 19
+     - 519454b, own worktree
+     - synthesis to ECO, constraints by mode
+     - +31.8 (timer)
+     - 0
+     - +6.5 (timer, FF)
+     -
+     - 0
+     - netlist and DEFs identical
    * - 20
      - 69df295
      - sign-off function checks
@@ -183,15 +219,49 @@ macros after synthesis, or the die area once placed.
      -
      -
      - mutants 28 of 30 and 17 of 20
+   * - 21
+     - 4ed5203, own worktree
+     - crossing FIFO formal check
+     -
+     -
+     -
+     -
+     -
+     - see the record
+   * - 22
+     - 70f55a0
+     - whole sign-off, ``--record``
+     - +38.5 (sign-off)
+     - 0
+     - +5.1 (sign-off, FF)
+     - 2
+     - 0
+     - SIGNOFF PASS, 29 checks passed
+   * - 23
+     - f4ecd65, layout of run 22
+     - bench, coverage, mutants, gate simulation, ``--record``
+     -
+     -
+     -
+     -
+     -
+     - see the record
 
 ``signoff.csv`` holds the main figures that the sign-off command compares in
 its record check. The command itself writes it (``signoff run
-signoff/voqm.toml --record``), and it was last written by run 12.
+signoff/voqm.toml --record``): run 22 wrote it for the new layout, and run 23
+renewed the testbench's figures.
 
 Records: ``01-first-synthesis.rst``, ``02-first-placement.rst``,
 ``03-first-gds.rst``, ``04-placement-timing.rst``, ``05-power-grid.rst``,
 ``06-ci-clean-checkout.rst``, ``07-synthesis-margin-and-eco.rst``,
 ``08-function-checks.rst``, ``09-ci.rst``, ``10-whole-signoff.rst``,
 ``11-ci.rst``, ``12-signoff-pass.rst`` (runs 12 and 13), ``14-make-signoff.rst``,
-``15-handoff.rst``, ``20-mutant-survivors.rst``. The routed layout picture is ``layout.png``
-(run 10, after the ECO, drawn from its DEF by ``flow/picture.tcl``).
+``15-handoff.rst``, ``16-global-route.rst`` (with the congestion maps
+``16-congestion-before.png`` and ``16-congestion-after.png``),
+``17-scan-order.rst``, ``18-macro-clock-taps.rst``,
+``19-constraints-by-mode.rst``, ``20-mutant-survivors.rst``,
+``21-crossing-fifo-formal.rst``, ``22-whole-signoff.rst`` (runs 22 and 23).
+The layout picture ``layout.png`` is drawn from the ECO layout of run 16 by
+``flow/picture.tcl``, with the macros, cells, notch and pins and without
+wires.
