@@ -156,11 +156,11 @@ the notch. Feed every strap from above through V9, which the abstract leaves
 open outside the notch, by bumps on the straps or by the chip's mesh.
 
 Sign-off's static analysis takes every strap as an ideal supply over its whole
-shape. On that basis the drop is 1.328% on ``VDD`` and 1.288% on ``VSS`` (run 13),
+shape. On that basis the drop is 1.656% on ``VDD`` and 1.249% on ``VSS`` (run 22),
 against the specification's 3%, which is the block's share of the IR-drop
 budget. The chip's own drop from its bumps to the straps adds to the block's,
-so the chip's budget must leave the block its 3%. The block draws 245.8 mW at
-TT on the testbench workload (run 13), 213.5 mW of it in the macros, so eight
+so the chip's budget must leave the block its 3%. The block draws 245.7 mW at
+TT on the testbench workload (run 22), 213.5 mW of it in the macros, so eight
 instances draw about 2.0 W.
 
 Timing at the boundary
@@ -170,8 +170,8 @@ Every functional input is sampled by a register and every output comes from
 one. Every budget is the delay outside the block, counted from the mean arrival of the
 port's clock at the block's port registers. The chip times its side against
 the Liberty models, whose arcs include the block's clock insertion (at SS,
-``tm_clk`` reaches its 302 port registers 204.1 to 238.2 ps after the clock
-pin, 214.7 ps on average, run 14).
+``tm_clk`` reaches its 303 port registers 209.0 to 231.8 ps after the clock
+pin, 215.5 ps on average, run 16).
 
 .. list-table::
    :header-rows: 1
@@ -278,7 +278,7 @@ output, so a chain with an odd number of flops delivers its bits inverted at
 ``scan_out``. ``make scan-shift`` traces every chain through the netlist after
 the ECO and shifts a pattern through it.
 
-.. list-table:: Scan chains of the layout of runs 10 to 14, traced by ``make scan-shift`` in run 15
+.. list-table:: Scan chains of the layout of run 16
    :header-rows: 1
 
    * - Chain
@@ -302,8 +302,9 @@ the ECO and shifts a pattern through it.
      - 511
      - yes
 
-The 15,062 flops are stitched by place after the first global placement, so
-the chain lengths and orders follow the layout and are rebuilt with it.
+The 15,062 flops are stitched by place after global placement and ordered
+again by clock leaf after the clock tree, so the chain orders follow the
+layout and are rebuilt with it. The lengths stay as in the table.
 
 Estimates
 ---------

@@ -1,0 +1,86 @@
+Project status
+==============
+
+This page keeps the longer status of the block: what the RTL freeze fixed,
+what is closed and what is open, each with the run that shows it. The runs
+are in ``runs/README.rst``.
+
+RTL freeze
+----------
+
+The RTL is frozen. Its files in ``rtl/`` last changed in commit 1dc53f8, and
+the freeze is declared at commit 0f17ffe, which holds the outline that 62%
+starting utilization over the L core gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Value
+   * - Bounding box
+     - 281.88 x 176.04 um, 49,622 um\ :sup:`2`
+   * - Notch, north-east corner
+     - 112.75 x 70.47 um
+   * - L core
+     - 40,889 um\ :sup:`2`, 62.0% utilized at placement by 25,363 um\ :sup:`2` of cells and macros
+
+The flow takes the box from ``FROZEN_OUTLINE`` in ``flow/config.mk`` and
+prints beside it the box that the netlist would give. The locked limits hold
+the die area between 49,621 and 49,623 um\ :sup:`2`. A later RTL change needs
+a reason from a report, a review or a failing test.
+
+Closed
+------
+
+* Specification, interface and review table (``doc/``), and both protocol
+  models, which pass (``make model``, outside CI).
+* Full-size RTL with all 25 macros and ``NUM_BANKS`` = 8 (run 01), and the
+  testbench, whose 12 runs pass in Verilator, in the four-state simulator and
+  on both gate-level netlists.
+* The layout flow from RTL to GDS on the L floorplan, with scan chains
+  ordered by clock leaf after the tree (run 17), both corners, routing on M2
+  to M7, the ECO stage and the hand-off views (run 15).
+* The floorplan change of run 16: the reverse map in the south-east corner,
+  the state row opening to the west, and the map rows' centres thinned in
+  global placement. Global-route overflow fell from 278 gcell edges to 2.
+* Constraints by mode, one file for ``func`` and one for ``shift`` over shared
+  files arranged by clock and interface (run 19).
+* The whole sign-off command, SIGNOFF PASS in both modes at SS, TT and FF on
+  the new layout (run 22), with the sign-off figures renewed for the
+  testbench of run 20 (run 23).
+* The project's own checks: floorplan and scan targets (chains read from the
+  ECO layout), withdrawn macro, SLVT share, scan shift, four-state power-up,
+  equivalence, clock skew and insertion at the port registers, macro clock
+  lead and input hold, hold buffers by kind, the abstract check of the
+  hand-off LEF, and the routed-result check against the pending list, which
+  now counts the overflow of the last global route. Each has a test that
+  plants a fault.
+
+Open
+----
+
+* Two gcell edges, one track each, stay over capacity at the last global
+  route, both at the notch's inner corner (run 16). They stand in
+  ``signoff/pending`` under ``overflow``. Detailed routing leaves no marker.
+* Five macros lead the registers that feed them by less than 45 ps at SS:
+  state banks 0, 2 and 3 (23.2 to 39.1 ps) and grant-map macros 6 and 7 (35.4
+  and 36.6 ps). The other 20 lead by 46.2 to 66.1 ps. Three attempts at the
+  tap choice did not help (run 18). Hold at every macro input passes, with 31
+  hold buffers on macro inputs.
+* Figures on paths through the SRAMs, power and IR drop are estimates, since
+  the macros have a typical timing view only. Sign-off adds the
+  specification's 4 mW and 5 mW for each macro to the macros' own Liberty
+  power, so the drop is judged at about twice the macro power that the
+  specification gives (213.5 mW against 108 mW).
+* Two of the 30 mutants and three of the 20 in control logic survive the
+  bench (run 20); ``tb/README.rst`` gives the reason that the ports do not
+  show each.
+* The crossing FIFO's reset handshake: see ``tests/unit/formal`` and run 21
+  for what its formal check covers and what it leaves open.
+* The sign-off command's DRC deck samples part of the die's windows, and its
+  RTL check rests 480 of the 15,062 registers' next states on random runs
+  (0 differences in 64 runs of 20,000 cycles).
+* The design is flat, so flat timing across a hierarchy does not apply.
+* The hand-off LEF blocks the notch on every layer, so a chip that puts the
+  packet buffer controller into the notch must allow that overlap, and the
+  timing models leave out the cross-clock bounds (run 15).

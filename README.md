@@ -10,112 +10,50 @@ slave on the asynchronous `fab_clk` at 800 MHz. The block is one flat level,
 `voqm`, on ASAP7 with 25 SRAM macros, in an L-shaped outline that leaves the
 north-east corner to the packet buffer controller.
 
-![Routed layout](runs/layout.png)
+![Floorplan of the ECO layout: the enqueue-map row along the north edge, the grant-map row along the south edge, the state row and the reverse map under the notch, pins in green and red](runs/layout.png)
 
-The block is signed off: the whole sign-off command gave SIGNOFF PASS on
-commit 207e107 (run 13), and `make signoff` from a clean checkout of commit
-d52bfa5 rebuilt the layout, passed the project's own checks and gave SIGNOFF
-PASS again (run 14). Each figure below names its run and commit, and
-runs/README.rst keeps the table of runs. The layout of runs 10 to 13 is one
-ECO layout, built from the same flow inputs at commits 6e59d5f and 942ef53
-(the clean checkout of run 11) with the same DEF.
+The block is signed off on the layout of commit 70f55a0: the whole sign-off
+command gave SIGNOFF PASS in both modes at SS, TT and FF (run 22), and again
+for the testbench's later cases (run 23). Each figure below names its run and
+commit, `runs/README.rst` keeps the table of runs, and `doc/status.rst` the
+longer status.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off, whole command | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, 5 with nothing to judge | 13, 207e107; 14, d52bfa5 |
-| tm_clk setup, sign-off, func at SS, TT, FF | 870 ps, slack >= 0 | +39.1, +209.1, +266.6 ps | 13, 207e107 |
-| Setup, sign-off, shift at SS | 10 ns, slack >= 0 | +670.8 ps | 13, 207e107 |
-| Hold, sign-off, func and shift at SS, TT, FF | >= 0 | +20.0, +9.6, +5.9 ps | 13, 207e107 |
-| fab_clk setup at SS, routed and ECO, flow's extracted timing | 1,250 ps, WNS >= 0 | +218.1 ps | 11, 942ef53 |
-| tm_clk setup at placement, SS, scan flops, OCV | within 5% of the period (-43 ps) | +6.1 ps | 07, 27fc2ae |
-| Port skew at SS, tm_clk and fab_clk | sign-off's bar, 43.5 and 62.5 ps | 23.4 ps, 3.7 ps | 13, 207e107 |
-| Clock insertion at the port registers, SS, own report | | tm_clk 204.1 to 238.2 ps (skew 34.1 ps), fab_clk 130.0 to 135.0 ps | 10, 6e59d5f |
-| Macro clock lead over the registers that feed each macro, SS, own report | about 60 ps | 38.8 to 90.9 ps, 25 macros | 10, e00702a |
-| Hold buffers, own count | counted at each run | 7 on macro inputs, 5,091 in all (2,970 on scan inputs) | 10, 6e59d5f |
-| Descriptors per 1,000 tm_clk cycles | >= 1,000 | 1,000 | 13, bench `workload` |
-| Grants per 1,000 fab_clk cycles | >= 1,000 | 1,000 | 13, bench `workload` |
-| Enqueue latency | <= 8 tm_clk cycles | 7 | 13, every bench run |
-| Grant latency | <= 11 (the bench fails above 10) | 9 in zero-delay simulation | 13, every bench run |
-| Credit conservation in the bind-and-unbind race | every credit, per pair and epoch | conserved | 13, bench `race` |
-| Gate-level simulation | every run, synthesized and final netlist | 24 of 24, from three random starts and all ones | 13, 207e107 |
-| Withdrawn `fakeram_256x128` | in no kit view or netlist | in none of 196 kit files and the netlists | 11, 942ef53 |
-| Starting utilization over the L core | 62% | 62.0% (25,363 of 40,889 um2) | 11, 942ef53 |
-| Outline, frozen | 1.6:1 box, 40% notch | box 281.88 x 176.04 um (49,622 um2), notch 112.75 x 70.47 um | 13, 207e107 |
-| SLVT share | <= 28% of cells | 13.3% of 68,635 cells after synthesis, 8.1% of 80,516 in the ECO netlist | 10, 6e59d5f |
-| Static IR drop | <= 3% on VDD and on VSS | 1.328% VDD, 1.288% VSS (estimate, typical-only macro views) | 13, 207e107 |
-| Power at the workload, TT | | 245.8 mW, 213.5 mW of it in the macros (estimate) | 13, 207e107 |
-| Router violations, opens, shorts | 0 | 0 | 13, 207e107 |
-| DRC and LVS | no class of error beyond a stock block's | passed | 13, 207e107 |
-| Scan chains | 16; 0 to 13 on tm_clk, 14 and 15 on fab_clk | 16 chains, 15,062 flops; shift check passes | 11, 942ef53 |
-| Equivalence, final netlist to synthesized netlist and to the RTL | proved | 15,062 of 15,062 registers proved against synthesis; against the RTL, 481 of 47,820 compare points rest on random cycles | 13, 207e107 |
-| Equivalence of the ECO netlist with the RTL, own check | proved | equivalent, scan_en at 0 | 11, 942ef53 |
-| Clock-domain crossings | every crossing listed with its scheme | 10,245 crossings, every one listed | 13, 207e107 |
-| Testbench and coverage | 12 runs pass; 90% of lines and branches | 12 of 12; 99.5% of lines, 98.8% of branches | 13, 207e107 |
-| Mutants | 85% of 30, and 70% of 20 in control logic | 27 of 30, and 15 of 20 | 13, 207e107 |
-| Cells | about 80,000 | 68,635 after synthesis; 80,516 placed after routing, fill and taps aside | 13, 207e107 |
-
-## RTL freeze
-
-The RTL is frozen. Its files in `rtl/` last changed in commit 1dc53f8, and
-the freeze is declared at commit 0f17ffe, which holds the outline that 62%
-starting utilization over the L core gave:
-
-| Outline | Value |
-|---|---|
-| Bounding box | 281.88 x 176.04 um, 49,622 um2 |
-| Notch, north-east corner | 112.75 x 70.47 um |
-| L core | 40,889 um2, 62.0% utilized at placement by 25,363 um2 of cells and macros |
-
-The flow now takes the box from `FROZEN_OUTLINE` in `flow/config.mk` and
-prints beside it the box that the netlist would give. A later RTL change needs
-a reason from a report, a review or a failing test.
+| Sign-off, whole command | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, 5 with nothing to judge | 22, 70f55a0 |
+| tm_clk setup, func, SS / TT / FF | 870 ps, slack >= 0 | +38.5 / +193.5 / +258.3 ps | 22, 70f55a0 |
+| Setup, shift, SS | 10 ns, slack >= 0 | +678.8 ps | 22, 70f55a0 |
+| Hold, func and shift, SS / TT / FF | >= 0 | +24.4 / +10.4 / +5.1 ps | 22, 70f55a0 |
+| Port skew at SS, tm_clk and fab_clk | 43.5 and 62.5 ps | 14.5 and 2.9 ps | 22, 70f55a0 |
+| Descriptors and grants per 1,000 cycles | >= 1,000 each | 1,000 and 1,000 | 23, bench `workload` |
+| Enqueue and grant latency | <= 8 and <= 11 tm_clk cycles | 7 and 9 (zero-delay simulation) | 23, every bench run |
+| Credit conservation in the bind-and-unbind race | every credit, per pair and epoch | conserved | 23, bench `race` |
+| Starting utilization, outline | 62%, 1.6:1 box, 40% notch | 62.0%; 281.88 x 176.04 um, notch 112.75 x 70.47 um | 22, 70f55a0 |
+| SLVT share | <= 28% of cells | 13.3% after synthesis, 9.2% in the ECO netlist | 16, d31b32f |
+| Static IR drop, VDD / VSS | <= 3% | 1.656% / 1.249% (estimate) | 22, 70f55a0 |
+| Power at the workload, TT | | 245.7 mW, 213.5 mW of it in the macros (estimate) | 22, 70f55a0 |
+| Global-route overflow, last route | 0 gcell edges | 2 (was 278), at the notch's inner corner; open | 16, d31b32f |
+| Router violations, DRC, LVS | 0; no class beyond a stock block's | 0; passed | 22, 70f55a0 |
+| Hold buffers, own count | few hundred at macro inputs | 1,212: 230 on scan inputs (was 4,111), 65 on ports, 31 on macro inputs | 16, d31b32f |
+| Macro clock lead over feeding registers, SS | about 60 ps | 23.2 to 66.1 ps; 20 of 25 within 45 to 75 ps | 18, d31b32f |
+| Equivalence, ECO netlist | proved | 15,062 of 15,062 registers against synthesis; 14,582 against the RTL, the rest on random runs | 22, 70f55a0 |
+| Coverage, mutants | 90% of lines and branches; 85% of 30, 70% of 20 | 99.5%, 99.2%; 28 of 30, 17 of 20 | 23, f4ecd65 |
+| Cells | about 80,000 | 68,635 after synthesis; 75,590 placed, fill and taps aside | 22, 70f55a0 |
 
 ## Status
 
-Closed:
+Closed: the specification and protocol models, the full-size RTL (frozen) and
+testbench, the layout flow to GDS with the ECO stage and the hand-off views,
+constraints by mode, the scan chains ordered by clock leaf, the floorplan
+that takes global-route overflow from 278 edges to 2, and the whole sign-off
+(SIGNOFF PASS).
 
-- Specification, interface and review table (`doc/`), and both protocol
-  models, which pass (`make model`, outside CI).
-- Full-size RTL with all 25 macros, `NUM_BANKS` = 8 (run 01), and the
-  testbench, whose 12 runs pass in Verilator, in the four-state simulator and
-  on both gate-level netlists.
-- The layout flow from RTL to GDS on the L floorplan, with scan, clock trees,
-  both corners, routing on M2 to M7, the ECO stage and the hand-off views.
-- The whole sign-off command, SIGNOFF PASS in both modes at SS, TT and FF
-  (run 13), and `make signoff` from a clean checkout (run 14).
-  `signoff/pending` holds no row.
-- CI (`.ci/run`) from a clean checkout of commit 942ef53 with its own home
-  folder: every check passed in 25 min 39 s (run 11).
-- The project's own checks: floorplan and scan targets, withdrawn macro, SLVT
-  share, scan shift, four-state power-up, equivalence, clock skew and
-  insertion at the port registers, macro clock lead, hold-buffer count, and
-  the routed-result check against the pending list. Each has a test that
-  plants a fault.
-- RTL freeze, with the outline above.
-
-Open:
-
-- The macro clocks lead the registers that feed them by 38.8 to 90.9 ps at SS
-  instead of about 60 ps. The enqueue-map macros at the west end of their row
-  have the least lead, and the grant-map macros nearest the tree's root the
-  most. At FF the leads are 14.1 to 61.9 ps. Hold passes at every corner, with
-  7 hold buffers on macro inputs.
-- Figures on paths through the SRAMs, power and IR drop are estimates, since
-  the macros have a typical timing view only. Sign-off adds the
-  specification's 4 mW and 5 mW for each macro to the macros' own Liberty
-  power, so the drop is judged at about twice the macro power that the
-  specification gives (213.5 mW against 108 mW).
-- The crossing FIFOs' reset handshake rests on simulation and a bounded
-  formal check of 60 steps. An unbounded attempt (property-directed
-  reachability) had not ended after an hour.
-- Two of the 30 mutants and three of the 20 in control logic survive the
-  bench (run 20, commit 69df295); `tb/README.rst` lists them with the reason
-  that the ports do not show each.
-- The sign-off command's DRC deck samples 105 of the die's 522 windows, and
-  its RTL check rests 481 of 47,820 compare points on random cycles.
-- The design is flat, so flat timing across a hierarchy does not apply.
+Open: two gcell edges over capacity at the notch's inner corner (listed in
+`signoff/pending`), five macros whose clock lead is under 45 ps, the five
+mutant survivors that the ports cannot show, estimates that rest on the
+SRAMs' typical-only views, and what `doc/status.rst` lists besides.
 
 ## Using the repository
 
@@ -131,6 +69,7 @@ Open:
 | `make model` | the Murphi protocol models (outside CI) |
 | `make bench` | the testbench through the sign-off command |
 | `make signoff` | the layout through the ECO stage and the hand-off views, the project's own checks, then the whole sign-off command |
+| `make release` | the same, with the sign-off command's release bars |
 | `.ci/run` | what CI runs, through `make ci` |
 
 The test command is `make ci`. `build/` may be a link to a folder elsewhere;
@@ -153,5 +92,6 @@ equivalence.
 - `doc/pin_order.csv`, `doc/memory_map.csv`: the pin order and the rebanked
   memory map, written from the ECO layout by `make handoff`
 - `doc/design_review.rst`: the review of the plan and what covers each finding
+- `doc/status.rst`: the RTL freeze, and what is closed and open in detail
 - `doc/models.rst`: the protocol models
 - `runs/`: the table of runs and a record of each run that decided something
