@@ -38,6 +38,9 @@ make equiv
 step "hand-off views from the ECO layout, with the abstract check"
 make handoff THREADS=8
 
+step "crossing FIFO reset handshake, bounded formal check"
+make formal
+
 # The equivalence check's own fault test takes 20 to 30 minutes, so it runs outside CI
 step "own checks on planted faults"
 for test in tests/test_*.sh; do

@@ -1,6 +1,6 @@
 # Own checks: scan shift, four-state power-up, equivalence
 
-.PHONY: scan-shift four-state equiv test-checks
+.PHONY: scan-shift four-state equiv formal test-checks
 
 CHECK_ENV = SIMULATE="$(SIMULATE)" SYNTHESIZE="$(SYNTHESIZE)" KIT_PLATFORM=$(KIT_PLATFORM) PYTHON=$(PYTHON) \
             THREADS=$(THREADS) $(SYNTH_SETTINGS)
@@ -27,6 +27,11 @@ equiv: $(if $(filter $(BUILD)/place.v,$(EQUIV_NETLIST)),place,eco)
 	    > $(BUILD)/place_netlist.log 2>&1 || { tail -20 $(BUILD)/place_netlist.log; exit 1; }; \
 	fi
 	$(EQUIV_ENV) $(EQUIV_RUN) --netlist $(EQUIV_NETLIST) --budget $(EQUIV_BUDGET)
+
+# Bounded formal check of the crossing FIFO reset handshake, then its reach witness
+formal:
+	bash tests/unit/formal/run.sh --task bmc --out $(BUILD)/formal
+	bash tests/unit/formal/run.sh --task reach --out $(BUILD)/formal
 
 # The three checks on planted faults
 test-checks: final

@@ -108,22 +108,17 @@ for entry in "${benches[@]}"; do
   done
 done
 
-# Bounded check of the FIFO reset handshake, with free clocks and short resets
-echo "unit: running the bounded check of the FIFO reset handshake"
-if ! command -v sby >/dev/null; then
-  record FAIL "fifo_reset bounded check: sby not found"
-else
-  rm -rf "$out/fifo_reset"
-  # Run from the check's folder, which its file list is relative to
-  (cd tests/unit/formal && "${pin[@]}" sby -f fifo_reset.sby -d "$OLDPWD/$out/fifo_reset") \
-    > "$out/fifo_reset.log" 2>&1
+# Bounded formal check of the FIFO reset handshake and its reach witness
+for task in bmc reach; do
+  echo "unit: running the formal task $task on the FIFO reset handshake"
+  "${pin[@]}" bash tests/unit/formal/run.sh --task "$task" --out "$out/formal" > "$out/formal_$task.log" 2>&1
   status=$?
-  if [ "$status" -eq 0 ] && grep -q 'DONE (PASS' "$out/fifo_reset.log"; then
-    record PASS "fifo_reset bounded check, 60 steps"
+  if [ "$status" -eq 0 ]; then
+    record PASS "fifo_reset formal task $task: $(tail -1 "$out/formal_$task.log")"
   else
-    record FAIL "fifo_reset bounded check ($out/fifo_reset.log)"
+    record FAIL "fifo_reset formal task $task ($out/formal_$task.log): $(tail -1 "$out/formal_$task.log")"
   fi
-fi
+done
 
 echo
 echo "unit: summary"

@@ -10,6 +10,7 @@ module fifo_reset (
 
   (* anyseq *) logic push_want;
   (* anyseq *) logic pop_want;
+  (* anyseq *) logic mark_want;
   (* anyseq *) logic wr_reset_want;
   (* anyseq *) logic rd_reset_want;
 
@@ -54,25 +55,30 @@ module fifo_reset (
   logic       wr_ready;
   logic       wr_release;
   logic       wr_release_discard;
-  logic [7:0] wr_release_data;
+  logic [1:0] wr_release_data;
   logic       wr_peer_reset;
   logic       rd_valid;
-  logic [7:0] rd_data;
+  logic [1:0] rd_data;
   logic       rd_peer_reset;
-  logic [7:0] pushed = 8'd0;
-  logic [7:0] last_popped = 8'd0;
   logic [5:0] outstanding = 6'd0;
   logic       wr_push;
+  logic [1:0] push_data;
+  logic [1:0] marks_pushed = 2'd0;
+  logic [1:0] last_popped = 2'd0;
+  logic [3:0] popped = 4'b0000;
+  logic [3:0] released = 4'b0000;
+  logic [3:0] discarded = 4'b0000;
 
-  // Push numbered entries while a link credit is held
+  // Push while a link credit is held, marking at most two entries 1 and 2 in order
   assign wr_push = push_want && (outstanding < 6'd16);
+  assign push_data = (mark_want && marks_pushed != 2'd2) ? marks_pushed + 2'd1 : 2'd0;
 
-  voqm_async_fifo #(.WIDTH(8)) dut (
+  voqm_async_fifo #(.WIDTH(2)) dut (
     .scan_en(1'b0),
     .wr_clk(wr_clk),
     .wr_rst_n(wr_rst_n),
     .wr_push(wr_push),
-    .wr_data(pushed + 8'd1),
+    .wr_data(push_data),
     .wr_ready(wr_ready),
     .wr_release(wr_release),
     .wr_release_discard(wr_release_discard),
@@ -86,10 +92,10 @@ module fifo_reset (
     .rd_peer_reset(rd_peer_reset)
   );
 
-  // Count pushes and the link credits that the writer side holds
+  // Count pushes, marks and the link credits that the writer side holds
   always_ff @(posedge wr_clk) begin
-    if (wr_push && wr_ready) begin
-      pushed <= pushed + 8'd1;
+    if (wr_push && wr_ready && push_data != 2'd0) begin
+      marks_pushed <= push_data;
     end
     if (!wr_rst_n) begin
       outstanding <= 6'd0;
@@ -98,21 +104,41 @@ module fifo_reset (
     end
   end
 
-  // Check that every popped entry is newer than the last one and was pushed
+  // Check that a marked entry is popped once, after it was pushed, and in order
   always_ff @(posedge rd_clk) begin
-    if (pop_want && rd_valid) begin
-      assert (8'(rd_data - last_popped) >= 8'd1 && 8'(rd_data - last_popped) < 8'd128);
-      assert (8'(pushed - rd_data) < 8'd128);
+    if (pop_want && rd_valid && rd_data != 2'd0) begin
+      assert (rd_data <= marks_pushed);
+      assert (rd_data > last_popped);
       last_popped <= rd_data;
+      popped[rd_data] <= 1'b1;
     end
   end
 
-  // Check that no link credit is returned twice
+  // Check that no link credit is returned twice, for a count and for a marked entry
   always_ff @(posedge wr_clk) begin
     if (wr_rst_n) begin
       assert (!(wr_release && outstanding == 6'd0));
+      if (wr_release && wr_release_data != 2'd0) begin
+        assert (!released[wr_release_data]);
+        released[wr_release_data] <= 1'b1;
+        if (wr_release_discard) begin
+          discarded[wr_release_data] <= 1'b1;
+        end
+      end
     end
   end
+
+  // Check that no entry is both read and discarded
+  always @(*) begin
+    assert ((popped & discarded) == 4'b0000);
+  end
+
+`ifdef REACH
+  // Claim that the second marked entry is never read, which the check must refute
+  always_ff @(posedge rd_clk) begin
+    reach_second_mark: assert (!(pop_want && rd_valid && rd_data == 2'd2));
+  end
+`endif
 
   // Keep both clocks running
   logic [1:0] wr_still = 2'd0;
