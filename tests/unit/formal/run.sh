@@ -31,6 +31,10 @@ if [ ! -f "$fifo" ]; then
   echo "formal: FAIL: $fifo does not exist"
   exit 1
 fi
+if [ -z "$out" ]; then
+  echo "formal: FAIL: empty output folder"
+  exit 2
+fi
 case "$task" in
   bmc|reach) ;;
   *) echo "formal: FAIL: unknown task $task"; exit 2 ;;
