@@ -3,6 +3,8 @@
 // Both clocks are free, each toggling at least every third step. Both resets
 // start asserted for 8 cycles of their clock; later resets of either side come
 // at any time and last at least 3 cycles, shorter than the specification's 8.
+// The FIFO's registers start at any value, and sync_model.sv gives the
+// synchronizers' freedom.
 module fifo_reset (
   input logic wr_clk,
   input logic rd_clk
