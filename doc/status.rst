@@ -75,8 +75,11 @@ Open
 * Two of the 30 mutants and three of the 20 in control logic survive the
   bench (run 20); ``tb/README.rst`` gives the reason that the ports do not
   show each.
-* The crossing FIFO's reset handshake: see ``tests/unit/formal`` and run 21
-  for what its formal check covers and what it leaves open.
+* The crossing FIFO's reset handshake has a bounded formal check of 100
+  steps from power-up (``make formal``, in CI), which reaches the first
+  transfers but no reset during traffic. The old 60-step check ended before
+  the first read. No unbounded method gave a verdict (run 21,
+  ``tests/unit/formal/README.rst``).
 * The sign-off command's DRC deck samples part of the die's windows, and its
   RTL check rests 480 of the 15,062 registers' next states on random runs
   (0 differences in 64 runs of 20,000 cycles).

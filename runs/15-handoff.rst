@@ -5,8 +5,8 @@ The views of ``make views`` came from the routed database before the ECO
 stage, while sign-off reads the ECO's DEF and GDS. ``make handoff`` now writes
 every view from the ECO database. It ran at 2 threads on the layout of runs
 10 to 14, whose stamps were up to date through the ECO stage, first in the
-working tree (commit 38f38d1, 3 min 9 s) and then in a clean clone of commit
-94e22e2 with that build copied under its own ``build/`` link (3 min 27 s).
+working tree (commit 0e083da, 3 min 9 s) and then in a clean clone of commit
+f85b82f with that build copied under its own ``build/`` link (3 min 27 s).
 Both gave the same 15 files, byte for byte by their checksums::
 
     check_lef: notch from (169.128, 105.570) to the corner
@@ -25,7 +25,7 @@ and Pad blocked over both straps, and it fails on each of the five faults that
 ``make test-handoff`` plants.
 
 ``make handoff-load`` then loaded every view once, in the working tree at
-commit 0374efa (9 min 13 s) and in the clone (9 min 26 s), with the same
+commit 93656ed (9 min 13 s) and in the clone (9 min 26 s), with the same
 lines::
 
     load_views: ok: lib_SS: cell voqm with 381 pins

@@ -11,7 +11,7 @@ is a single wire from the previous flop's QN.
 Both layouts below start from the same placed database and were built from the
 clock tree stage to the ECO stage with ``make eco THREADS=4``. The one before
 is commit dd9a04b, and its DEFs are byte for byte those of the 8-thread layout
-of runs 10 to 14. The one after is commit d84f54c, whose clock tree hook first
+of runs 10 to 14. The one after is commit fcc24f2, whose clock tree hook first
 runs ``flow/scan_order.tcl``. That script groups each domain's flops by the
 buffer that drives their clock pin, orders the groups along a short path, cuts
 the path into 16 chains of the old lengths and rewires the scan inputs::
@@ -30,7 +30,7 @@ change leaf and 8 between the ``scan_in`` ports and the first flops.
 Hold buffers
 ------------
 
-Counted by ``scripts/count_hold_buffers.py`` of commit e432dba. The count used
+Counted by ``scripts/count_hold_buffers.py`` of commit 958f56b. The count used
 before then read the points of routed wires as pins, so on routed DEFs it put
 many scan-input buffers under other kinds: it gave 2,970 on scan inputs for
 the same ``eco.def`` in which 4,111 are counted here.

@@ -3,7 +3,7 @@ Run 20: tests for the mutant survivors
 
 The sign-off command's function checks (``--only
 lock,design,bench,coverage,mutants``, at 3 cores) were run on commit dd9a04b,
-before three new tests, and on commit 69df295, after them. The second run
+before three new tests, and on commit 4df10a2, after them. The second run
 printed::
 
     PASS  bench        16 of 16 items passed, 186 s
@@ -48,7 +48,7 @@ each, are in ``tb/README.rst``.
 
    * - Figure
      - Commit dd9a04b
-     - Commit 69df295
+     - Commit 4df10a2
      - Bar
    * - mutants caught, all modules
      - 27 of 30
@@ -89,7 +89,7 @@ each, are in ``tb/README.rst``.
 
 The wall times were taken while other jobs used the same machine, so
 their difference is within the load's spread. Verilator and the four-state
-simulator both passed all twelve runs on the tree of commit 69df295
+simulator both passed all twelve runs on the tree of commit 4df10a2
 (``tb/run.sh`` at 3 jobs: 13 s and 23 s of runs). On the synthesized netlist
 of run 13, taken from that run's sign-off output, ``review`` from random start
 2, ``exhaust`` from all ones and ``credits`` from random start 3 passed in

@@ -166,7 +166,7 @@ macros after synthesis, or the die area once placed.
      - 0
      - own checks passed; SIGNOFF PASS, 60 min 39 s
    * - 15
-     - 94e22e2, clean clone, layout of run 14
+     - f85b82f, clean clone, layout of run 14
      - hand-off views from the ECO layout, loaded once each
      - +31.9 (timer on the views)
      - 0
@@ -184,7 +184,7 @@ macros after synthesis, or the die area once placed.
      - 0
      - 49,622 die; 1,212 hold buffers
    * - 17
-     - d84f54c, own worktree, 4 threads, old floorplan
+     - fcc24f2, own worktree, 4 threads, old floorplan
      - GDS and ECO; chains ordered by clock leaf
      - +16.6 (flow)
      - 0
@@ -202,7 +202,7 @@ macros after synthesis, or the die area once placed.
      -
      - macros 12.9 to 69.0 ps late at best; none kept
    * - 19
-     - 519454b, own worktree
+     - b4fcc22, own worktree
      - synthesis to ECO, constraints by mode
      - +31.8 (timer)
      - 0
@@ -211,7 +211,7 @@ macros after synthesis, or the die area once placed.
      - 0
      - netlist and DEFs identical
    * - 20
-     - 69df295
+     - 4df10a2
      - sign-off function checks
      -
      -
@@ -220,7 +220,7 @@ macros after synthesis, or the die area once placed.
      -
      - mutants 28 of 30 and 17 of 20
    * - 21
-     - 4ed5203, own worktree
+     - db435a6, own worktree
      - crossing FIFO formal check
      -
      -

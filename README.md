@@ -52,8 +52,10 @@ that takes global-route overflow from 278 edges to 2, and the whole sign-off
 
 Open: two gcell edges over capacity at the notch's inner corner (listed in
 `signoff/pending`), five macros whose clock lead is under 45 ps, the five
-mutant survivors that the ports cannot show, estimates that rest on the
-SRAMs' typical-only views, and what `doc/status.rst` lists besides.
+mutant survivors that the ports cannot show, an unbounded proof of the
+crossing FIFO's reset handshake (a 100-step bounded check stands, run 21),
+estimates that rest on the SRAMs' typical-only views, and what
+`doc/status.rst` lists besides.
 
 ## Using the repository
 
@@ -67,6 +69,7 @@ SRAMs' typical-only views, and what `doc/status.rst` lists besides.
 | `make layout-picture` | `runs/layout.png`, drawn from the ECO layout |
 | `make check-targets`, `make check-flow`, `make kit-check` | the project's own checks of the placed and routed layout |
 | `make model` | the Murphi protocol models (outside CI) |
+| `make formal` | the bounded formal check of the crossing FIFO's reset handshake |
 | `make bench` | the testbench through the sign-off command |
 | `make signoff` | the layout through the ECO stage and the hand-off views, the project's own checks, then the whole sign-off command |
 | `make release` | the same, with the sign-off command's release bars |
