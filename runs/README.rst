@@ -246,6 +246,15 @@ macros after synthesis, or the die area once placed.
      -
      -
      - see the record
+   * - 24
+     - 50c6d6d (release 1.0), clean checkouts
+     - ``make release``, CI and ``make model``
+     - +38.5 (sign-off)
+     - 0
+     - +5.1 (sign-off, FF)
+     - 2
+     - 0
+     - SIGNOFF PASS under the release bars, 30 checks passed; CI passed in 30 min 9 s
 
 ``signoff.csv`` holds the main figures that the sign-off command compares in
 its record check. The command itself writes it (``signoff run
@@ -261,7 +270,8 @@ Records: ``01-first-synthesis.rst``, ``02-first-placement.rst``,
 ``16-congestion-before.png`` and ``16-congestion-after.png``),
 ``17-scan-order.rst``, ``18-macro-clock-taps.rst``,
 ``19-constraints-by-mode.rst``, ``20-mutant-survivors.rst``,
-``21-crossing-fifo-formal.rst``, ``22-whole-signoff.rst`` (runs 22 and 23).
+``21-crossing-fifo-formal.rst``, ``22-whole-signoff.rst`` (runs 22 and 23),
+``24-release.rst``.
 The layout picture ``layout.png`` is drawn from the ECO layout of run 16 by
 ``flow/picture.tcl``, with the macros, cells, notch and pins and without
 wires.

@@ -12,35 +12,39 @@ north-east corner to the packet buffer controller.
 
 ![Floorplan of the ECO layout: the enqueue-map row along the north edge, the grant-map row along the south edge, the state row and the reverse map under the notch, pins in green and red](runs/layout.png)
 
-The block is signed off on the layout of commit 70f55a0: the whole sign-off
-command gave SIGNOFF PASS in both modes at SS, TT and FF (run 22), and again
-for the testbench's later cases (run 23). Each figure below names its run and
-commit, `runs/README.rst` keeps the table of runs, and `doc/status.rst` the
-longer status.
+Release 1.0 is commit 50c6d6d (tag `v1.0`). From a clean checkout of it,
+`make release` rebuilt the layout, wrote the hand-off views, passed the
+project's own checks and gave SIGNOFF PASS under the sign-off command's
+release bars, 30 checks passed (run 24); CI (`.ci/run`) passed on the same
+commit in 30 min 9 s, and `make model` passed. Items that the release bars
+do not judge stay open, among them two gcell edges over capacity at the last
+global route and the clock lead of five macros (see Status). Each figure
+below names its run and commit, `runs/README.rst` keeps the table of runs,
+and `doc/status.rst` the longer status.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off, whole command | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, 5 with nothing to judge | 22, 70f55a0 |
-| tm_clk setup, func, SS / TT / FF | 870 ps, slack >= 0 | +38.5 / +193.5 / +258.3 ps | 22, 70f55a0 |
-| Setup, shift, SS | 10 ns, slack >= 0 | +678.8 ps | 22, 70f55a0 |
-| Hold, func and shift, SS / TT / FF | >= 0 | +24.4 / +10.4 / +5.1 ps | 22, 70f55a0 |
-| Port skew at SS, tm_clk and fab_clk | 43.5 and 62.5 ps | 14.5 and 2.9 ps | 22, 70f55a0 |
-| Descriptors and grants per 1,000 cycles | >= 1,000 each | 1,000 and 1,000 | 23, bench `workload` |
-| Enqueue and grant latency | <= 8 and <= 11 tm_clk cycles | 7 and 9 (zero-delay simulation) | 23, every bench run |
-| Credit conservation in the bind-and-unbind race | every credit, per pair and epoch | conserved | 23, bench `race` |
-| Starting utilization, outline | 62%, 1.6:1 box, 40% notch | 62.0%; 281.88 x 176.04 um, notch 112.75 x 70.47 um | 22, 70f55a0 |
-| SLVT share | <= 28% of cells | 13.3% after synthesis, 9.2% in the ECO netlist | 16, d31b32f |
-| Static IR drop, VDD / VSS | <= 3% | 1.656% / 1.249% (estimate) | 22, 70f55a0 |
-| Power at the workload, TT | | 245.7 mW, 213.5 mW of it in the macros (estimate) | 22, 70f55a0 |
-| Global-route overflow, last route | 0 gcell edges | 2 (was 278), at the notch's inner corner; open | 16, d31b32f |
-| Router violations, DRC, LVS | 0; no class beyond a stock block's | 0; passed | 22, 70f55a0 |
-| Hold buffers, own count | few hundred at macro inputs | 1,212: 230 on scan inputs (was 4,111), 65 on ports, 31 on macro inputs | 16, d31b32f |
-| Macro clock lead over feeding registers, SS | about 60 ps | 23.2 to 66.1 ps; 20 of 25 within 45 to 75 ps | 18, d31b32f |
-| Equivalence, ECO netlist | proved | 15,062 of 15,062 registers against synthesis; 14,582 against the RTL, the rest on random runs | 22, 70f55a0 |
-| Coverage, mutants | 90% of lines and branches; 85% of 30, 70% of 20 | 99.5%, 99.2%; 28 of 30, 17 of 20 | 23, f4ecd65 |
-| Cells | about 80,000 | 68,635 after synthesis; 75,590 placed, fill and taps aside | 22, 70f55a0 |
+| Sign-off, whole command, release bars | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, 4 with nothing to judge | 24, 50c6d6d |
+| tm_clk setup, func, SS / TT / FF | 870 ps, slack >= 0 | +38.5 / +193.5 / +258.3 ps | 24, 50c6d6d |
+| Setup, shift, SS | 10 ns, slack >= 0 | +678.8 ps | 24, 50c6d6d |
+| Hold, func and shift, SS / TT / FF | >= 0 | +24.4 / +10.4 / +5.1 ps | 24, 50c6d6d |
+| Port skew at SS, tm_clk and fab_clk | 43.5 and 62.5 ps | 14.5 and 2.9 ps | 24, 50c6d6d |
+| Descriptors and grants per 1,000 cycles | >= 1,000 each | 1,000 and 1,000 | 24, bench `workload` |
+| Enqueue and grant latency | <= 8 and <= 11 tm_clk cycles | 7 and 9 (zero-delay simulation) | 24, every bench run |
+| Credit conservation in the bind-and-unbind race | every credit, per pair and epoch | conserved | 24, bench `race` |
+| Starting utilization, outline | 62%, 1.6:1 box, 40% notch | 62.0%; 281.88 x 176.04 um, notch 112.75 x 70.47 um | 24, 50c6d6d |
+| SLVT share | <= 28% of cells | 13.3% after synthesis, 9.2% in the ECO netlist | 24, 50c6d6d |
+| Static IR drop, VDD / VSS | <= 3% | 1.656% / 1.249% (estimate) | 24, 50c6d6d |
+| Power at the workload, TT | | 245.7 mW, 213.5 mW of it in the macros (estimate) | 24, 50c6d6d |
+| Global-route overflow, last route | 0 gcell edges | 2 (was 278), at the notch's inner corner; open | 24, 50c6d6d |
+| Router violations, DRC, LVS | 0; no class beyond a stock block's | 0; passed | 24, 50c6d6d |
+| Hold buffers, own count | few hundred at macro inputs | 1,212: 230 on scan inputs (was 4,111), 65 on ports, 31 on macro inputs | 24, 50c6d6d |
+| Macro clock lead over feeding registers, SS | about 60 ps | 23.2 to 66.1 ps; 20 of 25 within 45 to 75 ps | 18, 24; 50c6d6d |
+| Equivalence, ECO netlist | proved | 15,062 of 15,062 registers against synthesis; 14,582 against the RTL, the rest on random runs | 24, 50c6d6d |
+| Coverage, mutants | 90% of lines and branches; 85% of 30, 70% of 20 | 99.5%, 99.2%; 28 of 30, 17 of 20 | 24, 50c6d6d |
+| Cells | about 80,000 | 68,635 after synthesis; 75,590 placed, fill and taps aside | 24, 50c6d6d |
 
 ## Status
 
@@ -48,7 +52,7 @@ Closed: the specification and protocol models, the full-size RTL (frozen) and
 testbench, the layout flow to GDS with the ECO stage and the hand-off views,
 constraints by mode, the scan chains ordered by clock leaf, the floorplan
 that takes global-route overflow from 278 edges to 2, and the whole sign-off
-(SIGNOFF PASS).
+(SIGNOFF PASS under the release bars, run 24).
 
 Open: two gcell edges over capacity at the notch's inner corner (listed in
 `signoff/pending`), five macros whose clock lead is under 45 ps, the five
