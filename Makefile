@@ -9,6 +9,7 @@ include flow/flow.mk
 include flow/handoff.mk
 include model/model.mk
 include scripts/checks.mk
+include eco/eco.mk
 
 SIGNOFF_CONFIG := signoff/voqm.toml
 SIGNOFF_OUT := build/signoff
