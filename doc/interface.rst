@@ -389,7 +389,7 @@ Other effects of a reset that a user can see:
 * At a ``fab_clk`` reset, grants that the ``tm_clk`` side reads before it sees
   the reset, about 3 ``tm_clk`` cycles, are still delivered.
 * ``GRANT_LOST`` counts bits 13:0 of every discarded grant, whatever its type.
-  It wraps, and a ``fab_clk`` reset clears it.
+  It stops at 0xFFFFFFFF, and a ``fab_clk`` reset clears it (see Counting).
 * The snapshot registers are cleared by a ``tm_clk`` reset. After a
   ``tm_clk`` reset the ``tm_clk`` side works with the reset values of the
   configuration until the copy lands, which is well inside initialization.
@@ -455,7 +455,7 @@ that reaches ``tm_clk`` while that domain is not ready is dropped.
      - ``GRANT_LOST``
      - RO
      - 0x0
-     - credits of grants discarded at ``tm_clk`` resets, wrapping
+     - credits of grants discarded at ``tm_clk`` resets, saturating
    * - 0x040
      - ``ECC_INJECT``
      - WO, tm_clk
@@ -475,7 +475,7 @@ that reaches ``tm_clk`` while that domain is not ready is dropped.
      - counters
      - RO, tm_clk
      - 0
-     - snapshot of the counters below, one word each, wrapping at 2^32
+     - snapshot of the counters below, one word each
 
 .. list-table:: Counters
    :header-rows: 1
@@ -514,3 +514,39 @@ that reaches ``tm_clk`` while that domain is not ready is dropped.
      - same-bank stall cycles
    * - 0x0BC
      - ``BAL_LOST``: credits of balances lost at the last ``tm_clk`` reset alone. It reads 0 after a reset of both domains, when no balance is summed
+
+Counting
+~~~~~~~~
+
+Each event counter (0x080 to 0x0B8) adds the number of events of its kind in
+each ``tm_clk`` cycle, a 4-bit number. ``GRANT_LOST`` adds the credits of
+each discarded grant, up to 32,766 in one ``fab_clk`` cycle. A count stops at
+0xFFFFFFFF and holds there until its own domain's reset, which clears it: a
+``tm_clk`` reset for the event counters and a ``fab_clk`` reset for
+``GRANT_LOST``. An addition that would pass all ones, by one or by more, also
+leaves the count at 0xFFFFFFFF. A snapshot taken after that reads 0xFFFFFFFF,
+so software can tell an overflow from a small count.
+
+``BAL_LOST`` is loaded with one sum at the end of each initialization and
+does not accumulate. The sum covers at most 1,024 balances of 16 bits, so it
+stays below 67,107,841 and cannot reach all ones.
+
+.. list-table:: Counting by release
+   :header-rows: 1
+
+   * - Register
+     - Release 1.0
+     - Release 1.1
+   * - Event counters, 0x080 to 0x0B8
+     - wrap at 2^32
+     - stop at 0xFFFFFFFF until a ``tm_clk`` reset
+   * - ``GRANT_LOST``, 0x024
+     - wraps at 2^32
+     - stops at 0xFFFFFFFF until a ``fab_clk`` reset
+   * - ``BAL_LOST``, 0x0BC
+     - loaded at each initialization
+     - unchanged
+
+At full rate the descriptor, grant and stall counters of release 1.0 wrap
+every 3.7 s, so a snapshot read less often than that can return a small count
+after an overflow.

@@ -494,3 +494,52 @@ the path is cut into chains of equal length (1,002 or 1,003 flops on
 ``tm_clk``, 510 or 511 on ``fab_clk``). Two consecutive flops on one leaf see
 almost no skew between them, so the shift path needs hold buffers only where a
 chain moves to another leaf.
+
+Releases and engineering changes
+--------------------------------
+
+Release 1.0 (tag ``v1.0``) is the first signed-off layout. Its RTL, flow
+scripts and settings are frozen, so ``make`` still rebuilds its database
+exactly. A later functional change is made as an engineering change order
+(ECO) on that database, in this way:
+
+* The RTL change and the testbench change are patches in ``eco/``. ``make``
+  applies them to a copy under ``build/``, and the frozen files stay as they
+  are.
+* The patched RTL is synthesized with the frozen synthesis script, led by the
+  operator choices of release 1.0's own synthesis, so that unchanged logic
+  maps to the same cells.
+* An ECO stage runs on release 1.0's database after its timing ECO stage,
+  which is the database that its sign-off judged. It brings in only the
+  next-state logic of the registers whose function changed (registers keep
+  their names), removes the gates that this leaves dead, places the new cells
+  with every other cell locked, routes only the nets that it touched, repairs
+  timing only where the change made it fail, fills again and writes the GDS,
+  DEF, netlist and parasitics.
+* The ECO has its own sign-off configuration, with the same limits, a
+  ``[frozen]`` table that holds the ports, pins, pin order, outline, clock
+  tree and placement of the start database, and goals on the size of the
+  patch.
+
+.. list-table:: Releases
+   :header-rows: 1
+
+   * - Release
+     - Change
+     - Database
+   * - 1.0
+     - first release
+     - full flow from the RTL
+   * - 1.1
+     - ECO 1: event counters and ``GRANT_LOST`` saturate at 0xFFFFFFFF
+     - ECO 1 stage on release 1.0's timing ECO database
+
+ECO 1 changes the next-state logic of 512 registers: the 15 event counters of
+``voqm_counters`` (480 flops) and ``GRANT_LOST`` in ``voqm_fabric_link`` (32
+flops). The new behaviour is given under Counting in the interface document.
+It leaves every other register, ``BAL_LOST``, the snapshot, the ports, the
+register addresses and reset values, the pin order and the memory map as they
+were. The pin order and the memory map are rebuilt from the ECO database and
+must equal the committed tables. No flop is added or removed, so the scan
+chains and the clock tree are those of release 1.0.
+
