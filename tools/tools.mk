@@ -10,6 +10,10 @@ EQUIV_EXE ?= eqcheck
 # Synthesis: SYNTH_* variables name the top, sources, constraints and outputs
 SYNTHESIZE = $(SYNTH_EXE) tools/synth.tcl
 
+# Synthesis of an ECO: the same script, which also writes its operator choices
+# (SYNTH_CHOICES) or follows an earlier run's (SYNTH_LIKE)
+SYNTHESIZE_ECO = $(SYNTH_EXE) tools/synth_eco.tcl
+
 # Layout: the stock flow, with the place-and-route tool in place of openroad
 # The hook after detailed routing mends the router's last markers with its own command.
 ROUTE_FINISH = $(abspath tools/route_finish.tcl)
