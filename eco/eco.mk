@@ -5,7 +5,7 @@ ECO1_SRC := $(ECO1)/src
 ECO1_PATCHES := $(wildcard eco/rtl.patch eco/tb.patch)
 ECO1_SRC_INPUTS := $(sort $(wildcard rtl/*.sv rtl/models/* tb/*)) tests/unit/icg_cell.sv eco/design.json $(ECO1_PATCHES)
 
-.PHONY: eco1-src eco1-bench
+.PHONY: eco1-src eco1-bench eco1-synth eco1-diff
 
 # Patched copy of the RTL and testbench
 # The copy is a root of its own for the bench script, with the design description's paths
@@ -27,3 +27,51 @@ eco1-src:
 # Testbench of the patched design, in Verilator and the four-state simulator
 eco1-bench: eco1-src
 	cd $(ECO1_SRC) && BENCH_OUT=../bench SIMULATE="$(SIMULATE)" bash tb/run.sh
+
+# Synthesis of the patched RTL
+# Release 1.0's synthesis runs again first and must give its netlist byte for byte. Its
+# operator choices then lead the patched run, so that unchanged logic maps as it did.
+ECO1_RTL = $(sort $(wildcard $(ECO1_SRC)/rtl/*.sv))
+ECO1_SYNTH_INPUTS = $(ECO1)/src.stamp $(SYNTH_INPUTS) $(BUILD)/synth.settings
+
+eco1-synth: eco1-src synth
+	@if $(STAMP) fresh $(ECO1)/synth.stamp $(ECO1_SYNTH_INPUTS); then \
+	  echo "eco1-synth: up to date"; \
+	else \
+	  mkdir -p $(ECO1)/release $(ECO1)/patched && \
+	  echo "eco1-synth: release 1.0 again, writing its operator choices" && \
+	  $(SYNTH_SETTINGS) SYNTH_TOP=$(DESIGN) KIT_PLATFORM=$(KIT_PLATFORM) SYNTH_SOURCES="$(RTL_SOURCES)" SYNTH_SDC=$(SDC) \
+	  SYNTH_NETLIST=$(ECO1)/release/synth.v SYNTH_REPORTS=$(ECO1)/release SYNTH_THREADS=$(THREADS) \
+	  SYNTH_CHOICES=$(ECO1)/release/choices.txt \
+	    $(SYNTHESIZE_ECO) > $(ECO1)/release/synth.log 2>&1 || { tail -20 $(ECO1)/release/synth.log; exit 1; }; \
+	  cmp -s $(ECO1)/release/synth.v $(BUILD)/synth.v || \
+	    { echo "eco1-synth: release 1.0's synthesis gave another netlist, so its choices do not belong to the database"; exit 1; }; \
+	  echo "eco1-synth: patched RTL, led by release 1.0's choices" && \
+	  $(SYNTH_SETTINGS) SYNTH_TOP=$(DESIGN) KIT_PLATFORM=$(KIT_PLATFORM) SYNTH_SOURCES="$(ECO1_RTL)" SYNTH_SDC=$(SDC) \
+	  SYNTH_NETLIST=$(ECO1)/synth.v SYNTH_REPORTS=$(ECO1)/patched SYNTH_THREADS=$(THREADS) \
+	  SYNTH_LIKE=$(ECO1)/release/choices.txt \
+	    $(SYNTHESIZE_ECO) > $(ECO1)/synth.log 2>&1 || { tail -20 $(ECO1)/synth.log; exit 1; }; \
+	  $(PYTHON) kit/check_withdrawn.py build/kit $(ECO1)/synth.v && \
+	  $(PYTHON) flow/vt_share.py $(ECO1)/synth.v && \
+	  $(STAMP) save $(ECO1)/synth.stamp $(ECO1_SYNTH_INPUTS); \
+	fi
+
+# Patch for the layout: the changed registers' next-state logic, down to nets that the
+# release 1.0 database already has
+# Only the counters' registers may change function; any other register stops the stage.
+ECO1_REGISTERS := u_counters.count* u_fabric_link.grant_lost*
+ECO1_LIBERTY = $(wildcard $(KIT_PLATFORM)/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*) \
+               $(wildcard $(KIT_PLATFORM)/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib*) \
+               $(KIT_PLATFORM)/lib/NLDM/fakeram_256x64.lib $(KIT_PLATFORM)/lib/NLDM/fakeregfile_128x64.lib
+ECO1_DIFF_INPUTS = $(ECO1)/synth.stamp $(BUILD)/eco.stamp flow/eco_diff.py
+
+eco1-diff: eco1-synth eco
+	@if $(STAMP) fresh $(ECO1)/diff.stamp $(ECO1_DIFF_INPUTS); then \
+	  echo "eco1-diff: up to date"; \
+	else \
+	  $(PYTHON) flow/eco_diff.py --old $(BUILD)/synth.v --new $(ECO1)/synth.v --def $(BUILD)/eco.def \
+	    --liberty $(ECO1_LIBERTY) --registers $(ECO1_REGISTERS) --prefix eco1_ \
+	    --patch $(ECO1)/patch.txt --report $(ECO1)/patch.rpt && \
+	  cat $(ECO1)/patch.rpt && \
+	  $(STAMP) save $(ECO1)/diff.stamp $(ECO1_DIFF_INPUTS); \
+	fi

@@ -23,3 +23,18 @@ built = "build/handoff-eco1/memory_map.csv"
 start = "build/voqm/eco.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "a functional ECO keeps the ports, pins, outline, clock tree and every placed cell of release 1.0"
+
+# Size of the patch, set from the synthesized difference before the layout stage was run:
+# 501 gates of the patched netlist to add on 512 registers, 1,308 nets on their pins, and
+# room for the buffers that timing repair may add. No cell of release 1.0 may move.
+[[goal]]
+figure = "cells_added"
+max = 700
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 2500

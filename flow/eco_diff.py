@@ -1,0 +1,444 @@
+#!/usr/bin/env python3
+# Functional ECO patch from two syntheses
+
+import argparse
+import collections
+import fnmatch
+import gzip
+import hashlib
+import random
+import re
+import sys
+
+INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(\s*$")
+PIN = re.compile(r"^\s*\.(\w+)\((.*)\)\s*,?\s*$")
+SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ICG|ASYNC)|^fake")
+PATTERNS = 4096
+ALL = (1 << PATTERNS) - 1
+MARGIN = PATTERNS // 64
+DRIVE = re.compile(r"x\d+(p\d+)?_ASAP7_75t_[A-Z]+$")
+
+
+def function(cell):
+    """Cell name without drive strength and threshold voltage"""
+    return DRIVE.sub("", cell)
+
+
+def say(text):
+    print("eco_diff: " + text, flush=True)
+
+
+def fail(text):
+    print("eco_diff: " + text, file=sys.stderr, flush=True)
+    sys.exit(1)
+
+
+def net_name(text):
+    text = text.strip()
+    if text.startswith("\\"):
+        name, _, index = text[1:].partition(" ")
+        return name + index.strip()
+    return text.replace(" ", "")
+
+
+def read_liberty(paths):
+    """Output pins of every cell, buses by name, and each output's function"""
+    outputs = {}
+    functions = {}
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        cell = None
+        pin = None
+        with opener(path, "rt") as library:
+            for line in library:
+                match = re.match(r"\s*cell\s*\(\s*\"?([\w]+)\"?\s*\)", line)
+                if match:
+                    cell = match.group(1)
+                    outputs.setdefault(cell, set())
+                    continue
+                match = re.match(r"\s*(pin|bus)\s*\(\s*\"?([\w\[\]]+)\"?\s*\)", line)
+                if match:
+                    pin = match.group(2)
+                    continue
+                match = re.match(r"\s*direction\s*:\s*\"?(\w+)", line)
+                if match and cell and pin and match.group(1) == "output":
+                    outputs[cell].add(pin)
+                    continue
+                match = re.match(r"\s*function\s*:\s*\"([^\"]*)\"", line)
+                if match and cell and pin:
+                    functions[(cell, pin)] = compile_function(match.group(1))
+    return outputs, functions
+
+
+def compile_function(text):
+    """Liberty function as a Python expression over pin words"""
+    tokens = re.findall(r"[A-Za-z_]\w*|[!*+^()&|]|[01]", text)
+    words = []
+    for token in tokens:
+        if token == "!":
+            words.append("~")
+        elif token in ("*", "&"):
+            words.append("&")
+        elif token in ("+", "|"):
+            words.append("|")
+        elif token in ("^", "(", ")"):
+            words.append(token)
+        elif token == "0":
+            words.append("0")
+        elif token == "1":
+            words.append("ALL")
+        else:
+            words.append("v[%r]" % token)
+    return compile("(" + " ".join(words) + ") & ALL", text, "eval")
+
+
+def read_netlist(path):
+    """Instances as name -> (cell, {pin: net}), buses split into bits, MSB first as written"""
+    instances = {}
+    ports = {"input": set(), "output": set()}
+    widths = {}
+    with open(path) as netlist:
+        text = netlist.read()
+    for match in re.finditer(r"^\s*(input|output)\s+(\[(\d+):(\d+)\]\s+)?([^;]+);", text, re.M):
+        for name in match.group(5).split(","):
+            name = net_name(name)
+            if match.group(2):
+                high, low = int(match.group(3)), int(match.group(4))
+                step = 1 if high >= low else -1
+                for bit in range(low, high + step, step):
+                    ports[match.group(1)].add("%s[%d]" % (name, bit))
+                widths[name] = (high, low)
+            else:
+                ports[match.group(1)].add(name)
+    lines = text.splitlines()
+    index = 0
+    while index < len(lines):
+        match = INSTANCE.match(lines[index])
+        index += 1
+        if not match or match.group(1) in ("module", "input", "output", "wire"):
+            continue
+        cell, name = match.group(1), net_name(match.group(2))
+        pins = {}
+        while index < len(lines) and not lines[index].strip().startswith(");"):
+            pin = PIN.match(lines[index])
+            index += 1
+            if not pin:
+                fail("%s: cannot read pin line '%s' of %s" % (path, lines[index - 1].strip(), name))
+            value = pin.group(2).strip()
+            if value.startswith("{"):
+                bits = [net_name(bit) for bit in value.strip("{} ").split(",")]
+                for position, bit in enumerate(bits):
+                    pins["%s[%d]" % (pin.group(1), len(bits) - 1 - position)] = bit
+            elif value:
+                pins[pin.group(1)] = net_name(value)
+        index += 1
+        instances[name] = (cell, pins)
+    return instances, ports
+
+
+class Netlist:
+    def __init__(self, path, outputs):
+        self.path = path
+        self.instances, self.ports = read_netlist(path)
+        self.driver = {}
+        self.readers = collections.defaultdict(list)
+        for name, (cell, pins) in self.instances.items():
+            if cell not in outputs:
+                fail("%s: no Liberty view gives the pins of %s (%s)" % (path, cell, name))
+            for pin, net in pins.items():
+                base = pin.split("[")[0]
+                if pin in outputs[cell] or base in outputs[cell]:
+                    if net in self.driver:
+                        fail("%s: net %s has two drivers" % (path, net))
+                    self.driver[net] = (name, pin)
+                else:
+                    self.readers[net].append((name, pin))
+        self.keys = {}
+        self.words = {}
+
+    def sequential(self, name):
+        return bool(SEQUENTIAL.match(self.instances[name][0]))
+
+    def inputs(self, name):
+        cell, pins = self.instances[name]
+        return sorted((p, n) for p, n in pins.items() if self.driver.get(n) != (name, p))
+
+    def leaf(self, net):
+        """Leaf of a net, or None where a gate drives it"""
+        if re.fullmatch(r"\d+'b[01]", net):
+            return "const:" + net[-1]
+        if net not in self.driver:
+            return ("port:" if net in self.ports["input"] else "open:") + net
+        name, pin = self.driver[net]
+        if self.sequential(name):
+            return "leaf:%s/%s" % (name, pin)
+        return None
+
+    def evaluate(self, nets, functions, stimulus):
+        """Structural key and simulated word of each net, from the leaves up"""
+        stack = list(nets)
+        while stack:
+            net = stack[-1]
+            if net in self.keys:
+                stack.pop()
+                continue
+            leaf = self.leaf(net)
+            if leaf is not None:
+                self.keys[net] = leaf
+                self.words[net] = stimulus(leaf)
+                stack.pop()
+                continue
+            name, pin = self.driver[net]
+            cell = self.instances[name][0]
+            inputs = self.inputs(name)
+            missing = [n for _, n in inputs if n not in self.keys]
+            if missing:
+                stack.extend(missing)
+                continue
+            digest = hashlib.sha1(function(cell).encode())
+            for p, n in inputs:
+                digest.update(("|%s=%s" % (p, self.keys[n])).encode())
+            values = {p: self.words[n] for p, n in inputs}
+            for output, output_net in self.instances[name][1].items():
+                if self.driver.get(output_net) != (name, output):
+                    continue
+                if (cell, output) not in functions:
+                    fail("%s: no function for %s/%s" % (self.path, cell, output))
+                self.keys[output_net] = "gate:%s/%s" % (digest.hexdigest()[:20], output)
+                self.words[output_net] = eval(functions[(cell, output)], {"ALL": ALL, "v": values})
+            stack.pop()
+
+
+def def_components(path):
+    names = set()
+    with open(path) as layout:
+        inside = False
+        for line in layout:
+            if line.startswith("COMPONENTS"):
+                inside = True
+                continue
+            if line.startswith("END COMPONENTS"):
+                break
+            if inside:
+                match = re.match(r"\s*-\s+(\S+)\s+(\S+)", line)
+                if match:
+                    names.add(match.group(1).replace("\\", ""))
+    if not names:
+        fail("%s: no components" % path)
+    return names
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--old", required=True, help="netlist that the start database was built from")
+    parser.add_argument("--new", required=True, help="netlist of the changed RTL")
+    parser.add_argument("--def", dest="layout", required=True, help="start database's DEF")
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--registers", nargs="+", required=True,
+                        help="patterns of the registers whose next state the change may alter")
+    parser.add_argument("--prefix", required=True, help="name prefix of new cells and nets")
+    parser.add_argument("--patch", required=True, help="patch file for the layout stage")
+    parser.add_argument("--report", required=True)
+    args = parser.parse_args()
+
+    outputs, functions = read_liberty(args.liberty)
+    say("reading %s and %s" % (args.old, args.new))
+    old = Netlist(args.old, outputs)
+    new = Netlist(args.new, outputs)
+    placed = def_components(args.layout)
+
+    # Pair sequential cells and ports by name
+    old_sequential = {n for n in old.instances if old.sequential(n)}
+    new_sequential = {n for n in new.instances if new.sequential(n)}
+    if old_sequential != new_sequential:
+        fail("registers differ: %d only in the old netlist, %d only in the new, such as %s" % (
+            len(old_sequential - new_sequential), len(new_sequential - old_sequential),
+            sorted(old_sequential ^ new_sequential)[:3]))
+    if old.ports != new.ports:
+        fail("ports differ")
+    for name in sorted(new_sequential):
+        if function(old.instances[name][0]) != function(new.instances[name][0]):
+            fail("register %s changed cell from %s to %s" % (name, old.instances[name][0], new.instances[name][0]))
+        if name not in placed:
+            fail("register %s is not in the start database" % name)
+
+    # Simulate both netlists on the same words at the leaves
+    # Each register bus is held at all ones, all zeros or all ones over random low bits in
+    # part of the patterns, so that rare conditions such as a counter at its top occur.
+    buses = {}
+    values = {}
+
+    def stimulus(leaf):
+        if leaf not in values:
+            values[leaf] = draw(leaf)
+        return values[leaf]
+
+    def seeded(text):
+        return random.Random(int(hashlib.sha1(text.encode()).hexdigest()[:16], 16))
+
+    def draw(leaf):
+        if leaf.startswith("const:"):
+            return ALL if leaf.endswith("1") else 0
+        name = leaf.split(":", 1)[1]
+        bus = re.sub(r"\[\d+\](\$\w+)?(/\w+(\[\d+\])?)?$", "", name)
+        bit = re.search(r"\[(\d+)\](\$\w+)?(/\w+(\[\d+\])?)?$", name)
+        bit = int(bit.group(1)) if bit else 0
+        if bus not in buses:
+            generator = seeded(bus)
+            choice = [generator.randrange(8) for _ in range(PATTERNS)]
+            buses[bus] = [sum(1 << i for i, c in enumerate(choice) if c in kinds) for kinds in ((0, 1), (2,), (3,))]
+        ones, zeros, low = buses[bus]
+        value = seeded(leaf).getrandbits(PATTERNS)
+        forced = ones | zeros | low
+        if bit >= 4:
+            value = (value & ~forced) | ones | low
+        else:
+            value = (value & ~(ones | zeros)) | ones
+        if leaf.endswith("/QN"):
+            value = ~value & ALL
+        return value
+
+    sinks = [n for name in new_sequential for _, n in new.inputs(name)] + sorted(new.ports["output"])
+    new.evaluate(sinks, functions, stimulus)
+    old.evaluate([n for name in old_sequential for _, n in old.inputs(name)] + sorted(old.ports["output"]),
+                 functions, stimulus)
+
+    # Register pins and output ports whose function changed
+    changed = []
+    for name in sorted(new_sequential):
+        old_pins = old.instances[name][1]
+        for pin, net in new.inputs(name):
+            if pin not in old_pins or old.words[old_pins[pin]] != new.words[net]:
+                changed.append((name, pin))
+    for port in sorted(new.ports["output"]):
+        if new.words[port] != old.words[port]:
+            fail("output port %s changed function" % port)
+    registers = sorted({name for name, _ in changed})
+    unexpected = [r for r in registers if not any(fnmatch.fnmatchcase(r, p) for p in args.registers)]
+    if unexpected:
+        fail("%d registers changed beyond %s, such as %s" % (len(unexpected), " ".join(args.registers), unexpected[:5]))
+    say("%d register pins on %d registers changed function" % (len(changed), len(registers)))
+
+    # Old nets by structure and by simulated word, where the start database still has their driver
+    # A word is trusted only if it is neither nearly always 0 nor nearly always 1.
+    by_key = {}
+    by_word = {}
+    for net, key in old.keys.items():
+        if key.startswith("open:"):
+            continue
+        if key.startswith("gate:") and old.driver[net][0] not in placed:
+            continue
+        by_key.setdefault(key, net)
+        ones = bin(old.words[net]).count("1")
+        if MARGIN <= ones <= PATTERNS - MARGIN:
+            by_word.setdefault(old.words[net], net)
+
+    def existing(net):
+        key = old.keys[net]
+        if key.startswith("const:"):
+            return "c:" + key[-1]
+        if key.startswith("port:"):
+            return "p:" + key[5:]
+        if key.startswith("leaf:"):
+            return "t:" + key[5:]
+        return "t:%s/%s" % old.driver[net]
+
+    # Walk the changed cones of the new netlist down to nets that the database already has
+    added = {}
+    reference = {}
+    reused = collections.Counter()
+
+    def new_net(net):
+        return "n:%s%s" % (args.prefix, re.sub(r"[^\w]", "_", net).strip("_"))
+
+    stack = [new.instances[name][1][pin] for name, pin in changed]
+    while stack:
+        net = stack.pop()
+        if net in reference:
+            continue
+        key = new.keys[net]
+        if key.startswith("open:"):
+            fail("net %s of the new netlist has no driver" % net)
+        if key in by_key:
+            reference[net] = existing(by_key[key])
+            reused["structure"] += 1
+            continue
+        if new.words[net] in by_word and not key.startswith("const:"):
+            reference[net] = existing(by_word[new.words[net]])
+            reused["function"] += 1
+            continue
+        if not key.startswith("gate:"):
+            fail("leaf %s has no counterpart in the start netlist" % key)
+        gate = new.driver[net][0]
+        reference[net] = new_net(net)
+        if gate not in added:
+            added[gate] = new.instances[gate]
+            for _, input_net in new.inputs(gate):
+                stack.append(input_net)
+
+    # Old gates left without readers once the changed pins are rewired
+    readers = {net: set(r) for net, r in old.readers.items()}
+    for gate, (cell, pins) in added.items():
+        for pin, net in pins.items():
+            target = reference.get(net, "")
+            if target.startswith("t:"):
+                name, _, driver_pin = target[2:].rpartition("/")
+                old_net = old.instances[name][1][driver_pin]
+                readers.setdefault(old_net, set()).add((args.prefix + gate, pin))
+    dead = set()
+    sweep = []
+    for name, pin in changed:
+        net = old.instances[name][1].get(pin)
+        if net is not None:
+            readers[net].discard((name, pin))
+            sweep.append(net)
+    for name, pin in changed:
+        target = reference[new.instances[name][1][pin]]
+        if target.startswith("t:"):
+            driver, _, driver_pin = target[2:].rpartition("/")
+            readers.setdefault(old.instances[driver][1][driver_pin], set()).add((name, pin))
+    while sweep:
+        net = sweep.pop()
+        if readers.get(net) or net in old.ports["output"] or net not in old.driver:
+            continue
+        gate, _ = old.driver[net]
+        if old.sequential(gate) or gate in dead:
+            continue
+        cell, pins = old.instances[gate]
+        if any(readers.get(n) for p, n in pins.items() if old.driver.get(n) == (gate, p)):
+            continue
+        dead.add(gate)
+        for pin, input_net in old.inputs(gate):
+            readers[input_net].discard((gate, pin))
+            sweep.append(input_net)
+
+    # Write the patch: new cells with their pins, then the rewired register pins
+    with open(args.patch, "w") as patch:
+        patch.write("# Generated by flow/eco_diff.py from %s and %s\n" % (args.old, args.new))
+        for gate in sorted(added):
+            cell, pins = added[gate]
+            terms = []
+            for pin, net in sorted(pins.items()):
+                terms.append("{%s %s}" % (pin, reference.get(net) or new_net(net)))
+            name = args.prefix + re.sub(r"[^\w]", "_", gate).strip("_")
+            patch.write("cell {%s} %s {%s}\n" % (name, cell, " ".join(terms)))
+        for name, pin in changed:
+            patch.write("connect {%s} %s {%s}\n" % (name, pin, reference[new.instances[name][1][pin]]))
+
+    with open(args.report, "w") as report:
+        report.write("# Generated by flow/eco_diff.py\n")
+        report.write("register pins changed: %d on %d registers\n" % (len(changed), len(registers)))
+        groups = collections.Counter(re.sub(r"\[\d+\](\$\w+)?$", "", r) for r in registers)
+        for group, count in sorted(groups.items()):
+            report.write("  %s: %d\n" % (group, count))
+        report.write("nets taken from the start netlist: %d by structure, %d by function\n" % (
+            reused["structure"], reused["function"]))
+        report.write("synthesis gates added: %d\n" % len(added))
+        report.write("synthesis gates left without readers: %d\n" % len(dead))
+        cells = collections.Counter(function(cell) for cell, _ in added.values())
+        report.write("added by cell: %s\n" % ", ".join("%s %d" % item for item in sorted(cells.items())))
+    say("%d gates to add, %d synthesis gates left without readers" % (len(added), len(dead)))
+
+
+if __name__ == "__main__":
+    main()
