@@ -5,7 +5,7 @@ ECO1_SRC := $(ECO1)/src
 ECO1_PATCHES := $(wildcard eco/rtl.patch eco/tb.patch)
 ECO1_SRC_INPUTS := $(sort $(wildcard rtl/*.sv rtl/models/* tb/*)) tests/unit/icg_cell.sv eco/design.json $(ECO1_PATCHES)
 
-.PHONY: eco1-src eco1-bench eco1-synth eco1-diff
+.PHONY: eco1-src eco1-bench eco1-synth eco1-diff eco1
 
 # Patched copy of the RTL and testbench
 # The copy is a root of its own for the bench script, with the design description's paths
@@ -70,8 +70,31 @@ eco1-diff: eco1-synth eco
 	  echo "eco1-diff: up to date"; \
 	else \
 	  $(PYTHON) flow/eco_diff.py --old $(BUILD)/synth.v --new $(ECO1)/synth.v --def $(BUILD)/eco.def \
-	    --liberty $(ECO1_LIBERTY) --registers $(ECO1_REGISTERS) --prefix eco1_ \
+	    --liberty $(ECO1_LIBERTY) --registers $(ECO1_REGISTERS) --prefix eco1_ --correct \
 	    --patch $(ECO1)/patch.txt --report $(ECO1)/patch.rpt && \
 	  cat $(ECO1)/patch.rpt && \
 	  $(STAMP) save $(ECO1)/diff.stamp $(ECO1_DIFF_INPUTS); \
+	fi
+
+# Layout stage: the patch on release 1.0's timing ECO database
+# The DEF for the GDS is written beside the stock flow's own, because the KLayout technology
+# finds its LEF files relative to the DEF's folder.
+ECO1_DB := $(ORFS_RESULTS)/8_eco1.odb
+ECO1_INPUTS = $(ECO1)/diff.stamp flow/eco_patch.tcl flow/scan_enable.tcl tools/route_finish.tcl
+
+eco1: eco1-diff
+	@if $(STAMP) fresh $(ECO1)/eco1.stamp $(ECO1_INPUTS); then \
+	  echo "eco1: up to date"; \
+	else \
+	  mkdir -p $(ECO1)/layout && \
+	  KIT_PLATFORM=$(KIT_PLATFORM) VOQM_SDC=$(SDC) THREADS=$(THREADS) ECO_PATCH=$(ECO1)/patch.txt \
+	  ECO_FROM=$(ORFS_RESULTS)/7_eco.odb ECO_TO=$(ECO1_DB) ECO_DEF=$(ECO1)/eco1.def \
+	  ECO_STREAM_DEF=$(ORFS_RESULTS)/8_eco1.def ECO_LOG_DIR=$(ECO1)/layout \
+	  ECO_NETLIST=$(ECO1)/eco1.v ECO_AFTER_ROUTE=$(ROUTE_FINISH) $(LAYOUT_RUN) flow/eco_patch.tcl > $(ECO1)/eco1.log 2>&1 \
+	    || { tail -20 $(ECO1)/eco1.log; exit 1; }; \
+	  $(MERGE_GDS) -rd in_def=$(ORFS_RESULTS)/8_eco1.def -rd out_file=$(ORFS_RESULTS)/8_eco1.gds \
+	    > $(ECO1)/eco1_gds.log 2>&1 || { tail -20 $(ECO1)/eco1_gds.log; exit 1; }; \
+	  cp $(ORFS_RESULTS)/8_eco1.gds $(ECO1)/eco1.gds && \
+	  grep -E '^(tns|wns|worst slack)|^eco_patch:|^route:' $(ECO1)/eco1.log && \
+	  $(STAMP) save $(ECO1)/eco1.stamp $(ECO1_INPUTS); \
 	fi

@@ -228,6 +228,96 @@ def def_components(path):
     return names
 
 
+def cone(netlist, net, limit=400):
+    """Nets in the fan-in of a net, nearest first, up to a limit"""
+    seen = [net]
+    index = 0
+    while index < len(seen) and len(seen) < limit:
+        current = seen[index]
+        index += 1
+        if netlist.leaf(current) is not None:
+            continue
+        gate = netlist.driver[current][0]
+        for _, input_net in netlist.inputs(gate):
+            if input_net not in seen:
+                seen.append(input_net)
+    return seen
+
+
+def correct(old, new, old_net, new_net, favourites, placed, cost):
+    """The cheapest single gate that turns the old next state into the new, or None"""
+    if old_net not in old.driver or old.leaf(old_net) is not None:
+        return None
+    if old.driver[old_net][0] not in placed:
+        return None
+    was = old.words[old_net]
+    want = new.words[new_net]
+    nets = [n for n in favourites if n in new.words] + cone(new, new_net)[1:]
+    nets = [n for n in dict.fromkeys(nets) if new.leaf(n) is None or not new.leaf(n).startswith("open:")]
+    nets.sort(key=cost)
+    cheap = list(dict.fromkeys([n for n in favourites if n in new.words] + nets[:100]))
+    choices = []
+    if was & ~want == 0:
+        need = want & ~was
+        for net in nets:
+            word = new.words[net]
+            if word & ~want == 0 and need & ~word == 0:
+                choices.append((cost(net), "OR2x2_ASAP7_75t_L", {"A": "old:" + old_net, "B": net}))
+                break
+        for first in cheap:
+            for second in cheap:
+                word = new.words[first] & new.words[second]
+                if first != second and word & ~want == 0 and need & ~word == 0:
+                    choices.append((cost(first) + cost(second), "AO21x1_ASAP7_75t_L",
+                                    {"A1": first, "A2": second, "B": "old:" + old_net}))
+    elif want & ~was == 0:
+        need = was & ~want
+        for net in nets:
+            word = new.words[net]
+            if want & ~word == 0 and need & word == 0:
+                choices.append((cost(net), "AND2x2_ASAP7_75t_L", {"A": "old:" + old_net, "B": net}))
+                break
+        for first in cheap:
+            for second in cheap:
+                word = new.words[first] | new.words[second]
+                if first != second and want & ~word == 0 and need & word == 0:
+                    choices.append((cost(first) + cost(second), "OA21x2_ASAP7_75t_L",
+                                    {"A1": first, "A2": second, "B": "old:" + old_net}))
+    if not choices:
+        return None
+    choices.sort(key=lambda choice: choice[0])
+    return choices[0][1], choices[0][2]
+
+
+def left_dead(old, changed, reads):
+    """Old gates that lose every reader once the changed pins are rewired"""
+    readers = {net: set(r) for net, r in old.readers.items()}
+    sweep = []
+    for name, pin in changed:
+        net = old.instances[name][1].get(pin)
+        if net is not None:
+            readers[net].discard((name, pin))
+            sweep.append(net)
+    for net, reader in reads:
+        readers.setdefault(net, set()).add(reader)
+    dead = set()
+    while sweep:
+        net = sweep.pop()
+        if readers.get(net) or net in old.ports["output"] or net not in old.driver:
+            continue
+        gate, _ = old.driver[net]
+        if old.sequential(gate) or gate in dead:
+            continue
+        cell, pins = old.instances[gate]
+        if any(readers.get(n) for p, n in pins.items() if old.driver.get(n) == (gate, p)):
+            continue
+        dead.add(gate)
+        for pin, input_net in old.inputs(gate):
+            readers[input_net].discard((gate, pin))
+            sweep.append(input_net)
+    return dead
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--old", required=True, help="netlist that the start database was built from")
@@ -237,6 +327,8 @@ def main():
     parser.add_argument("--registers", nargs="+", required=True,
                         help="patterns of the registers whose next state the change may alter")
     parser.add_argument("--prefix", required=True, help="name prefix of new cells and nets")
+    parser.add_argument("--correct", action="store_true",
+                        help="correct the old next state by one gate where that serves")
     parser.add_argument("--patch", required=True, help="patch file for the layout stage")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -321,9 +413,14 @@ def main():
 
     # Old nets by structure and by simulated word, where the start database still has their driver
     # A word is trusted only if it is neither nearly always 0 nor nearly always 1.
+    # Nets of the old next-state logic come first, so that its gates serve again where they
+    # can, and fewer of them, with the nets around them, are removed.
+    old_cone = left_dead(old, changed, [])
     by_key = {}
     by_word = {}
-    for net, key in old.keys.items():
+    ordered = sorted(old.keys, key=lambda n: n not in old.driver or old.driver[n][0] not in old_cone)
+    for net in ordered:
+        key = old.keys[net]
         if key.startswith("open:"):
             continue
         if key.startswith("gate:") and old.driver[net][0] not in placed:
@@ -351,7 +448,60 @@ def main():
     def new_net(net):
         return "n:%s%s" % (args.prefix, re.sub(r"[^\w]", "_", net).strip("_"))
 
-    stack = [new.instances[name][1][pin] for name, pin in changed]
+    # Correct the old next state where one gate can: new = old | s, old | (a & b), old & s or
+    # old & (a | b), with s, a and b taken from the new netlist's cone of that pin. The old
+    # next-state logic then stays, and only the correction and its inputs' cones are added.
+    corrections = {}
+    costs = {}
+
+    def cost(net):
+        """New gates that a net of the new netlist needs, counted along its cone"""
+        if net in costs:
+            return costs[net]
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in costs:
+                stack.pop()
+                continue
+            key = new.keys[current]
+            if key in by_key or (new.words[current] in by_word) or not key.startswith("gate:"):
+                costs[current] = 0
+                stack.pop()
+                continue
+            inputs = [n for _, n in new.inputs(new.driver[current][0])]
+            missing = [n for n in inputs if n not in costs]
+            if missing:
+                stack.extend(missing)
+                continue
+            costs[current] = 1 + sum(costs[n] for n in inputs)
+            stack.pop()
+        return costs[net]
+
+    if args.correct:
+        favourites = []
+        for name, pin in changed:
+            old_net = old.instances[name][1][pin]
+            new_net_name = new.instances[name][1][pin]
+            found = correct(old, new, old_net, new_net_name, favourites, placed, cost)
+            if found is None:
+                continue
+            cell, terms = found
+            favourites[:0] = [n for n in terms.values() if not n.startswith("old:")]
+            del favourites[12:]
+            gate = "fix_%s_%s" % (name, pin)
+            output = "fix:%s/%s" % (name, pin)
+            reference["old:" + old_net] = existing(old_net)
+            terms = {p: n for p, n in terms.items()}
+            terms["Y"] = output
+            added[gate] = (cell, terms)
+            reference[output] = new_net(gate)
+            corrections[(name, pin)] = output
+        say("%d of %d changed pins corrected by one gate on the old next state" % (len(corrections), len(changed)))
+
+    stack = [new.instances[name][1][pin] for name, pin in changed if (name, pin) not in corrections]
+    for gate, (cell, terms) in list(added.items()):
+        stack.extend(n for p, n in terms.items() if p != "Y" and not n.startswith("old:"))
     while stack:
         net = stack.pop()
         if net in reference:
@@ -376,41 +526,39 @@ def main():
             for _, input_net in new.inputs(gate):
                 stack.append(input_net)
 
+    # Buffer a net of the database that many corrections read, so that its own readers keep
+    # their timing and the layout can buffer the new readers apart
+    shared = collections.Counter()
+    for gate, (cell, terms) in added.items():
+        if gate.startswith("fix_"):
+            for pin, net in terms.items():
+                if pin != "Y" and reference[net].startswith("t:"):
+                    shared[net] += 1
+    for net, count in sorted(shared.items()):
+        if count < 4:
+            continue
+        gate = "buf_" + re.sub(r"[^\w]", "_", net).strip("_")
+        buffered = "buffered:" + net
+        added[gate] = ("BUFx4_ASAP7_75t_L", {"A": net, "Y": buffered})
+        reference[buffered] = new_net(gate)
+        for fix, (cell, terms) in list(added.items()):
+            if fix.startswith("fix_"):
+                added[fix] = (cell, {p: (buffered if n == net and p != "Y" else n) for p, n in terms.items()})
+
     # Old gates left without readers once the changed pins are rewired
-    readers = {net: set(r) for net, r in old.readers.items()}
+    reads = []
     for gate, (cell, pins) in added.items():
         for pin, net in pins.items():
             target = reference.get(net, "")
             if target.startswith("t:"):
                 name, _, driver_pin = target[2:].rpartition("/")
-                old_net = old.instances[name][1][driver_pin]
-                readers.setdefault(old_net, set()).add((args.prefix + gate, pin))
-    dead = set()
-    sweep = []
+                reads.append((old.instances[name][1][driver_pin], (args.prefix + gate, pin)))
     for name, pin in changed:
-        net = old.instances[name][1].get(pin)
-        if net is not None:
-            readers[net].discard((name, pin))
-            sweep.append(net)
-    for name, pin in changed:
-        target = reference[new.instances[name][1][pin]]
+        target = reference[corrections.get((name, pin), new.instances[name][1][pin])]
         if target.startswith("t:"):
             driver, _, driver_pin = target[2:].rpartition("/")
-            readers.setdefault(old.instances[driver][1][driver_pin], set()).add((name, pin))
-    while sweep:
-        net = sweep.pop()
-        if readers.get(net) or net in old.ports["output"] or net not in old.driver:
-            continue
-        gate, _ = old.driver[net]
-        if old.sequential(gate) or gate in dead:
-            continue
-        cell, pins = old.instances[gate]
-        if any(readers.get(n) for p, n in pins.items() if old.driver.get(n) == (gate, p)):
-            continue
-        dead.add(gate)
-        for pin, input_net in old.inputs(gate):
-            readers[input_net].discard((gate, pin))
-            sweep.append(input_net)
+            reads.append((old.instances[driver][1][driver_pin], (name, pin)))
+    dead = left_dead(old, changed, reads)
 
     # Write the patch: new cells with their pins, then the rewired register pins
     with open(args.patch, "w") as patch:
@@ -423,7 +571,8 @@ def main():
             name = args.prefix + re.sub(r"[^\w]", "_", gate).strip("_")
             patch.write("cell {%s} %s {%s}\n" % (name, cell, " ".join(terms)))
         for name, pin in changed:
-            patch.write("connect {%s} %s {%s}\n" % (name, pin, reference[new.instances[name][1][pin]]))
+            net = corrections.get((name, pin), new.instances[name][1][pin])
+            patch.write("connect {%s} %s {%s}\n" % (name, pin, reference[net]))
 
     with open(args.report, "w") as report:
         report.write("# Generated by flow/eco_diff.py\n")
