@@ -188,11 +188,12 @@ def main():
     parser.add_argument("--kit", default="build/kit/asap7")
     parser.add_argument("--sdc", default="constraints/voqm_func.sdc")
     parser.add_argument("--synth-netlist", default="build/voqm/synth.v")
+    parser.add_argument("--design", default="design.json", help="design description that lists the RTL")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--budget", type=int, default=3600, help="wall-clock budget of the proof in seconds")
     arguments = parser.parse_args()
     started = time.time()
-    for name in ("netlist", "work", "kit", "sdc", "synth_netlist"):
+    for name in ("netlist", "work", "kit", "sdc", "synth_netlist", "design"):
         setattr(arguments, name, os.path.abspath(getattr(arguments, name)))
     os.chdir(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
 
@@ -205,7 +206,7 @@ def main():
         if os.path.exists(os.path.join(work, stale)):
             os.remove(os.path.join(work, stale))
     arguments.kit = os.path.realpath(arguments.kit)
-    sources = [os.path.realpath(path) for path in json.load(open("design.json"))["files"]]
+    sources = [os.path.realpath(path) for path in json.load(open(arguments.design))["files"]]
     library_files = libraries(arguments.kit)
     say(f"netlist {arguments.netlist} against {len(sources)} RTL files, in {work}")
 
