@@ -5,7 +5,7 @@ ECO1_SRC := $(ECO1)/src
 ECO1_PATCHES := $(wildcard eco/rtl.patch eco/tb.patch)
 ECO1_SRC_INPUTS := $(sort $(wildcard rtl/*.sv rtl/models/* tb/*)) tests/unit/icg_cell.sv eco/design.json $(ECO1_PATCHES)
 
-.PHONY: eco1-src eco1-bench eco1-synth eco1-diff eco1
+.PHONY: eco1-src eco1-bench eco1-synth eco1-diff eco1 handoff-eco1
 
 # Patched copy of the RTL and testbench
 # The copy is a root of its own for the bench script, with the design description's paths
@@ -98,3 +98,54 @@ eco1: eco1-diff
 	  grep -E '^(tns|wns|worst slack)|^eco_patch:|^route:' $(ECO1)/eco1.log && \
 	  $(STAMP) save $(ECO1)/eco1.stamp $(ECO1_INPUTS); \
 	fi
+
+# Hand-off views from the ECO 1 layout
+handoff-eco1: eco1
+	$(call HANDOFF_VIEWS,build/handoff-eco1,$(ECO1)/views,$(ECO1_DB),$(ECO1)/eco1.def,$(ECO1)/eco1,$(ECO1)/eco1.stamp)
+
+# Own checks on the ECO 1 layout
+# The ECO reroutes only the nets that it touched, through an incremental global route that
+# writes no congestion report, so the overflow item reads release 1.0's last global route.
+.PHONY: timing-eco1 check-flow-eco1 check-targets-eco1 scan-shift-eco1 four-state-eco1 equiv-eco1 \
+        clock-report-eco1 vt-share-eco1 checks-eco1
+
+timing-eco1: eco1
+	KIT_PLATFORM=$(KIT_PLATFORM) TIMING_DB=$(ECO1_DB) TIMING_TREE=1 VOQM_SDC=$(SDC) \
+	  TIMING_SPEF=$(abspath $(ECO1))/timing_eco1.spef \
+	  $(LAYOUT_RUN) flow/report_timing.tcl > $(ECO1)/timing_eco1.rpt 2>&1 || { tail -20 $(ECO1)/timing_eco1.rpt; exit 1; }
+	@grep '^timing:' $(ECO1)/timing_eco1.rpt
+
+check-flow-eco1: timing-eco1 route
+	$(PYTHON) scripts/check_flow.py $(ECO1)/timing_eco1.rpt $(ECO1)/eco1.log $(BUILD)/global_route.txt signoff/pending
+
+check-targets-eco1: eco1
+	$(PYTHON) scripts/check_targets.py --floorplan $(BUILD)/floorplan.def --placed $(BUILD)/place.def \
+	  --chains $(ECO1)/eco1.def --config $(FLOW_CONFIG) \
+	  --lef $(addprefix $(KIT_PLATFORM)/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
+	  asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeregfile_128x64.lef)
+
+scan-shift-eco1: eco1
+	$(CHECK_ENV) bash scripts/scan_shift.sh $(ECO1)/eco1.v
+
+four-state-eco1: eco1-synth
+	FOUR_STATE_OUT=$(ECO1)/four_state $(CHECK_ENV) bash scripts/four_state.sh --rtl $(ECO1_SRC)/rtl --netlist $(ECO1)/synth.v
+
+equiv-eco1: eco1
+	$(EQUIV_ENV) $(EQUIV_RUN) --design eco/design.json --netlist $(ECO1)/eco1.v --synth-netlist $(ECO1)/synth.v \
+	  --work $(ECO1)/equiv --budget $(EQUIV_BUDGET)
+
+clock-report-eco1: eco1
+	@for corner in SS FF; do \
+	  KIT_PLATFORM=$(KIT_PLATFORM) CLOCK_DB=$(ECO1_DB) VOQM_SDC=$(SDC) CLOCK_CORNER=$$corner CLOCK_EXTRACT=1 \
+	    $(LAYOUT_RUN) scripts/report_clock.tcl > $(ECO1)/clock_$$corner.rpt 2>&1 || { tail -20 $(ECO1)/clock_$$corner.rpt; exit 1; }; \
+	  grep '^report_clock:' $(ECO1)/clock_$$corner.rpt; \
+	done
+	$(PYTHON) scripts/count_hold_buffers.py $(ECO1)/eco1.def
+
+vt-share-eco1: eco1
+	$(PYTHON) kit/check_withdrawn.py build/kit $(ECO1)/synth.v $(ECO1)/eco1.v
+	$(PYTHON) flow/vt_share.py $(ECO1)/eco1.v
+
+# Every own check on the ECO 1 layout, as sign-off needs them
+checks-eco1: check-flow-eco1 check-targets-eco1 scan-shift-eco1 four-state-eco1 equiv-eco1 clock-report-eco1 \
+             vt-share-eco1
