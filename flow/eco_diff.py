@@ -445,8 +445,9 @@ def main():
     reference = {}
     reused = collections.Counter()
 
+    # Nets take a name of their own, since a netlist reader refuses a cell and a net of one name
     def new_net(net):
-        return "n:%s%s" % (args.prefix, re.sub(r"[^\w]", "_", net).strip("_"))
+        return "n:%snet_%s" % (args.prefix, re.sub(r"[^\w]", "_", net).strip("_"))
 
     # Correct the old next state where one gate can: new = old | s, old | (a & b), old & s or
     # old & (a | b), with s, a and b taken from the new netlist's cone of that pin. The old
