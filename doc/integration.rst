@@ -5,48 +5,54 @@ Integration notes
 instances, one for each ingress port group. The block is an L: a bounding box
 of 281.88 x 176.04 um less a notch of 112.75 x 70.47 um at the north-east
 corner, which the packet buffer controller takes. Every view below is written
-from the layout after the ECO stage, which is the layout that sign-off judges.
+from the layout that sign-off judges. For release 1.1 that is the layout after
+ECO 1 (saturating counters), which runs on release 1.0's database after its
+timing ECO stage. The ports, pins, outline, clock tree and placed cells of
+release 1.0 stay as they were, so a chip that holds release 1.0's views takes
+release 1.1's without any change at the boundary.
 
 Hand-off views
 --------------
 
-``make handoff`` writes every view into ``build/handoff/``, together with
-``files.csv``, which gives each file's size, SHA-256 checksum and content. It
-builds the layout through the ECO stage first where that is not up to date,
-and ``make signoff`` runs it before the sign-off command. From a checkout of
-the repository:
+``make handoff-eco1`` writes every view of release 1.1 into
+``build/handoff-eco1/``, together with ``files.csv``, which gives each file's
+size, SHA-256 checksum and content. It builds release 1.0's layout and the ECO
+stage first where they are not up to date, and ``make signoff`` runs it before
+the sign-off command. ``make handoff`` writes release 1.0's views into
+``build/handoff/`` in the same way. From a checkout of the repository:
 
 .. code-block:: sh
 
-   make handoff THREADS=8
-   make handoff-load
-   make test-handoff
+   make handoff-eco1 THREADS=8
+   make handoff-load-eco1
 
 ``build/`` may be a link to a folder elsewhere. The logs of each session are
-kept in ``build/voqm/views/``.
+kept in ``build/eco1/views/`` (``build/voqm/views/`` for release 1.0). The
+table gives the files of ``build/handoff-eco1/``; ``build/handoff/`` holds the
+same files for release 1.0.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 30 40
 
    * - View
-     - File in ``build/handoff/``
+     - File in ``build/handoff-eco1/``
      - Written by
    * - GDS, standard cells merged
      - ``voqm.gds``
-     - the ECO stage, copied
+     - the ECO 1 stage, copied
    * - Routed database
      - ``voqm.odb``
-     - the ECO stage, copied. Only the place-and-route tool of ``tools/README.rst`` reads it
+     - the ECO 1 stage, copied. Only the place-and-route tool of ``tools/README.rst`` reads it
    * - Routed design as DEF, with the notch obstructions
      - ``voqm.def``
-     - the ECO stage, copied
+     - the ECO 1 stage, copied
    * - LEF abstract
      - ``voqm.lef``
      - ``flow/view_abstract.tcl``, checked by ``scripts/check_lef.py``
    * - Netlist after the ECO, without fill, decap and tap cells
      - ``voqm.v``
-     - the ECO stage, copied
+     - the ECO 1 stage, copied
    * - Liberty timing models at SS, TT and FF, functional mode
      - ``voqm_SS.lib``, ``voqm_TT.lib``, ``voqm_FF.lib``
      - ``flow/views.tcl``, one session for each corner

@@ -5,7 +5,7 @@ ECO1_SRC := $(ECO1)/src
 ECO1_PATCHES := $(wildcard eco/rtl.patch eco/tb.patch)
 ECO1_SRC_INPUTS := $(sort $(wildcard rtl/*.sv rtl/models/* tb/*)) tests/unit/icg_cell.sv eco/design.json $(ECO1_PATCHES)
 
-.PHONY: eco1-src eco1-bench eco1-synth eco1-diff eco1 handoff-eco1
+.PHONY: eco1-src eco1-bench eco1-synth eco1-diff eco1 handoff-eco1 handoff-load-eco1
 
 # Patched copy of the RTL and testbench
 # The copy is a root of its own for the bench script, with the design description's paths
@@ -149,3 +149,7 @@ vt-share-eco1: eco1
 # Every own check on the ECO 1 layout, as sign-off needs them
 checks-eco1: check-flow-eco1 check-targets-eco1 scan-shift-eco1 four-state-eco1 equiv-eco1 clock-report-eco1 \
              vt-share-eco1
+
+# Load each ECO 1 view once in a fresh session of the tool that reads it
+handoff-load-eco1: handoff-eco1
+	KIT_PLATFORM=$(KIT_PLATFORM) LAYOUT_RUN="$(LAYOUT_RUN)" bash scripts/load_views.sh build/handoff-eco1
