@@ -244,17 +244,15 @@ def cone(netlist, net, limit=400):
     return seen
 
 
-def correct(old, new, old_net, new_net, favourites, placed, cost):
-    """The cheapest single gate that turns the old next state into the new, or None"""
+def correct(old, new, old_net, new_net, favourites, placed, cost, depth):
+    """The shallowest, then cheapest, single gate that turns the old next state into the new"""
     if old_net not in old.driver or old.leaf(old_net) is not None:
-        return None
-    if old.driver[old_net][0] not in placed:
         return None
     was = old.words[old_net]
     want = new.words[new_net]
     nets = [n for n in favourites if n in new.words] + cone(new, new_net)[1:]
     nets = [n for n in dict.fromkeys(nets) if new.leaf(n) is None or not new.leaf(n).startswith("open:")]
-    nets.sort(key=cost)
+    nets.sort(key=lambda n: (depth(n), cost(n)))
     cheap = list(dict.fromkeys([n for n in favourites if n in new.words] + nets[:100]))
     choices = []
     if was & ~want == 0:
@@ -262,26 +260,30 @@ def correct(old, new, old_net, new_net, favourites, placed, cost):
         for net in nets:
             word = new.words[net]
             if word & ~want == 0 and need & ~word == 0:
-                choices.append((cost(net), "OR2x2_ASAP7_75t_L", {"A": "old:" + old_net, "B": net}))
+                choices.append(((depth(net), cost(net)), "OR2x2_ASAP7_75t_L", {"A": "old:" + old_net, "B": net}))
                 break
-        for first in cheap:
-            for second in cheap:
+        covering = [n for n in cheap + nets if need & ~new.words[n] == 0]
+        covering = list(dict.fromkeys(covering))[:80]
+        for first in covering:
+            for second in covering:
                 word = new.words[first] & new.words[second]
                 if first != second and word & ~want == 0 and need & ~word == 0:
-                    choices.append((cost(first) + cost(second), "AO21x1_ASAP7_75t_L",
+                    choices.append(((max(depth(first), depth(second)), cost(first) + cost(second)), "AO21x1_ASAP7_75t_L",
                                     {"A1": first, "A2": second, "B": "old:" + old_net}))
     elif want & ~was == 0:
         need = was & ~want
         for net in nets:
             word = new.words[net]
             if want & ~word == 0 and need & word == 0:
-                choices.append((cost(net), "AND2x2_ASAP7_75t_L", {"A": "old:" + old_net, "B": net}))
+                choices.append(((depth(net), cost(net)), "AND2x2_ASAP7_75t_L", {"A": "old:" + old_net, "B": net}))
                 break
-        for first in cheap:
-            for second in cheap:
+        clear = [n for n in cheap + nets if need & new.words[n] == 0]
+        clear = list(dict.fromkeys(clear))[:80]
+        for first in clear:
+            for second in clear:
                 word = new.words[first] | new.words[second]
                 if first != second and want & ~word == 0 and need & word == 0:
-                    choices.append((cost(first) + cost(second), "OA21x2_ASAP7_75t_L",
+                    choices.append(((max(depth(first), depth(second)), cost(first) + cost(second)), "OA21x2_ASAP7_75t_L",
                                     {"A1": first, "A2": second, "B": "old:" + old_net}))
     if not choices:
         return None
@@ -452,6 +454,9 @@ def main():
     # Correct the old next state where one gate can: new = old | s, old | (a & b), old & s or
     # old & (a | b), with s, a and b taken from the new netlist's cone of that pin. The old
     # next-state logic then stays, and only the correction and its inputs' cones are added.
+    # The old next state is the net on the register's pin in the database (d:REGISTER/PIN),
+    # which may come through buffers that the layout added.
+    # The shallowest inputs are taken first, since the correction lengthens the old path.
     corrections = {}
     costs = {}
 
@@ -479,12 +484,35 @@ def main():
             stack.pop()
         return costs[net]
 
+    depths = {}
+
+    def depth(net):
+        """Gate levels of a net of the new netlist above its leaves"""
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in depths:
+                stack.pop()
+                continue
+            if new.leaf(current) is not None:
+                depths[current] = 0
+                stack.pop()
+                continue
+            inputs = [n for _, n in new.inputs(new.driver[current][0])]
+            missing = [n for n in inputs if n not in depths]
+            if missing:
+                stack.extend(missing)
+                continue
+            depths[current] = 1 + max([depths[n] for n in inputs] or [0])
+            stack.pop()
+        return depths[net]
+
     if args.correct:
         favourites = []
         for name, pin in changed:
             old_net = old.instances[name][1][pin]
             new_net_name = new.instances[name][1][pin]
-            found = correct(old, new, old_net, new_net_name, favourites, placed, cost)
+            found = correct(old, new, old_net, new_net_name, favourites, placed, cost, depth)
             if found is None:
                 continue
             cell, terms = found
@@ -492,7 +520,7 @@ def main():
             del favourites[12:]
             gate = "fix_%s_%s" % (name, pin)
             output = "fix:%s/%s" % (name, pin)
-            reference["old:" + old_net] = existing(old_net)
+            reference["old:" + old_net] = "d:%s/%s" % (name, pin)
             terms = {p: n for p, n in terms.items()}
             terms["Y"] = output
             added[gate] = (cell, terms)
@@ -554,6 +582,8 @@ def main():
             if target.startswith("t:"):
                 name, _, driver_pin = target[2:].rpartition("/")
                 reads.append((old.instances[name][1][driver_pin], (args.prefix + gate, pin)))
+            elif target.startswith("d:"):
+                reads.append((net[4:], (args.prefix + gate, pin)))
     for name, pin in changed:
         target = reference[corrections.get((name, pin), new.instances[name][1][pin])]
         if target.startswith("t:"):

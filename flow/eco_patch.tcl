@@ -51,7 +51,8 @@ global_route -start_incremental
 
 # Resolve a net reference of the patch
 # n:NAME is a net of the patch, t:INSTANCE/PIN the net on an output pin that the database
-# already has, p:PORT the net of an input port.
+# already has, d:INSTANCE/PIN the net on an input pin before the patch rewires it, and
+# p:PORT the net of an input port.
 proc patch_net {reference} {
   set block [ord::get_db_block]
   set kind [string index $reference 0]
@@ -64,7 +65,8 @@ proc patch_net {reference} {
       }
       return $net
     }
-    t {
+    t -
+    d {
       set slash [string last / $name]
       set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
       if {$inst eq "NULL"} {
@@ -239,15 +241,27 @@ if {[llength $unplaced] > 0} {
 }
 
 # Legalize the new cells with every other cell held in place
+# Repair can shift a neighbour by a site as it places a buffer, so every held cell is put
+# back where it stood first.
 proc legalize_new {before} {
   set block [ord::get_db_block]
   set locked {}
+  set restored 0
   foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"} {
+      lassign [dict get $before $name] master x y orient
+      lassign [$inst getLocation] now_x now_y
+      if {$x != $now_x || $y != $now_y} {
+        $inst setLocation $x $y
+        $inst setOrient $orient
+        incr restored
+      }
       $inst setPlacementStatus FIRM
       lappend locked $inst
     }
   }
+  puts "eco_patch: $restored held cells put back in place before legalization"
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
@@ -257,9 +271,10 @@ legalize_new $before
 
 # Take each new input from the nearest branch of its net's buffer tree
 # The patch names the net on the driver's own pin. Where the layout has buffered that net,
-# the new cell is joined to the branch whose driver lies nearest, through buffers or
-# pairs of inverters, so that the root keeps its load.
-proc branches {net} {
+# the new cell is joined to the branch whose driver lies nearest, through release 1.0's
+# buffers or pairs of inverters, so that the root keeps its load. New buffers are not
+# branches, or a new buffer could be joined to its own output.
+proc branches {net before} {
   set found [list $net]
   set queue [list [list $net 0]]
   while {[llength $queue] > 0} {
@@ -271,7 +286,7 @@ proc branches {net} {
       }
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {![regexp {^(BUF|INV)} $master]} {
+      if {![regexp {^(BUF|INV)} $master] || ![dict exists $before [$inst getName]]} {
         continue
       }
       foreach output [$inst getITerms] {
@@ -299,7 +314,7 @@ foreach inst $added {
     }
     set name [$net getName]
     if {![dict exists $tree_cache $name]} {
-      dict set tree_cache $name [branches $net]
+      dict set tree_cache $name [branches $net $before]
     }
     set best $net
     set best_distance -1
@@ -407,9 +422,14 @@ if {$setup < 0 || $hold < 0} {
   # New cells take any size and buffers; release 1.0's cells keep their size and place,
   # and the clock tree stays as it is.
   set frozen {}
+  set placed_frozen {}
   foreach inst [$block getInsts] {
     if {[dict exists $before [$inst getName]]} {
       lappend frozen $inst
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus FIRM
+        lappend placed_frozen $inst
+      }
     }
   }
   set_dont_touch $frozen
@@ -420,6 +440,9 @@ if {$setup < 0 || $hold < 0} {
     repair_timing -hold -hold_margin 0 -skip_cell_moves -skip_placing_again
   }
   unset_dont_touch $frozen
+  foreach inst $placed_frozen {
+    $inst setPlacementStatus PLACED
+  }
 
   # Then only threshold swaps on release 1.0's cells, which keep their footprint
   if {[worst_slack -max] < 0} {
