@@ -33,12 +33,15 @@ except = [
 ]
 reason = "a functional ECO keeps the ports, pins, outline, clock tree and every placed cell of release 1.0, but for the cells that its patch leaves without readers, which it removes"
 
-# Size of the patch, set from the first synthesized difference, before the layout stage existed:
-# 501 gates of the patched netlist to add on 512 registers, 1,308 nets on their pins, and
-# room for the buffers that timing repair may add. No cell of release 1.0 may move.
+# Size of the patch, set from the synthesized difference of the final RTL patch before its
+# layout stage ran: 767 gates to add (504 one-gate corrections of the old next state, the
+# all-ones tests beside the adds and their buffers), room for about 80 repair buffers, and
+# about 2,000 nets on the pins of new cells, of the rewired register inputs and of the few
+# removed cells. No cell of release 1.0 may move. The first estimate (700 cells, 2,500 nets)
+# was for an earlier RTL patch that tested the add's own carry out (run 25).
 [[goal]]
 figure = "cells_added"
-max = 700
+max = 850
 
 [[goal]]
 figure = "cells_moved"
@@ -46,4 +49,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 2500
+max = 2200
