@@ -555,24 +555,52 @@ def main():
             for _, input_net in new.inputs(gate):
                 stack.append(input_net)
 
-    # Buffer a net of the database that many corrections read, so that its own readers keep
-    # their timing and the layout can buffer the new readers apart
-    shared = collections.Counter()
-    for gate, (cell, terms) in added.items():
+    # Buffer each net that many corrections read, such as a counter's all-ones test or the
+    # reset, as a small tree: leaves of up to 24 readers in register order, so that a leaf
+    # serves neighbouring bits, under levels of up to 12 buffers. A net of the database keeps
+    # one new reader, so that its own readers keep their timing.
+    readers = collections.defaultdict(list)
+    for gate, (cell, terms) in sorted(added.items()):
         if gate.startswith("fix_"):
-            for pin, net in terms.items():
-                if pin != "Y" and reference[net].startswith("t:"):
-                    shared[net] += 1
-    for net, count in sorted(shared.items()):
-        if count < 4:
+            for pin, net in sorted(terms.items()):
+                if pin != "Y" and not reference[net].startswith("d:"):
+                    readers[net].append((gate, pin))
+    trees = 0
+    for net, pins in sorted(readers.items()):
+        if len(pins) < 4 and not (reference[net].startswith("t:") and len(pins) > 1):
             continue
-        gate = "buf_" + re.sub(r"[^\w]", "_", net).strip("_")
-        buffered = "buffered:" + net
-        added[gate] = ("BUFx4_ASAP7_75t_L", {"A": net, "Y": buffered})
-        reference[buffered] = new_net(gate)
-        for fix, (cell, terms) in list(added.items()):
-            if fix.startswith("fix_"):
-                added[fix] = (cell, {p: (buffered if n == net and p != "Y" else n) for p, n in terms.items()})
+        label = re.sub(r"[^\w]", "_", net).strip("_")
+        level = []
+        for index in range(0, len(pins), 24):
+            output = "buffered:%s:%d" % (net, len(level))
+            gate = "buf_%s_%d" % (label, len(level))
+            added[gate] = ["BUFx4_ASAP7_75t_L", output]
+            reference[output] = new_net(gate)
+            for fix, pin in pins[index:index + 24]:
+                cell, terms = added[fix]
+                added[fix] = (cell, dict(terms, **{pin: output}))
+            level.append(gate)
+        depth = 0
+        while len(level) > (1 if reference[net].startswith("t:") else 4):
+            depth += 1
+            upper = []
+            for index in range(0, len(level), 12):
+                output = "buffered:%s:%d:%d" % (net, depth, len(upper))
+                gate = "buf_%s_%d_%d" % (label, depth, len(upper))
+                added[gate] = ["BUFx12f_ASAP7_75t_L", output]
+                reference[output] = new_net(gate)
+                for child in level[index:index + 12]:
+                    added[child][1:] = [output, added[child][1]]
+                upper.append(gate)
+            level = upper
+        for top in level:
+            added[top][1:] = [net, added[top][1]]
+        trees += 1
+    for gate, value in list(added.items()):
+        if isinstance(value, list):
+            cell, source, output = value
+            added[gate] = (cell, {"A": source, "Y": output})
+    say("%d shared correction inputs buffered" % trees)
 
     # Old gates left without readers once the changed pins are rewired
     reads = []

@@ -242,7 +242,8 @@ if {[llength $unplaced] > 0} {
 
 # Legalize the new cells with every other cell held in place
 # Repair can shift a neighbour by a site as it places a buffer, so every held cell is put
-# back where it stood first.
+# back where it stood first, and its nets are routed again.
+set ::restored_nets [dict create]
 proc legalize_new {before} {
   set block [ord::get_db_block]
   set locked {}
@@ -256,6 +257,12 @@ proc legalize_new {before} {
         $inst setLocation $x $y
         $inst setOrient $orient
         incr restored
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set ::restored_nets [$net getName] 1
+          }
+        }
       }
       $inst setPlacementStatus FIRM
       lappend locked $inst
@@ -342,7 +349,7 @@ puts "eco_patch: $retapped new inputs joined to a nearer branch of a buffered ne
 # Drop the wires of every net on a new cell and of every net that lost a reader
 proc drop_wires {before start_nets thinned} {
   set block [ord::get_db_block]
-  set touched $thinned
+  set touched [dict merge $thinned $::restored_nets]
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name]} {

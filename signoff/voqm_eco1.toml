@@ -22,15 +22,9 @@ built = "build/handoff-eco1/memory_map.csv"
 [frozen]
 start = "build/voqm/eco.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-# The ECO stage removes these 36 cells, the old next-state gates and the hold and repair
-# buffers that only the rewired counter inputs read (build/eco1/layout/removed.txt).
-except = [
-  "_078547_", "_078548_", "_078550_", "_079013_", "_079022_", "_080053_", "_080302_", "_088840_",
-  "_088848_", "_088884_", "_088904_", "_088933_", "_088938_", "_090696_", "_090722_", "_090725_",
-  "_091715_", "_099267_", "hold10243", "hold10245", "hold10249", "hold10250", "hold10251",
-  "hold10262", "hold10272", "hold10391", "hold10734", "hold10737", "hold10753", "hold10760",
-  "hold10870", "rebuffer1114", "rebuffer7534", "rebuffer7536", "remap8583", "remap8584"
-]
+# The ECO stage removes these 8 cells, the old next-state gates of GRANT_LOST's bits that
+# the patch builds anew and that nothing else reads (build/eco1/layout/removed.txt).
+except = ["_091305_", "_091308_", "_091312_", "_091316_", "_105166_", "_105169_", "_105172_", "_111274_"]
 reason = "a functional ECO keeps the ports, pins, outline, clock tree and every placed cell of release 1.0, but for the cells that its patch leaves without readers, which it removes"
 
 # Size of the patch, set from the synthesized difference of the final RTL patch before its
