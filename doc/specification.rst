@@ -513,9 +513,21 @@ exactly. A later functional change is made as an engineering change order
   which is the database that its sign-off judged. It brings in only the
   next-state logic of the registers whose function changed (registers keep
   their names), removes the gates that this leaves dead, places the new cells
-  with every other cell locked, routes only the nets that it touched, repairs
-  timing only where the change made it fail, fills again and writes the GDS,
-  DEF, netlist and parasitics.
+  with every other cell held in place, routes only the nets that it touched,
+  repairs timing only where the change made it fail, fills again and writes
+  the GDS, DEF, netlist and parasitics.
+
+The patch comes from the two synthesized netlists. Both are simulated on the
+same 4,096 input words, in which each register bus is held at all ones, all
+zeros or all ones over random low bits part of the time, so that a rare case
+such as a counter at its top occurs. A register input whose word differs has
+changed function, and the stage stops if such a register lies outside the
+list that the change names. Where one gate on the old next state gives the new
+one (for example the old value OR the saturation test AND NOT reset), only that
+gate and the cone of its inputs are added, and the old logic stays. Otherwise
+the new cone is copied down to nets that the database already has, found by
+structure or by an equal simulated word. An input that many such gates read
+gets a small buffer tree. The equivalence checks then prove the result.
 * The ECO has its own sign-off configuration, with the same limits, a
   ``[frozen]`` table that holds the ports, pins, pin order, outline, clock
   tree and placement of the start database, and goals on the size of the
@@ -536,7 +548,11 @@ exactly. A later functional change is made as an engineering change order
 
 ECO 1 changes the next-state logic of 512 registers: the 15 event counters of
 ``voqm_counters`` (480 flops) and ``GRANT_LOST`` in ``voqm_fabric_link`` (32
-flops). The new behaviour is given under Counting in the interface document.
+flops). The saturation test does not wait for the add's carry out. An
+increment of at most 15 passes the top only from a count whose bits 31 to 4
+are all ones, so the test takes those bits and the carry out of the low four
+bits' add, which is a few gates deep, beside the add. ``GRANT_LOST`` works in
+the same way above bit 15, since its two terms add up to less than 2^15. The new behaviour is given under Counting in the interface document.
 It leaves every other register, ``BAL_LOST``, the snapshot, the ports, the
 register addresses and reset values, the pin order and the memory map as they
 were. The pin order and the memory map are rebuilt from the ECO database and
