@@ -14,8 +14,6 @@ INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(\s*$
 PIN = re.compile(r"^\s*\.(\w+)\((.*)\)\s*,?\s*$")
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ICG|ASYNC)|^fake")
 PATTERNS = 4096
-ALL = (1 << PATTERNS) - 1
-MARGIN = PATTERNS // 64
 DRIVE = re.compile(r"x\d+(p\d+)?_ASAP7_75t_[A-Z]+$")
 
 
@@ -174,39 +172,114 @@ class Netlist:
             return "leaf:%s/%s" % (name, pin)
         return None
 
-    def evaluate(self, nets, functions, stimulus):
+    def evaluate(self, nets, functions, stimulus, words=None):
         """Structural key and simulated word of each net, from the leaves up"""
+        words = self.words if words is None else words
         stack = list(nets)
         while stack:
             net = stack[-1]
-            if net in self.keys:
+            if net in words:
                 stack.pop()
                 continue
             leaf = self.leaf(net)
             if leaf is not None:
                 self.keys[net] = leaf
-                self.words[net] = stimulus(leaf)
+                words[net] = stimulus(leaf)
                 stack.pop()
                 continue
             name, pin = self.driver[net]
             cell = self.instances[name][0]
             inputs = self.inputs(name)
-            missing = [n for _, n in inputs if n not in self.keys]
+            missing = [n for _, n in inputs if n not in words]
             if missing:
                 stack.extend(missing)
                 continue
             digest = hashlib.sha1(function(cell).encode())
             for p, n in inputs:
                 digest.update(("|%s=%s" % (p, self.keys[n])).encode())
-            values = {p: self.words[n] for p, n in inputs}
+            values = {p: words[n] for p, n in inputs}
             for output, output_net in self.instances[name][1].items():
                 if self.driver.get(output_net) != (name, output):
                     continue
                 if (cell, output) not in functions:
                     fail("%s: no function for %s/%s" % (self.path, cell, output))
                 self.keys[output_net] = "gate:%s/%s" % (digest.hexdigest()[:20], output)
-                self.words[output_net] = eval(functions[(cell, output)], {"ALL": ALL, "v": values})
+                words[output_net] = eval(functions[(cell, output)], {"ALL": stimulus.all, "v": values})
             stack.pop()
+
+
+class Stimulus:
+    """Words at the leaves, the same in both netlists for one seed
+
+    Each register bus is, pattern by pattern, random (half the patterns), all ones, all
+    zeros, all ones over k random low bits, all ones but one bit, or all zeros but one bit,
+    so that rare conditions such as a counter at its top, and each bit of a wide test, occur.
+    """
+
+    def __init__(self, seed, patterns=PATTERNS):
+        self.seed = seed
+        self.patterns = patterns
+        self.all = (1 << patterns) - 1
+        self.buses = {}
+        self.values = {}
+
+    def random(self, text):
+        return random.Random(int(hashlib.sha1((self.seed + text).encode()).hexdigest()[:16], 16))
+
+    def bus(self, name):
+        if name not in self.buses:
+            generator = self.random(name)
+            ones = zeros = 0
+            low = collections.defaultdict(int)
+            clear = collections.defaultdict(int)
+            single = collections.defaultdict(int)
+            for index in range(self.patterns):
+                mode = generator.randrange(16)
+                bit = 1 << index
+                if mode in (8, 9):
+                    ones |= bit
+                elif mode == 10:
+                    zeros |= bit
+                elif mode in (11, 12):
+                    low[generator.randrange(11)] |= bit
+                elif mode in (13, 14):
+                    clear[generator.randrange(36)] |= bit
+                elif mode == 15:
+                    single[generator.randrange(36)] |= bit
+            low_all = 0
+            for mask in low.values():
+                low_all |= mask
+            clear_all = 0
+            for mask in clear.values():
+                clear_all |= mask
+            single_all = 0
+            for mask in single.values():
+                single_all |= mask
+            self.buses[name] = (ones, zeros, low, low_all, clear, clear_all, single, single_all)
+        return self.buses[name]
+
+    def __call__(self, leaf):
+        if leaf in self.values:
+            return self.values[leaf]
+        if leaf.startswith("const:"):
+            return self.all if leaf.endswith("1") else 0
+        name = leaf.split(":", 1)[1]
+        bus = re.sub(r"\[\d+\](\$\w+)?(/\w+(\[\d+\])?)?$", "", name)
+        bit = re.search(r"\[(\d+)\](\$\w+)?(/\w+(\[\d+\])?)?$", name)
+        bit = int(bit.group(1)) if bit else 0
+        ones, zeros, low, low_all, clear, clear_all, single, single_all = self.bus(bus)
+        low_random = 0
+        for width, mask in low.items():
+            if width > bit:
+                low_random |= mask
+        forced_one = ones | (low_all & ~low_random) | (clear_all & ~clear.get(bit, 0)) | single.get(bit, 0)
+        forced = ones | zeros | low_all | clear_all | single_all
+        value = (self.random(leaf).getrandbits(self.patterns) & (~forced | low_random)) | forced_one
+        value &= self.all
+        if leaf.endswith("/QN"):
+            value = ~value & self.all
+        self.values[leaf] = value
+        return value
 
 
 def def_components(path):
@@ -329,6 +402,8 @@ def main():
     parser.add_argument("--registers", nargs="+", required=True,
                         help="patterns of the registers whose next state the change may alter")
     parser.add_argument("--prefix", required=True, help="name prefix of new cells and nets")
+    parser.add_argument("--patterns", type=int, default=PATTERNS,
+                        help="words that choose the patch; the check takes %d others" % PATTERNS)
     parser.add_argument("--correct", action="store_true",
                         help="correct the old next state by one gate where that serves")
     parser.add_argument("--patch", required=True, help="patch file for the layout stage")
@@ -357,40 +432,7 @@ def main():
             fail("register %s is not in the start database" % name)
 
     # Simulate both netlists on the same words at the leaves
-    # Each register bus is held at all ones, all zeros or all ones over random low bits in
-    # part of the patterns, so that rare conditions such as a counter at its top occur.
-    buses = {}
-    values = {}
-
-    def stimulus(leaf):
-        if leaf not in values:
-            values[leaf] = draw(leaf)
-        return values[leaf]
-
-    def seeded(text):
-        return random.Random(int(hashlib.sha1(text.encode()).hexdigest()[:16], 16))
-
-    def draw(leaf):
-        if leaf.startswith("const:"):
-            return ALL if leaf.endswith("1") else 0
-        name = leaf.split(":", 1)[1]
-        bus = re.sub(r"\[\d+\](\$\w+)?(/\w+(\[\d+\])?)?$", "", name)
-        bit = re.search(r"\[(\d+)\](\$\w+)?(/\w+(\[\d+\])?)?$", name)
-        bit = int(bit.group(1)) if bit else 0
-        if bus not in buses:
-            generator = seeded(bus)
-            choice = [generator.randrange(8) for _ in range(PATTERNS)]
-            buses[bus] = [sum(1 << i for i, c in enumerate(choice) if c in kinds) for kinds in ((0, 1), (2,), (3,))]
-        ones, zeros, low = buses[bus]
-        value = seeded(leaf).getrandbits(PATTERNS)
-        forced = ones | zeros | low
-        if bit >= 4:
-            value = (value & ~forced) | ones | low
-        else:
-            value = (value & ~(ones | zeros)) | ones
-        if leaf.endswith("/QN"):
-            value = ~value & ALL
-        return value
+    stimulus = Stimulus("select:", args.patterns)
 
     sinks = [n for name in new_sequential for _, n in new.inputs(name)] + sorted(new.ports["output"])
     new.evaluate(sinks, functions, stimulus)
@@ -429,7 +471,7 @@ def main():
             continue
         by_key.setdefault(key, net)
         ones = bin(old.words[net]).count("1")
-        if MARGIN <= ones <= PATTERNS - MARGIN:
+        if stimulus.patterns // 64 <= ones <= stimulus.patterns - stimulus.patterns // 64:
             by_word.setdefault(old.words[net], net)
 
     def existing(net):
@@ -601,6 +643,64 @@ def main():
             cell, source, output = value
             added[gate] = (cell, {"A": source, "Y": output})
     say("%d shared correction inputs buffered" % trees)
+
+    # Check the patch on other words
+    # The choices above rest on one set of words, so the patched next state of every changed
+    # pin is simulated again on words of another seed and must equal the new netlist's. The
+    # equivalence checks then prove the routed netlist.
+    check = Stimulus("check:")
+    new_words = {}
+    old_words = {}
+    new.evaluate([new.instances[name][1][pin] for name, pin in changed], functions, check, new_words)
+    drivers = {}
+    for gate, (cell, terms) in added.items():
+        for pin, net in terms.items():
+            if pin in outputs[cell] or pin.split("[")[0] in outputs[cell]:
+                drivers[reference.get(net) or new_net(net)] = (gate, pin)
+
+    def patched(target):
+        stack = [target]
+        while stack:
+            current = stack[-1]
+            if current in patched_words:
+                stack.pop()
+                continue
+            kind, name = current[0], current[2:]
+            if kind == "c":
+                patched_words[current] = check.all if name == "1" else 0
+            elif kind in "td":
+                instance, _, pin = name.rpartition("/")
+                net = old.instances[instance][1][pin]
+                old.evaluate([net], functions, check, old_words)
+                patched_words[current] = old_words[net]
+            elif kind == "p":
+                old.evaluate([name], functions, check, old_words)
+                patched_words[current] = old_words[name]
+            else:
+                gate, output = drivers[current]
+                cell, terms = added[gate]
+                inputs = {p: reference.get(n) or new_net(n) for p, n in terms.items() if (p, n) and p != output
+                          and not (p in outputs[cell] or p.split("[")[0] in outputs[cell])}
+                missing = [r for r in inputs.values() if r not in patched_words]
+                if missing:
+                    stack.extend(missing)
+                    continue
+                values = {p: patched_words[r] for p, r in inputs.items()}
+                patched_words[current] = eval(functions[(cell, output)], {"ALL": check.all, "v": values})
+            stack.pop()
+        return patched_words[target]
+
+    patched_words = {}
+    wrong = []
+    for name, pin in changed:
+        target = reference[corrections.get((name, pin), new.instances[name][1][pin])]
+        if patched(target) != new_words[new.instances[name][1][pin]]:
+            wrong.append(name)
+    if wrong:
+        fail("the patch gives another next state than the new netlist at %d registers on words of another "
+             "seed, such as %s" % (len(wrong), wrong[:5]))
+    say("the patched next state of all %d changed pins equals the new netlist's on words of another seed"
+        % len(changed))
 
     # Old gates left without readers once the changed pins are rewired
     reads = []

@@ -25,7 +25,7 @@ expect() {
   status=$1
   text=$2
   shift 2
-  python3 flow/eco_diff.py --old "$old" --new "$new" --def "$layout" --liberty $libraries \
+  python3 flow/eco_diff.py --old "$old" --new "$new" --def "$layout" --liberty $libraries $extra \
     --registers "$@" --prefix eco1_ --correct --patch "$scratch/patch.txt" --report "$scratch/patch.rpt" \
     > "$scratch/out.txt" 2>&1
   got=$?
@@ -38,10 +38,17 @@ expect() {
   fi
 }
 libraries="$*"
+extra=""
 
 # Leave GRANT_LOST's register out of the list that may change
 echo "test_eco_diff: the counter registers alone"
 expect 1 "32 registers changed beyond" 'u_counters.count*'
+
+# Choose the patch on 64 words only, so that wrong corrections slip through the choice
+echo "test_eco_diff: a patch chosen on 64 words"
+extra="--patterns 64"
+expect 1 "gives another next state than the new netlist" 'u_counters.count*' 'u_fabric_link.grant_lost*'
+extra=""
 
 # The whole list passes
 echo "test_eco_diff: the counter registers and GRANT_LOST"
