@@ -89,7 +89,7 @@ eco1: eco1-diff
 	  mkdir -p $(ECO1)/layout && \
 	  KIT_PLATFORM=$(KIT_PLATFORM) VOQM_SDC=$(SDC) THREADS=$(THREADS) ECO_PATCH=$(ECO1)/patch.txt \
 	  ECO_FROM=$(ORFS_RESULTS)/7_eco.odb ECO_TO=$(ECO1_DB) ECO_DEF=$(ECO1)/eco1.def \
-	  ECO_STREAM_DEF=$(ORFS_RESULTS)/8_eco1.def ECO_LOG_DIR=$(ECO1)/layout \
+	  ECO_STREAM_DEF=$(ORFS_RESULTS)/8_eco1.def ECO_LOG_DIR=$(ECO1)/layout ECO_SPEF=$(abspath $(ECO1))/eco1.spef \
 	  ECO_NETLIST=$(ECO1)/eco1.v ECO_AFTER_ROUTE=$(ROUTE_FINISH) $(LAYOUT_RUN) flow/eco_patch.tcl > $(ECO1)/eco1.log 2>&1 \
 	    || { tail -20 $(ECO1)/eco1.log; exit 1; }; \
 	  $(MERGE_GDS) -rd in_def=$(ORFS_RESULTS)/8_eco1.def -rd out_file=$(ORFS_RESULTS)/8_eco1.gds \

@@ -1,7 +1,7 @@
 # Functional ECO on the routed database
 
 # Check the inputs
-foreach name {KIT_PLATFORM ECO_FROM ECO_TO ECO_DEF ECO_PATCH ECO_LOG_DIR VOQM_SDC} {
+foreach name {KIT_PLATFORM ECO_FROM ECO_TO ECO_DEF ECO_PATCH ECO_LOG_DIR ECO_SPEF VOQM_SDC} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "eco_patch: $name is not set"
   }
@@ -409,22 +409,24 @@ proc time_extracted {spef} {
   report_worst_slack -min
   report_check_types -max_slew -max_capacitance -violators
 }
+# Keep the routed patch for study before extraction
+write_db $log_dir/patched.odb
 time_extracted $log_dir/patched.spef
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1
-write_db $log_dir/patched.odb
 
 # Repair timing only where the change made it fail
 # Hold repair takes no margin, as in the timing ECO, because release 1.0's margin already
-# padded every other end.
+# padded every other end. The routing round below runs with or without a repair, because
+# extraction drops the router's patches and the router puts them back.
 set setup [worst_slack -max]
 set hold [worst_slack -min]
 puts "eco_patch: after the patch, worst setup slack $setup, worst hold slack $hold"
+set repaired [dict create]
+foreach inst [$block getInsts] {
+  dict set repaired [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+global_route -start_incremental
 if {$setup < 0 || $hold < 0} {
-  set repaired [dict create]
-  foreach inst [$block getInsts] {
-    dict set repaired [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  }
-  global_route -start_incremental
 
   # New cells take any size and buffers; release 1.0's cells keep their size and place,
   # and the clock tree stays as it is.
@@ -457,11 +459,10 @@ if {$setup < 0 || $hold < 0} {
       -skip_gate_cloning -skip_pin_swap -skip_size_down
   }
   legalize_new $repaired
-  lassign [drop_wires $repaired $start_nets [dict create]] touched dropped
-  puts "eco_patch: repair touched $touched nets"
-  route_touched
-  time_extracted $log_dir/repaired.spef
 }
+lassign [drop_wires $repaired $start_nets [dict create]] touched dropped
+puts "eco_patch: repair touched $touched nets"
+route_touched
 
 # Fill the rows and connect the supplies
 set fillers {}
@@ -516,3 +517,6 @@ if {[info exists ::env(ECO_STREAM_DEF)]} {
 if {[info exists ::env(ECO_NETLIST)]} {
   write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $::env(ECO_NETLIST)
 }
+
+# Write the parasitics and report timing on the final wires
+time_extracted $::env(ECO_SPEF)
