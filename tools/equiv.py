@@ -84,7 +84,8 @@ def write_stages(arguments, sources, library_files, inputs):
     settings = {name: os.environ[name] for name in SYNTH_SETTINGS}
     # The mode file sources the shared constraint files beside it
     constraints = sorted(glob.glob(os.path.join(os.path.dirname(arguments.sdc), "*.sdc")))
-    stamp = stamp_of(sources + constraints + ["tools/synth.tcl", "tools/equiv_stages.tcl"] + library_files)
+    stamp = stamp_of(sources + constraints + ["tools/synth.tcl", "tools/equiv_stages.tcl"] + library_files
+                     + ([arguments.like] if arguments.like else []))
     stamp += " " + json.dumps(settings, sort_keys=True)
     if os.path.isdir(stages) and os.path.exists(stamp_file) and open(stamp_file).read() == stamp:
         say(f"stages in {stages} are up to date")
@@ -95,7 +96,7 @@ def write_stages(arguments, sources, library_files, inputs):
     environment = dict(os.environ, EQUIV_STAGES=stages, SYNTH_TOP=TOP, KIT_PLATFORM=arguments.kit,
                        SYNTH_SOURCES=" ".join(sources), SYNTH_SDC=arguments.sdc,
                        SYNTH_NETLIST=os.path.join(synthesis, "synth.v"), SYNTH_REPORTS=synthesis,
-                       SYNTH_THREADS=str(arguments.threads))
+                       SYNTH_THREADS=str(arguments.threads), SYNTH_LIKE=arguments.like)
     say(f"synthesizing with stages into {stages}")
     if run(SYNTHESIS + ["tools/equiv_stages.tcl"], os.path.join(synthesis, "synth.log"), environment) != 0:
         fail(f"synthesis with stages failed (see {synthesis}/synth.log)")
@@ -189,10 +190,13 @@ def main():
     parser.add_argument("--sdc", default="constraints/voqm_func.sdc")
     parser.add_argument("--synth-netlist", default="build/voqm/synth.v")
     parser.add_argument("--design", default="design.json", help="design description that lists the RTL")
+    parser.add_argument("--like", default="", help="operator choices that the netlist's synthesis followed")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--budget", type=int, default=3600, help="wall-clock budget of the proof in seconds")
     arguments = parser.parse_args()
     started = time.time()
+    if arguments.like:
+        arguments.like = os.path.abspath(arguments.like)
     for name in ("netlist", "work", "kit", "sdc", "synth_netlist", "design"):
         setattr(arguments, name, os.path.abspath(getattr(arguments, name)))
     os.chdir(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
