@@ -131,7 +131,8 @@ four-state-eco1: eco1-synth
 	FOUR_STATE_OUT=$(ECO1)/four_state $(CHECK_ENV) bash scripts/four_state.sh --rtl $(ECO1_SRC)/rtl --netlist $(ECO1)/synth.v
 
 equiv-eco1: eco1
-	$(EQUIV_ENV) $(EQUIV_RUN) --design eco/design.json --netlist $(ECO1)/eco1.v --synth-netlist $(ECO1)/synth.v \
+	$(EQUIV_ENV) $(EQUIV_RUN) --design eco/design.json --like $(ECO1)/release/choices.txt \
+	  --netlist $(ECO1)/eco1.v --synth-netlist $(ECO1)/synth.v \
 	  --work $(ECO1)/equiv --budget $(EQUIV_BUDGET)
 
 clock-report-eco1: eco1
