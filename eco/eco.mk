@@ -69,7 +69,7 @@ eco1-diff: eco1-synth eco
 	@if $(STAMP) fresh $(ECO1)/diff.stamp $(ECO1_DIFF_INPUTS); then \
 	  echo "eco1-diff: up to date"; \
 	else \
-	  $(PYTHON) flow/eco_diff.py --old $(BUILD)/synth.v --new $(ECO1)/synth.v --def $(BUILD)/eco.def \
+	  $(PYTHON) flow/eco_diff.py --old $(BUILD)/eco.v --new $(ECO1)/synth.v --def $(BUILD)/eco.def --inserted "scan_out*" \
 	    --liberty $(ECO1_LIBERTY) --registers $(ECO1_REGISTERS) --prefix eco1_ --correct \
 	    --patch $(ECO1)/patch.txt --report $(ECO1)/patch.rpt && \
 	  cat $(ECO1)/patch.rpt && \

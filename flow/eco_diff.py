@@ -10,8 +10,8 @@ import random
 import re
 import sys
 
-INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(\s*$")
-PIN = re.compile(r"^\s*\.(\w+)\((.*)\)\s*,?\s*$")
+INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$\[\]]*)\s*\((.*?)\);", re.M | re.S)
+PIN = re.compile(r"\.(\w+)\(\s*(\{[^}]*\}|[^(){}]*?)\s*\)")
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ICG|ASYNC)|^fake")
 PATTERNS = 4096
 DRIVE = re.compile(r"x\d+(p\d+)?_ASAP7_75t_[A-Z]+$")
@@ -94,9 +94,9 @@ def read_netlist(path):
     """Instances as name -> (cell, {pin: net}), buses split into bits, MSB first as written"""
     instances = {}
     ports = {"input": set(), "output": set()}
-    widths = {}
     with open(path) as netlist:
         text = netlist.read()
+    header = text.index(");")
     for match in re.finditer(r"^\s*(input|output)\s+(\[(\d+):(\d+)\]\s+)?([^;]+);", text, re.M):
         for name in match.group(5).split(","):
             name = net_name(name)
@@ -105,23 +105,14 @@ def read_netlist(path):
                 step = 1 if high >= low else -1
                 for bit in range(low, high + step, step):
                     ports[match.group(1)].add("%s[%d]" % (name, bit))
-                widths[name] = (high, low)
             else:
                 ports[match.group(1)].add(name)
-    lines = text.splitlines()
-    index = 0
-    while index < len(lines):
-        match = INSTANCE.match(lines[index])
-        index += 1
-        if not match or match.group(1) in ("module", "input", "output", "wire"):
+    for match in INSTANCE.finditer(text, header + 2):
+        cell, name, body = match.group(1), net_name(match.group(2)), match.group(3)
+        if cell in ("module", "input", "output", "wire", "assign"):
             continue
-        cell, name = match.group(1), net_name(match.group(2))
         pins = {}
-        while index < len(lines) and not lines[index].strip().startswith(");"):
-            pin = PIN.match(lines[index])
-            index += 1
-            if not pin:
-                fail("%s: cannot read pin line '%s' of %s" % (path, lines[index - 1].strip(), name))
+        for pin in PIN.finditer(body):
             value = pin.group(2).strip()
             if value.startswith("{"):
                 bits = [net_name(bit) for bit in value.strip("{} ").split(",")]
@@ -129,8 +120,9 @@ def read_netlist(path):
                     pins["%s[%d]" % (pin.group(1), len(bits) - 1 - position)] = bit
             elif value:
                 pins[pin.group(1)] = net_name(value)
-        index += 1
         instances[name] = (cell, pins)
+    if not instances:
+        fail("%s: no instances read" % path)
     return instances, ports
 
 
@@ -241,7 +233,7 @@ class Stimulus:
                 elif mode == 10:
                     zeros |= bit
                 elif mode in (11, 12):
-                    low[generator.randrange(11)] |= bit
+                    low[generator.randrange(33)] |= bit
                 elif mode in (13, 14):
                     clear[generator.randrange(36)] |= bit
                 elif mode == 15:
@@ -395,13 +387,15 @@ def left_dead(old, changed, reads):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--old", required=True, help="netlist that the start database was built from")
+    parser.add_argument("--old", required=True, help="netlist of the start database")
     parser.add_argument("--new", required=True, help="netlist of the changed RTL")
     parser.add_argument("--def", dest="layout", required=True, help="start database's DEF")
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--registers", nargs="+", required=True,
                         help="patterns of the registers whose next state the change may alter")
     parser.add_argument("--prefix", required=True, help="name prefix of new cells and nets")
+    parser.add_argument("--inserted", nargs="*", default=[],
+                        help="output ports that the layout drives and the RTL ties, such as scan outputs")
     parser.add_argument("--patterns", type=int, default=PATTERNS,
                         help="words that choose the patch; the check takes %d others" % PATTERNS)
     parser.add_argument("--correct", action="store_true",
@@ -426,8 +420,9 @@ def main():
     if old.ports != new.ports:
         fail("ports differ")
     for name in sorted(new_sequential):
-        if function(old.instances[name][0]) != function(new.instances[name][0]):
-            fail("register %s changed cell from %s to %s" % (name, old.instances[name][0], new.instances[name][0]))
+        missing = [pin for pin in new.instances[name][1] if pin not in old.instances[name][1]]
+        if missing:
+            fail("register %s lacks pins %s in the start netlist" % (name, missing))
         if name not in placed:
             fail("register %s is not in the start database" % name)
 
@@ -447,6 +442,8 @@ def main():
             if pin not in old_pins or old.words[old_pins[pin]] != new.words[net]:
                 changed.append((name, pin))
     for port in sorted(new.ports["output"]):
+        if any(fnmatch.fnmatchcase(port, pattern) for pattern in args.inserted):
+            continue
         if new.words[port] != old.words[port]:
             fail("output port %s changed function" % port)
     registers = sorted({name for name, _ in changed})
@@ -472,7 +469,41 @@ def main():
         by_key.setdefault(key, net)
         ones = bin(old.words[net]).count("1")
         if stimulus.patterns // 64 <= ones <= stimulus.patterns - stimulus.patterns // 64:
-            by_word.setdefault(old.words[net], net)
+            by_word.setdefault(old.words[net], []).append(net)
+
+    # A net of equal words is taken only if it also reads the same leaves, since two
+    # functions of other inputs can agree on every word where one of them is rare.
+    supports = {}
+    matches = {}
+
+    def support(netlist, net):
+        key = (id(netlist), net)
+        if key not in supports:
+            leaves = set()
+            seen = {net}
+            stack = [net]
+            while stack and len(leaves) <= 4000:
+                current = stack.pop()
+                leaf = netlist.leaf(current)
+                if leaf is not None:
+                    leaves.add(leaf)
+                    continue
+                for _, input_net in netlist.inputs(netlist.driver[current][0]):
+                    if input_net not in seen:
+                        seen.add(input_net)
+                        stack.append(input_net)
+            supports[key] = frozenset(leaves) if not stack else None
+        return supports[key]
+
+    def same_function(net):
+        if net not in matches:
+            matches[net] = None
+            wanted = support(new, net)
+            for candidate in by_word.get(new.words[net], []):
+                if wanted is not None and support(old, candidate) == wanted:
+                    matches[net] = candidate
+                    break
+        return matches[net]
 
     def existing(net):
         key = old.keys[net]
@@ -513,7 +544,7 @@ def main():
                 stack.pop()
                 continue
             key = new.keys[current]
-            if key in by_key or (new.words[current] in by_word) or not key.startswith("gate:"):
+            if key in by_key or not key.startswith("gate:") or same_function(current) is not None:
                 costs[current] = 0
                 stack.pop()
                 continue
@@ -584,8 +615,8 @@ def main():
             reference[net] = existing(by_key[key])
             reused["structure"] += 1
             continue
-        if new.words[net] in by_word and not key.startswith("const:"):
-            reference[net] = existing(by_word[new.words[net]])
+        if not key.startswith("const:") and same_function(net) is not None:
+            reference[net] = existing(same_function(net))
             reused["function"] += 1
             continue
         if not key.startswith("gate:"):

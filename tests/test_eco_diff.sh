@@ -3,7 +3,7 @@
 
 set -u
 cd "$(dirname "$0")/.."
-old=${1:-build/voqm/synth.v}
+old=${1:-build/voqm/eco.v}
 new=${2:-build/eco1/synth.v}
 layout=${3:-build/voqm/eco.def}
 scratch=$(mktemp -d)
@@ -25,7 +25,7 @@ expect() {
   status=$1
   text=$2
   shift 2
-  python3 flow/eco_diff.py --old "$old" --new "$new" --def "$layout" --liberty $libraries $extra \
+  python3 flow/eco_diff.py --old "$old" --new "$new" --def "$layout" --inserted "scan_out*" --liberty $libraries $extra \
     --registers "$@" --prefix eco1_ --correct --patch "$scratch/patch.txt" --report "$scratch/patch.rpt" \
     > "$scratch/out.txt" 2>&1
   got=$?
