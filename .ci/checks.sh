@@ -21,6 +21,9 @@ make eco1-src
 step "function of release 1.1: lock, design, bench, coverage, mutants"
 signoff run signoff/voqm_eco1.toml --only lock,design,bench,coverage,mutants --out "$out/function" -j 8
 
+step "counter testbench of the patched design: every counter to all ones, in both simulators"
+make eco1-counter-bench
+
 step "release 1.0 layout at full size through detailed routing and its timing ECO stage"
 make eco THREADS=8
 

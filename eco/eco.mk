@@ -5,7 +5,7 @@ ECO1_SRC := $(ECO1)/src
 ECO1_PATCHES := $(wildcard eco/rtl.patch eco/tb.patch)
 ECO1_SRC_INPUTS := $(sort $(wildcard rtl/*.sv rtl/models/* tb/*)) tests/unit/icg_cell.sv eco/design.json $(ECO1_PATCHES)
 
-.PHONY: eco1-src eco1-bench eco1-synth eco1-diff eco1 handoff-eco1 handoff-load-eco1
+.PHONY: eco1-src eco1-bench eco1-counter-bench eco1-synth eco1-diff eco1 handoff-eco1 handoff-load-eco1
 
 # Patched copy of the RTL and testbench
 # The copy is a root of its own for the bench script, with the design description's paths
@@ -24,9 +24,14 @@ eco1-src:
 	  $(STAMP) save $(ECO1)/src.stamp $(ECO1_SRC_INPUTS); \
 	fi
 
-# Testbench of the patched design, in Verilator and the four-state simulator
+# Testbench of the patched design, in Verilator and the four-state simulator, with the
+# counter testbench, which takes every counter to all ones
 eco1-bench: eco1-src
 	cd $(ECO1_SRC) && BENCH_OUT=../bench SIMULATE="$(SIMULATE)" bash tb/run.sh
+
+# The counter testbench alone, for CI, where the sign-off command runs the main bench
+eco1-counter-bench: eco1-src
+	cd $(ECO1_SRC) && BENCH_ONLY=counter BENCH_OUT=../bench-counter SIMULATE="$(SIMULATE)" bash tb/run.sh
 
 # Synthesis of the patched RTL
 # Release 1.0's synthesis runs again first and must give its netlist byte for byte. Its
