@@ -465,7 +465,7 @@ that reaches ``tm_clk`` while that domain is not ready is dropped.
      - ``POISON_CLEAR``
      - WO, tm_clk
      -
-     - bits 9:0 queue. Unbinds a poisoned queue: its map entry is cleared, a credit return of zero is sent for its pair and epoch, and the queue returns to the free map
+     - bits 9:0 queue. Unbinds a poisoned queue: its map entry is cleared, a credit return of zero is sent for its pair and epoch, and the queue returns to the free map. The drain scanner holds one clear at a time, so a clear that arrives before the previous one has been done replaces it, and the earlier queue stays poisoned. Write the next clear once the unbinds counter (0x0A4) has counted the previous one
    * - 0x048
      - ``SNAPSHOT``
      - WO, tm_clk
