@@ -56,6 +56,12 @@ Closed
   now counts the overflow of the last global route. Each has a test that
   plants a fault.
 
+* ECO 1 for release 1.1: the event counters and ``GRANT_LOST`` stop at all
+  ones. The frozen RTL and scripts still rebuild release 1.0's database, and
+  the change is a pair of patches in ``eco/`` with a layout stage on that
+  database (``make eco1``) and a sign-off configuration of its own with a
+  ``[frozen]`` table and goals on the patch's size (runs 25 and 26).
+
 Open
 ----
 
@@ -87,3 +93,21 @@ Open
 * The hand-off LEF blocks the notch on every layer, so a chip that puts the
   packet buffer controller into the notch must allow that overlap, and the
   timing models leave out the cross-clock bounds (run 15).
+* The counter testbench of release 1.1, which deposits start values into the
+  counter registers, runs outside the sign-off command (``make eco1-bench``,
+  and ``make eco1-counter-bench`` in CI), because the command's bench may not
+  reach inside the design and its mutant check cannot build such a bench. The
+  command's coverage and mutant checks therefore judge the stop at all ones
+  only through the main bench, which never reaches the top of a counter. No
+  mutant of the draw fell on that logic (run 26).
+* A ``POISON_CLEAR`` that reaches the drain scanner while an earlier one is
+  still pending replaces it. This is release 1.0's behaviour, now stated in the
+  interface; the bench writes one clear at a time.
+* The ECO patch is chosen on simulated words and proved afterwards by the
+  sign-off command's equivalence checks and by ``make equiv-eco1``. The words
+  are biased towards rare cases, but a wrong choice is caught only by those
+  proofs, two of which failed on the way (run 25).
+* The ECO's incremental global route writes no congestion report, so the
+  overflow item of the routed-result check reads release 1.0's last global
+  route for the ECO layout.
+

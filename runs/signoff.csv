@@ -17,3 +17,21 @@ voqm,setup_slack_ns,0.038486
 voqm,synth_cells,68635
 voqm,timed_endpoints,64156
 voqm,wire_length_um,740989
+voqm-eco1,bench_cycles,8471
+voqm-eco1,bench_deq_latency,9
+voqm-eco1,bench_desc_per_kcycle,1000
+voqm-eco1,bench_enq_latency,7
+voqm-eco1,bench_grant_per_kcycle,1000
+voqm-eco1,cell_area_um2,11957.3
+voqm-eco1,core_area_um2,36553.8
+voqm-eco1,die_area_um2,49622.2
+voqm-eco1,excepted_endpoints,1598
+voqm-eco1,exceptions,7
+voqm-eco1,hold_slack_ns,0.004673
+voqm-eco1,max_delays_ns,12.92
+voqm-eco1,period_ns,0.87
+voqm-eco1,power_mw,245.707
+voqm-eco1,setup_slack_ns,0.026981
+voqm-eco1,synth_cells,69449
+voqm-eco1,timed_endpoints,64156
+voqm-eco1,wire_length_um,748223
