@@ -5,7 +5,7 @@ ECO1_SRC := $(ECO1)/src
 ECO1_PATCHES := $(wildcard eco/rtl.patch eco/tb.patch)
 ECO1_SRC_INPUTS := $(sort $(wildcard rtl/*.sv rtl/models/* tb/*)) tests/unit/icg_cell.sv eco/design.json $(ECO1_PATCHES)
 
-.PHONY: eco1-src eco1-bench eco1-counter-bench eco1-synth eco1-diff eco1 handoff-eco1 handoff-load-eco1
+.PHONY: eco1-src eco1-bench eco1-counter-bench eco1-synth eco1-diff eco1 handoff-eco1 handoff-load-eco1 layout-picture-eco1
 
 # Patched copy of the RTL and testbench
 # The copy is a root of its own for the bench script, with the design description's paths
@@ -159,3 +159,10 @@ checks-eco1: check-flow-eco1 check-targets-eco1 scan-shift-eco1 four-state-eco1 
 # Load each ECO 1 view once in a fresh session of the tool that reads it
 handoff-load-eco1: handoff-eco1
 	KIT_PLATFORM=$(KIT_PLATFORM) LAYOUT_RUN="$(LAYOUT_RUN)" bash scripts/load_views.sh build/handoff-eco1
+
+# Picture of the ECO 1 layout for runs/layout.png, scaled to 700 pixels wide
+layout-picture-eco1: eco1
+	QT_QPA_PLATFORM=offscreen KIT_PLATFORM=$(KIT_PLATFORM) PICTURE_DEF=$(ECO1)/eco1.def PICTURE_PNG=$(ECO1)/eco1.png \
+	  openroad -exit flow/picture.tcl > $(ECO1)/picture.log 2>&1 || { tail -20 $(ECO1)/picture.log; exit 1; }
+	convert $(ECO1)/eco1.png -resize 700x -colors 256 runs/layout.png
+	@echo "picture: runs/layout.png"
