@@ -255,11 +255,21 @@ macros after synthesis, or the die area once placed.
      - 2
      - 0
      - SIGNOFF PASS under the release bars, 30 checks passed; CI passed in 30 min 9 s
+   * - 25
+     - 871e015 (ECO 1 on release 1.0's database)
+     - ECO 1 layout stage and whole sign-off of its configuration, ``--record``
+     - +27.0 (sign-off)
+     - 0
+     - +4.7 (sign-off, FF)
+     - 2 (release 1.0's route)
+     - 0
+     - SIGNOFF PASS, frozen check clean; 770 cells added, 8 removed, 0 moved, 1,780 nets rerouted; 49,622 die
 
 ``signoff.csv`` holds the main figures that the sign-off command compares in
 its record check. The command itself writes it (``signoff run
 signoff/voqm.toml --record``): run 22 wrote it for the new layout, and run 23
-renewed the testbench's figures.
+renewed the testbench's figures. Run 25 added release 1.1's rows under the
+name ``voqm-eco1`` (``signoff/voqm_eco1.toml``).
 
 Records: ``01-first-synthesis.rst``, ``02-first-placement.rst``,
 ``03-first-gds.rst``, ``04-placement-timing.rst``, ``05-power-grid.rst``,
@@ -271,7 +281,7 @@ Records: ``01-first-synthesis.rst``, ``02-first-placement.rst``,
 ``17-scan-order.rst``, ``18-macro-clock-taps.rst``,
 ``19-constraints-by-mode.rst``, ``20-mutant-survivors.rst``,
 ``21-crossing-fifo-formal.rst``, ``22-whole-signoff.rst`` (runs 22 and 23),
-``24-release.rst``.
-The layout picture ``layout.png`` is drawn from the ECO layout of run 16 by
-``flow/picture.tcl``, with the macros, cells, notch and pins and without
-wires.
+``24-release.rst``, ``25-eco1.rst``.
+The layout picture ``layout.png`` is drawn from the ECO 1 layout of run 25 by
+``flow/picture.tcl`` (``make layout-picture-eco1``), with the macros, cells,
+notch and pins and without wires.
