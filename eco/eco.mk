@@ -111,8 +111,8 @@ handoff-eco1: eco1
 # Own checks on the ECO 1 layout
 # The ECO reroutes only the nets that it touched, through an incremental global route that
 # writes no congestion report, so the overflow item reads release 1.0's last global route.
-.PHONY: timing-eco1 check-flow-eco1 check-targets-eco1 scan-shift-eco1 four-state-eco1 equiv-eco1 \
-        clock-report-eco1 vt-share-eco1 checks-eco1
+.PHONY: timing-eco1 check-flow-eco1 check-targets-eco1 scan-shift-eco1 four-state-eco1 four-state-eco1-layout \
+        equiv-eco1 clock-report-eco1 vt-share-eco1 checks-eco1
 
 timing-eco1: eco1
 	KIT_PLATFORM=$(KIT_PLATFORM) TIMING_DB=$(ECO1_DB) TIMING_TREE=1 VOQM_SDC=$(SDC) \
@@ -135,6 +135,10 @@ scan-shift-eco1: eco1
 four-state-eco1: eco1-synth
 	FOUR_STATE_OUT=$(ECO1)/four_state $(CHECK_ENV) bash scripts/four_state.sh --rtl $(ECO1_SRC)/rtl --netlist $(ECO1)/synth.v
 
+# Power-up of the ECO layout's own netlist, with its hold buffers and patch cells
+four-state-eco1-layout: eco1
+	FOUR_STATE_OUT=$(ECO1)/four_state_layout $(CHECK_ENV) bash scripts/four_state.sh --rtl $(ECO1_SRC)/rtl --netlist $(ECO1)/eco1.v
+
 equiv-eco1: eco1
 	$(EQUIV_ENV) $(EQUIV_RUN) --design eco/design.json --like $(ECO1)/release/choices.txt \
 	  --netlist $(ECO1)/eco1.v --synth-netlist $(ECO1)/synth.v \
@@ -153,8 +157,8 @@ vt-share-eco1: eco1
 	$(PYTHON) flow/vt_share.py $(ECO1)/eco1.v
 
 # Every own check on the ECO 1 layout, as sign-off needs them
-checks-eco1: check-flow-eco1 check-targets-eco1 scan-shift-eco1 four-state-eco1 equiv-eco1 clock-report-eco1 \
-             vt-share-eco1
+checks-eco1: check-flow-eco1 check-targets-eco1 scan-shift-eco1 four-state-eco1 four-state-eco1-layout equiv-eco1 \
+             clock-report-eco1 vt-share-eco1
 
 # Load each ECO 1 view once in a fresh session of the tool that reads it
 handoff-load-eco1: handoff-eco1
