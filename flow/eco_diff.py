@@ -429,9 +429,10 @@ def main():
     # Simulate both netlists on the same words at the leaves
     stimulus = Stimulus("select:", args.patterns)
 
-    sinks = [n for name in new_sequential for _, n in new.inputs(name)] + sorted(new.ports["output"])
+    # Walk the registers in name order, since the walk orders equal nets and so chooses among them
+    sinks = [n for name in sorted(new_sequential) for _, n in new.inputs(name)] + sorted(new.ports["output"])
     new.evaluate(sinks, functions, stimulus)
-    old.evaluate([n for name in old_sequential for _, n in old.inputs(name)] + sorted(old.ports["output"]),
+    old.evaluate([n for name in sorted(old_sequential) for _, n in old.inputs(name)] + sorted(old.ports["output"]),
                  functions, stimulus)
 
     # Register pins and output ports whose function changed

@@ -25,7 +25,7 @@ expect() {
   status=$1
   text=$2
   shift 2
-  python3 flow/eco_diff.py --old "$old" --new "$new" --def "$layout" --inserted "scan_out*" --liberty $libraries $extra \
+  PYTHONHASHSEED=$hash_seed python3 flow/eco_diff.py --old "$old" --new "$new" --def "$layout" --inserted "scan_out*" --liberty $libraries $extra \
     --registers "$@" --prefix eco1_ --correct --patch "$scratch/patch.txt" --report "$scratch/patch.rpt" \
     > "$scratch/out.txt" 2>&1
   got=$?
@@ -39,6 +39,7 @@ expect() {
 }
 libraries="$*"
 extra=""
+hash_seed=1
 
 # Leave GRANT_LOST's register out of the list that may change
 echo "test_eco_diff: the counter registers alone"
@@ -53,6 +54,19 @@ extra=""
 # The whole list passes
 echo "test_eco_diff: the counter registers and GRANT_LOST"
 expect 0 "512 register pins on 512 registers changed function" 'u_counters.count*' 'u_fabric_link.grant_lost*'
+
+# Choose the same patch under another string hash, which reorders every set of names
+echo "test_eco_diff: the same patch under another string hash"
+cp "$scratch/patch.txt" "$scratch/first.txt"
+hash_seed=5
+expect 0 "512 register pins on 512 registers changed function" 'u_counters.count*' 'u_fabric_link.grant_lost*'
+if cmp -s "$scratch/first.txt" "$scratch/patch.txt"; then
+  echo "test_eco_diff: ok: equal patches under string hashes 1 and 5"
+else
+  echo "test_eco_diff: FAILED: the patch depends on the string hash:"
+  diff "$scratch/first.txt" "$scratch/patch.txt" | head -6 | sed 's/^/    /'
+  failures=$((failures + 1))
+fi
 
 if [ "$failures" -gt 0 ]; then
   echo "test_eco_diff: FAILED: $failures cases"
