@@ -11,8 +11,6 @@ step() {
   echo "ci: $*"
 }
 
-# The ECO 1 layout stage and its own checks run in make signoff only, since with them CI
-# would take about 50 minutes.
 step "sign-off configurations of release 1.0 and release 1.1"
 signoff validate signoff/voqm.toml
 signoff validate signoff/voqm_eco1.toml
@@ -48,8 +46,15 @@ make four-state-eco1
 step "equivalence of the ECO netlist with the RTL"
 make equiv
 
-step "hand-off views from the ECO layout, with the abstract check"
-make handoff THREADS=8
+step "ECO 1 layout stage on release 1.0's database"
+make eco1 THREADS=8
+
+step "own checks on the ECO 1 layout: routed result, targets, scan shift, four-state, equivalence, clocks, SLVT"
+make checks-eco1 THREADS=8
+
+# Release 1.1 hands off the ECO 1 layout's views, so these replace release 1.0's here
+step "hand-off views from the ECO 1 layout, with the abstract check"
+make handoff-eco1 THREADS=8
 
 step "crossing FIFO reset handshake, bounded formal check"
 make formal
