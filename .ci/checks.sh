@@ -66,6 +66,12 @@ for test in tests/test_*.sh; do
     echo "ci: $test runs outside CI (make test-checks)"
     continue
   fi
+
+  # Plant the abstract's faults into the LEF that CI wrote, the ECO 1 layout's
+  if [ "$test" = tests/test_check_lef.sh ]; then
+    sh "$test" build/handoff-eco1/voqm.lef build/eco1/eco1.def
+    continue
+  fi
   sh "$test"
 done
 
