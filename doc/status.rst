@@ -60,7 +60,9 @@ Closed
   ones. The frozen RTL and scripts still rebuild release 1.0's database, and
   the change is a pair of patches in ``eco/`` with a layout stage on that
   database (``make eco1``) and a sign-off configuration of its own with a
-  ``[frozen]`` table and goals on the patch's size (runs 25 and 26).
+  ``[frozen]`` table and goals on the patch's size (run 25). Release 1.1 is
+  commit b6c2afc, tagged ``v1.1``, whose clean-checkout ``make release``
+  gives SIGNOFF PASS under the release bars (run 26).
 
 Open
 ----
@@ -71,8 +73,9 @@ Open
 * Five macros lead the registers that feed them by less than 45 ps at SS:
   state banks 0, 2 and 3 (23.2 to 39.1 ps) and grant-map macros 6 and 7 (35.4
   and 36.6 ps). The other 20 lead by 46.2 to 66.1 ps. Three attempts at the
-  tap choice did not help (run 18). Hold at every macro input passes, with 31
-  hold buffers on macro inputs.
+  tap choice did not help (run 18). The ECO 1 layout keeps the clock tree,
+  and the same five lead by 23.2 to 39.1 ps (run 26). Hold at every macro
+  input passes, with 31 hold buffers on macro inputs.
 * Figures on paths through the SRAMs, power and IR drop are estimates, since
   the macros have a typical timing view only. Sign-off adds the
   specification's 4 mW and 5 mW for each macro to the macros' own Liberty
@@ -98,8 +101,10 @@ Open
   and ``make eco1-counter-bench`` in CI), because the command's bench may not
   reach inside the design and its mutant check cannot build such a bench. The
   command's coverage and mutant checks therefore judge the stop at all ones
-  only through the main bench, which never reaches the top of a counter. No
-  mutant of the draw fell on that logic (run 26).
+  only through the main bench, which never reaches the top of a counter. Two
+  mutants of the draw fell on counter logic, the counters' reset and bit 4 of
+  ``GRANT_LOST``'s next value, and the main bench caught both through normal
+  counting; none changed only the stop at all ones (run 26).
 * A ``POISON_CLEAR`` that reaches the drain scanner while an earlier one is
   still pending replaces it. This is release 1.0's behaviour, now stated in the
   interface; the bench writes one clear at a time.

@@ -19,37 +19,37 @@ scripts still rebuild release 1.0 (commit 50c6d6d, tag `v1.0`) exactly, the
 RTL and testbench changes are patches in `eco/`, and `make eco1` brings the
 changed next-state logic into the database with 770 cells added, 8 removed
 and none moved (run 25). Its own sign-off configuration, with the same limits,
-a `[frozen]` table and goals on the patch's size, gives SIGNOFF PASS (run 25;
-the release run from a clean checkout is run 26). Items that the sign-off
-command does not judge stay open (see Status). Each figure below names its
-run and commit, `runs/README.rst` keeps the table of runs, and
-`doc/status.rst` the longer status.
+a `[frozen]` table and goals on the patch's size, gives SIGNOFF PASS under
+the release bars from a clean checkout of commit b6c2afc, tagged `v1.1`
+(run 26). Items that the sign-off command does not judge stay open (see
+Status). Each figure below names its run and commit, `runs/README.rst` keeps
+the table of runs, and `doc/status.rst` the longer status.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off of release 1.1, whole command | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, 3 with nothing to judge, frozen check clean | 25, 871e015 |
-| ECO 1 patch, against goals set before its layout stage | at most 850 cells added, 0 moved, 2,200 nets rerouted | 770 added, 8 removed, 0 resized, 0 moved, 1,780 nets rerouted | 25, 871e015 |
-| tm_clk setup, func, SS / TT / FF | 870 ps, slack >= 0 | +27.0 / +192.2 / +257.5 ps (release 1.0: +38.5 / +193.5 / +258.3) | 25, 871e015 |
-| Setup, shift, SS | 10 ns, slack >= 0 | +678.7 ps | 25, 871e015 |
-| Hold, func and shift, SS / TT / FF | >= 0 | +23.6 / +9.5 / +4.7 ps | 25, 871e015 |
-| Port skew at SS, tm_clk and fab_clk | 43.5 and 62.5 ps | 15.5 and 2.9 ps | 25, 871e015 |
-| Descriptors and grants per 1,000 cycles | >= 1,000 each | 1,000 and 1,000 | 25, bench `workload` |
-| Enqueue and grant latency | <= 8 and <= 11 tm_clk cycles | 7 and 9 (zero-delay simulation) | 25, every bench run |
-| Credit conservation in the bind-and-unbind race | every credit, per pair and epoch | conserved | 25, bench `race` |
-| Counters at the top | stop at 0xFFFFFFFF, cleared by their domain's reset | all 16 reach and hold all ones, by increments of one and more; release 1.0's RTL fails the same runs | 25, `make eco1-bench` |
-| Starting utilization, outline | 62%, 1.6:1 box, 40% notch | 62.0%; 281.88 x 176.04 um, notch 112.75 x 70.47 um (unchanged) | 25, 871e015 |
-| SLVT share | <= 28% of cells | 9.1% in the ECO 1 netlist | 25, 871e015 |
-| Static IR drop, VDD / VSS | <= 3% | 1.656% / 1.249% (estimate) | 25, 871e015 |
-| Power at the workload, TT | | 245.7 mW, 213.5 mW of it in the macros (estimate) | 25, 871e015 |
-| Global-route overflow, last route | 0 gcell edges | 2, at the notch's inner corner, from release 1.0's route; open | 24, 50c6d6d |
-| Router violations, DRC, LVS | 0; no class beyond a stock block's | 0; passed | 25, 871e015 |
-| Hold buffers, own count | few hundred at macro inputs | 1,212: 230 on scan inputs, 65 on ports, 31 on macro inputs | 25, 871e015 |
-| Macro clock lead over feeding registers, SS | about 60 ps | 23.2 to 66.1 ps; 20 of 25 within 45 to 75 ps (clock tree unchanged by the ECO) | 18, 24; 50c6d6d |
-| Equivalence, ECO 1 netlist | proved | 15,062 of 15,062 registers against the patched synthesis; 14,604 against the patched RTL, the rest on random runs | 25, 871e015 |
-| Coverage, mutants | 90% of lines and branches; 85% of 30, 70% of 20 | 99.5%, 98.8%; 28 of 30, 17 of 20 | 25, 871e015 |
-| Cells | about 80,000 | 69,449 after synthesis of the patched RTL; 76,352 placed, fill and taps aside | 25, 871e015 |
+| Sign-off of release 1.1, whole command, release bars | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed, 3 with nothing to judge, frozen check clean | 26, b6c2afc |
+| ECO 1 patch, against goals set before its layout stage | at most 850 cells added, 0 moved, 2,200 nets rerouted | 770 added, 8 removed, 0 resized, 0 moved, 1,780 nets rerouted | 26, b6c2afc |
+| tm_clk setup, func, SS / TT / FF | 870 ps, slack >= 0 | +26.9 / +192.2 / +257.9 ps (release 1.0: +38.5 / +193.5 / +258.3) | 26, b6c2afc |
+| Setup, shift, SS | 10 ns, slack >= 0 | +678.7 ps | 26, b6c2afc |
+| Hold, func and shift, SS / TT / FF | >= 0 | +24.6 / +9.5 / +4.9 ps | 26, b6c2afc |
+| Port skew at SS, tm_clk and fab_clk | 43.5 and 62.5 ps | 15.3 and 2.9 ps | 26, b6c2afc |
+| Descriptors and grants per 1,000 cycles | >= 1,000 each | 1,000 and 1,000 | 26, bench `workload` |
+| Enqueue and grant latency | <= 8 and <= 11 tm_clk cycles | 7 and 9 (zero-delay simulation) | 26, every bench run |
+| Credit conservation in the bind-and-unbind race | every credit, per pair and epoch | conserved | 26, bench `race` |
+| Counters at the top | stop at 0xFFFFFFFF, cleared by their domain's reset | all 16 reach and hold all ones, by increments of one and more; release 1.0's RTL fails the same runs | 25, `make eco1-bench`; 26, CI |
+| Starting utilization, outline | 62%, 1.6:1 box, 40% notch | 62.0%; 281.88 x 176.04 um, notch 112.75 x 70.47 um (unchanged) | 26, b6c2afc |
+| SLVT share | <= 28% of cells | 9.1% in the ECO 1 netlist | 26, b6c2afc |
+| Static IR drop, VDD / VSS | <= 3% | 1.656% / 1.249% (estimate) | 26, b6c2afc |
+| Power at the workload, TT | | 245.7 mW, 213.5 mW of it in the macros (estimate) | 26, b6c2afc |
+| Global-route overflow, last route | 0 gcell edges | 2, at the notch's inner corner, from release 1.0's route; open | 26, b6c2afc |
+| Router violations, DRC, LVS | 0; no class beyond a stock block's | 0; passed | 26, b6c2afc |
+| Hold buffers, own count | few hundred at macro inputs | 1,212: 230 on scan inputs, 65 on ports, 31 on macro inputs | 26, b6c2afc |
+| Macro clock lead over feeding registers, SS | about 60 ps | 23.2 to 66.3 ps; 20 of 25 within 45 to 75 ps (release 1.0: 23.2 to 66.1 ps; the ECO left the clock tree unchanged) | 26, b6c2afc |
+| Equivalence, ECO 1 netlist | proved | 15,062 of 15,062 registers against the patched synthesis; 14,604 against the patched RTL, the rest on random runs | 26, b6c2afc |
+| Coverage, mutants | 90% of lines and branches; 85% of 30, 70% of 20 | 99.5%, 98.8%; 28 of 30, 17 of 20 | 26, b6c2afc |
+| Cells | about 80,000 | 69,449 after synthesis of the patched RTL; 76,352 placed, fill and taps aside | 26, b6c2afc |
 
 ## Status
 
@@ -57,7 +57,7 @@ Closed: the specification and protocol models, the full-size RTL and
 testbench, the layout flow to GDS with the hand-off views, constraints by
 mode, the scan chains ordered by clock leaf, the floorplan that takes
 global-route overflow from 278 edges to 2, release 1.0's sign-off (run 24),
-and ECO 1 with release 1.1's sign-off (run 25).
+and ECO 1 (run 25) with release 1.1's sign-off under the release bars (run 26).
 
 Changed from release 1.0: the event counters (0x080 to 0x0B8) and
 `GRANT_LOST` stop at all ones until their own domain's reset; `BAL_LOST`,
@@ -91,6 +91,7 @@ what `doc/status.rst` lists besides.
 | `make eco1-src`, `eco1-synth`, `eco1` | ECO 1: the patched copy of RTL and testbench, its synthesis, and the layout stage on release 1.0's database, into `build/eco1/` |
 | `make eco1-bench` | the patched testbench with the counter testbench, in both simulators |
 | `make handoff-eco1` | every hand-off view of release 1.1 from the ECO 1 layout into `build/handoff-eco1/` |
+| `make handoff-load-eco1` | each release 1.1 view loaded once in a fresh session of its tool |
 | `make checks-eco1` | the project's own checks on the ECO 1 layout |
 | `make signoff` | release 1.0's layout through its timing ECO stage, ECO 1 and its views, the own checks, then the whole sign-off command on `signoff/voqm_eco1.toml` |
 | `make signoff-1.0` | the same for release 1.0 alone, on `signoff/voqm.toml` |
@@ -98,12 +99,12 @@ what `doc/status.rst` lists besides.
 | `.ci/run` | what CI runs, through `make ci` |
 
 The test command is `make ci`. It runs release 1.1's function checks and its
-counter testbench, release 1.0's layout flow with its checks, and the patched
-synthesis, but not the ECO 1 layout stage, which with its checks would take CI
-to about 50 minutes; `make signoff` runs that stage. `make signoff` signs off
-release 1.1 only: release 1.0's database is the ECO's start, which the frozen
-check compares, and its own verdict is on record (run 24), so repeating it
-would add an hour for no new figure. `build/` may be a link to a folder
+counter testbench, release 1.0's layout flow with its checks, the patched
+synthesis, the ECO 1 layout stage with its own checks, and the hand-off views
+from the ECO 1 layout. `make signoff` signs off release 1.1 only: release
+1.0's database is the ECO's start, which the frozen check compares, and its
+own verdict is on record (run 24), so repeating it would add about 40 minutes
+for no new figure. `build/` may be a link to a folder
 elsewhere; every stage is redone when the content of its inputs changes.
 
 The project needs the installed sign-off command `signoff`, which judges the
