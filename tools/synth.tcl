@@ -39,9 +39,24 @@ set_thread_count $::env(SYNTH_THREADS)
 read_rtl -top $top {*}$sources
 
 # Functional constraints
-# The constraints source the sign-off command's clock arrival helper, which lies outside
-# the folders that an SDC file may read by default.
-read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+# The constraints source the sign-off command's clock arrival helper, and the study's
+# constraints source the release's files, both outside the folders that an SDC file may
+# read by default.
+set constraints_dir [file normalize [file join [file dirname [info script]] .. constraints]]
+read_sdc -read_dir /opt/signoff -read_dir $constraints_dir $::env(SYNTH_SDC)
+
+# Stop on a missing clock
+# A constraint file that cannot be read is only a warning here, and synthesis would then
+# run without the clocks.
+set clock_names {}
+foreach clock [all_clocks] {
+  lappend clock_names [get_name $clock]
+}
+foreach {name setup} $::env(SYNTH_SETUP_UNCERTAINTY) {
+  if {$name ni $clock_names} {
+    error "synthesis: the constraints create no clock $name"
+  }
+}
 
 # Synthesis margin on each clock's setup uncertainty
 # The constraints' own uncertainty cannot be queried here, so the settings give it per clock.
