@@ -71,13 +71,18 @@ study-classes-final:
 	  grep '^class:' $(BUILD)/classes_final_$$corner.rpt; \
 	done
 
-# Release 1.1's own routed layout, unchanged, timed at 800 ps on its extracted wires
+# Release 1.1's own routed layout, unchanged, timed at 800 ps on its extracted wires, and at its
+# own 870 ps to compare these reports with the sign-off command's figures
 study-classes-release: eco1
 	@mkdir -p $(STUDY)
 	CLASS_DB=$(ECO1_DB) CLASS_TREE=1 CLASS_SPEF=$(abspath $(STUDY))/release_SS.spef \
 	  KIT_PLATFORM=$(KIT_PLATFORM) VOQM_SDC=$(STUDY_SDC) $(LAYOUT_RUN) study/path_classes.tcl \
 	  > $(STUDY)/classes_release.rpt 2>&1 || { tail -20 $(STUDY)/classes_release.rpt; exit 1; }
 	@grep '^class:' $(STUDY)/classes_release.rpt
+	CLASS_DB=$(ECO1_DB) CLASS_TREE=1 CLASS_SPEF=$(abspath $(STUDY))/release_870_SS.spef \
+	  KIT_PLATFORM=$(KIT_PLATFORM) VOQM_SDC=$(SDC) $(LAYOUT_RUN) study/path_classes.tcl \
+	  > $(STUDY)/classes_release_870.rpt 2>&1 || { tail -20 $(STUDY)/classes_release_870.rpt; exit 1; }
+	@grep '^class:' $(STUDY)/classes_release_870.rpt
 
 # Sign-off configuration of the study, written from the release's
 # The release's limits and settings, with tm_clk at 800 ps, the macros' power scaled to that
@@ -106,6 +111,6 @@ $(STUDY_CONFIG): signoff/voqm.limits.toml signoff/voqm_common.toml study/study.m
 study-signoff: $(STUDY_CONFIG) eco1-src
 	signoff run $(STUDY_CONFIG) --only slack,electrical,clocks,power,ir -j $(THREADS) --out $(STUDY)/signoff
 
-# Placed picture of the study
+# Picture of the study's routed layout
 study-picture: eco1-src
-	$(STUDY_MAKE) picture
+	$(STUDY_MAKE) picture-final
