@@ -180,6 +180,23 @@ set loop_path [find_timing_paths -from $update_registers -to $update_pins -path_
 puts [format "class: %-14s WNS %8.1f ps  %5d failing endpoints from the update stage into itself" loop_proper \
   [get_property [lindex $loop_path 0] slack] [llength $loop_paths]]
 
+# The byte count's own loop: forwarding mux, 20-bit add and threshold compare, from the byte
+# count of the update stage back into it
+set byte_registers {}
+set byte_pins {}
+foreach register $update_registers {
+  if {[regexp {\.u_state\[([0-9]+)\]} [plain_name $register] -> bit] && $bit < 20} {
+    lappend byte_registers $register
+    lappend byte_pins [get_pins -of_objects $register -filter "name == D"]
+  }
+}
+set byte_path [find_timing_paths -from $byte_registers -to $byte_pins -path_delay max -group_path_count 1]
+puts [format "class: %-14s WNS %8.1f ps  from the byte count of the update stage back into it (%d bits)" byte_loop \
+  [get_property [lindex $byte_path 0] slack] [llength $byte_pins]]
+set byte_any_path [find_timing_paths -to $byte_pins -path_delay max -group_path_count 1]
+puts [format "class: %-14s WNS %8.1f ps  into the byte count of the update stage, from %s" byte_count \
+  [get_property [lindex $byte_any_path 0] slack] [plain_name [get_property [lindex $byte_any_path 0] startpoint]]]
+
 # Map reads: from the map macros into the lookup's select registers
 foreach map {u_enq_map u_grant_map} {
   set macros [get_cells -filter "ref_name =~ fake*" $map.*]
@@ -210,6 +227,9 @@ foreach {macros select_pins} $map_reads {
   report_checks -from $macros -to $select_pins -path_delay max -format full_clock_expanded -fields {fanout cap slew} \
     -digits 1
 }
+puts "\nclasses: worst path of the byte count's own loop"
+report_checks -from $byte_registers -to $byte_pins -path_delay max -format full_clock_expanded -fields {fanout cap slew} \
+  -digits 1
 puts "\nclasses: worst path of the update loop proper"
 report_checks -from $update_registers -to $update_pins -path_delay max -format full_clock_expanded \
   -fields {fanout cap slew} -digits 1

@@ -86,7 +86,7 @@ study-classes-release: eco1
 
 # Sign-off configuration of the study, written from the release's
 # The release's limits and settings, with tm_clk at 800 ps, the macros' power scaled to that
-# rate (4.35 and 5.44 mW) and the study's functional constraints. It serves the study's own
+# rate (4.35 and 5.44 mW), the study's functional constraints and the workload at 800 ps. It serves the study's own
 # timing, power and drop figures and signs nothing off.
 STUDY_CONFIG := $(STUDY)/voqm_study.toml
 $(STUDY_CONFIG): signoff/voqm.limits.toml signoff/voqm_common.toml study/study.mk
@@ -99,6 +99,8 @@ $(STUDY_CONFIG): signoff/voqm.limits.toml signoff/voqm_common.toml study/study.m
 	      -e 's/^fakeregfile_128x64 = 5\.0$$/fakeregfile_128x64 = 5.44/' signoff/voqm.limits.toml; \
 	  sed -e 's|^sdc = \["constraints/voqm_func.sdc"\]$$|sdc = ["$(STUDY_SDC)"]|' signoff/voqm_common.toml; \
 	  printf '\n[files]\nsynth = "$(STUDY)/synth.v"\ndef = "$(STUDY)/final.def"\ngds = "$(STUDY)/final.gds"\n'; \
+	  printf '\n# The workload at the study period, with fab_clk at the bench default of 1.250 ns\n'; \
+	  printf '[power]\nworkload = "test=workload +period_ns=0.8"\n'; \
 	} > $@.new
 	@for line in 'period_ns = 0.800' 'fakeram_256x64 = 4.35' 'fakeregfile_128x64 = 5.44' 'sdc = ["$(STUDY_SDC)"]'; do \
 	  [ "$$(grep -cxF "$$line" $@.new)" = 1 ] || { echo "study: '$$line' is not in the written configuration once"; exit 1; }; \
