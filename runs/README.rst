@@ -273,6 +273,15 @@ macros after synthesis, or the die area once placed.
      - 2 (release 1.0's route)
      - 0
      - SIGNOFF PASS under the release bars, 31 checks passed; the ECO stage now gives one patch in every clean run; CI passed in 34 min 11 s; 49,622 die
+   * - 27
+     - a5f87a2
+     - bench
+     -
+     -
+     -
+     -
+     -
+     -
 
 ``signoff.csv`` holds the main figures that the sign-off command compares in
 its record check. The command itself writes it (``signoff run
@@ -290,7 +299,8 @@ Records: ``01-first-synthesis.rst``, ``02-first-placement.rst``,
 ``17-scan-order.rst``, ``18-macro-clock-taps.rst``,
 ``19-constraints-by-mode.rst``, ``20-mutant-survivors.rst``,
 ``21-crossing-fifo-formal.rst``, ``22-whole-signoff.rst`` (runs 22 and 23),
-``24-release.rst``, ``25-eco1.rst``, ``26-release.rst``.
+``24-release.rst``, ``25-eco1.rst``, ``26-release.rst``,
+``27-bench-clocks.rst``.
 The layout picture ``layout.png`` is drawn from the ECO 1 layout of run 26 by
 ``flow/picture.tcl`` (``make layout-picture-eco1``), with the macros, cells,
 notch and pins and without wires.
