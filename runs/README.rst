@@ -282,6 +282,15 @@ macros after synthesis, or the die area once placed.
      -
      -
      -
+   * - 28
+     - 74a51cf (800 ps study), clean checkout
+     - study: release 1.1's RTL routed at ``tm_clk`` 800 ps; sign-off slack, electrical, clocks, power and drop
+     - +16.6 (sign-off, 800 ps)
+     - 0
+     - +8.4 (sign-off, FF)
+     - 1
+     - 0
+     - PASS in the five checks run, not a sign-off; 80,444 cells, 14.1% SLVT, 267.0 mW, drop 1.80%; 49,622 die
 
 ``signoff.csv`` holds the main figures that the sign-off command compares in
 its record check. The command itself writes it (``signoff run
@@ -300,7 +309,8 @@ Records: ``01-first-synthesis.rst``, ``02-first-placement.rst``,
 ``19-constraints-by-mode.rst``, ``20-mutant-survivors.rst``,
 ``21-crossing-fifo-formal.rst``, ``22-whole-signoff.rst`` (runs 22 and 23),
 ``24-release.rst``, ``25-eco1.rst``, ``26-release.rst``,
-``27-bench-clocks.rst``.
+``27-bench-clocks.rst``, ``28-speed-study.rst`` (with its layout picture
+``28-speed-study.png``).
 The layout picture ``layout.png`` is drawn from the ECO 1 layout of run 26 by
 ``flow/picture.tcl`` (``make layout-picture-eco1``), with the macros, cells,
 notch and pins and without wires.
