@@ -9,7 +9,8 @@ ECO1_SRC_INPUTS := $(sort $(wildcard rtl/*.sv rtl/models/* tb/*)) tests/unit/icg
 
 # Patched copy of the RTL and testbench
 # The copy is a root of its own for the bench script, with the design description's paths
-# taken relative to it.
+# taken relative to it. eco/tb.patch is written by git diff from tb/ to an edited copy of the
+# patched tb/, with the a/ and b/ prefixes that patch -p1 takes here.
 eco1-src:
 	@if $(STAMP) fresh $(ECO1)/src.stamp $(ECO1_SRC_INPUTS); then \
 	  echo "eco1-src: up to date in $(ECO1_SRC)"; \
