@@ -259,7 +259,110 @@ Not run
 
 Gate-level simulation, the whole sign-off and CI's layout steps were not run,
 since no RTL or flow file changed, and neither was CI in one piece. Pairs
-other than the three above were not run. The counter testbench keeps its own
-timing and fails at 1.25 / 0.87 ns as said above. Case P does not place a
-clear while the scanner works on the previous one, where the diagnostic run
-found the RTL departing from the interface.
+other than the three above were not run. The counter testbench failed at
+1.25 / 0.87 ns as said above, and passes at all three pairs since the change
+in the next section. Case P does not place a clear while the scanner works on
+the previous one, where the diagnostic run found the RTL departing from the
+interface.
+
+Counter testbench at tm_clk 1.25 / fab_clk 0.87 ns
+--------------------------------------------------
+
+``counter_top`` failed at this pair in both simulators::
+
+    ERROR [12554000] counter round: pair 3780 still bound
+
+Pair 3780 is the second pair of the first counter round. The round granted it
+a fixed 3 credits, which is its whole backlog only when the first single error
+injected into its queue is reported. The bind and the two descriptors of one
+attempt are three 64-byte packets, 3 credits at the credit unit of 64 bytes.
+A diagnostic run of a scratch copy in the four-state simulator, with displays that were not
+kept, showed the first attempt on queue 1 give no corrected flag, so a second
+attempt added two packets. The grant then left 2 credits of backlog, and the
+queue could never unbind::
+
+    [1303000] DIAG single error attempt 0 on pair 3780 queue 1, backlog 1
+    [1456000] DIAG single error attempt 1 on pair 3780 queue 1, backlog 3
+    [2072000] DIAG before grant: pair 3780 backlog 5, pair 2749 backlog 0
+    [2163000] DIAG after grant: pair 3780 backlog 2 residual 0
+
+At the other two pairs queue 1 needed one attempt. Queue 0 needed two at all
+three pairs, but its grants follow its backlog, so it drained.
+
+The section above put the lost error down to a scanner write, which the
+diagnostic run did not bear out. The second descriptor's read of bank 1 found
+the damaged word and the decoder corrected it, but the word was forwarded from
+a scanner visit of the same queue four cycles ahead. A visit that reads a corrected word leaves it unwritten for the
+next stream operation to report, yet the forwarded copy carries no corrected
+flag, so the enqueue reported nothing and wrote a clean word::
+
+    [1364000] DIAG inject_done bank 1 s_index 0 s_kind 0
+    [1408000] DIAG visit bank 1 index 0 write 0 hold 1
+    [1411000] DIAG C enq bank 1 index 0 older 1 read_corrected 1 from_u 0
+
+The ECC corrected flag and counter thus miss a single error that was
+corrected whenever a stream operation follows a visit of its queue within the
+forwarding window. The interface does not promise that every injected error is
+reported, and the testbench notes already say that some give no flag. The RTL
+was not changed, and the case is left to the design's owner.
+
+The round now grants the pair the backlog that the reference model holds for
+it (``model.pair_backlog``), so it drains whatever number of attempts the
+injection needed. Every count that the round checks is still taken from the
+bench's own tallies and compared exactly, and the check that all four pairs
+unbind is kept. At the release clocks and at 0.8 / 1.25 ns the grant is 3 as
+before, and the four-state simulator's ``counter_top`` logs at those pairs
+were the same before and after, apart from a warning's line number.
+``dequeues_together`` still grants 3 credits on one packet, because its
+queues must hold a balance of 2 for the scanner to release against later
+packets, and they take no injected error. The testbench patch's notes also
+now say that ``ecc`` checks two ``POISON_CLEAR`` writes that meet (case P).
+
+The patch was written again with git diff from ``tb/`` to the edited copy.
+The patched copies before and after differ only in those lines, and the patch
+now applies without line offsets. The RTL patch is unchanged, so release 1.1's
+RTL, netlist and layout are unchanged. The tag ``v1.1`` keeps the former
+counter testbench, which still fails at this pair.
+
+.. list-table:: Release 1.1's bench through ``tb/run.sh`` (``BENCH_JOBS=4``), Verilator and the four-state simulator
+   :header-rows: 1
+
+   * - tm_clk / fab_clk
+     - Twelve runs
+     - ``counter_top`` before
+     - ``counter_top`` after, cycles
+     - ``grant_lost_top``
+   * - 0.87 / 1.25 ns (``make eco1-bench``)
+     - 24 of 24
+     - passed
+     - passed, 10,278
+     - passed
+   * - 0.80 / 1.25 ns
+     - 24 of 24
+     - passed
+     - passed, 10,809
+     - passed
+   * - 1.25 / 0.87 ns
+     - 24 of 24
+     - failed in both, 17,719
+     - passed, 9,863
+     - passed
+
+The latencies were 7 and 9 in every run at every pair. At 1.25 / 0.87 ns the
+first round's unbinds counter now reads four unbinds where it read three, and
+the run no longer waits 8,000 cycles for the stranded queue. Each call of
+``tb/run.sh`` took about 9 minutes, nearly all of it the two Verilator builds.
+
+On release 1.0's RTL (the patched copy with the RTL patch left out, at the
+release clocks) the counter testbench failed as it did in run 25, with 106
+errors in ``counter_top`` and 8 in ``grant_lost_top`` in each simulator::
+
+    ERROR [1924000] counter descriptors: register 0x00000000 after 0xffffffff plus 1, expected 0xffffffff
+    ERROR [578000] counter GRANT_LOST: register 0x00000000 after 0xffffffff plus 1, expected 0xffffffff
+
+``signoff run signoff/voqm_eco1.toml --only lock,design,bench -j 4`` passed
+with the figures of the function sign-off above (1000, 1000, 7, 9 and 8,471
+cycles). It does
+not run the counter testbench, and the sign-off coverage and mutant checks do
+not see it, so neither was run again. The run on release 1.0's RTL was made at
+the release clocks only, and CI was not run in one piece.
