@@ -8,8 +8,11 @@ adds, and ``fab_clk`` from ``+fab_period_ns``, 1.25 ns by default.
 ``tb/run.sh`` runs every run at a chosen pair when ``BENCH_TM_PERIOD_NS`` and
 ``BENCH_FAB_PERIOD_NS`` are set. The ``ecc`` run also gained case P, two
 ``POISON_CLEAR`` writes that meet in the drain scanner. The RTL, constraints,
-flow, sign-off configurations and limits are unchanged. Commits 04385d9 (the
-clocks) and a5f87a2 (case P).
+flow, sign-off configurations and limits are unchanged. Commits 6566ddb (the
+clocks) and 74a51cf (case P). The runs below were made on a branch that held
+these two changes on 7e617d5 alone (commits 04385d9 and a5f87a2 there, not on
+main), whose testbench, RTL, constraints and sign-off files equal those of
+74a51cf.
 
 Runs at other clock pairs
 -------------------------
@@ -164,8 +167,8 @@ Sign-off function checks
 
 ``signoff run signoff/voqm.toml --only lock,design,bench,coverage,mutants -j 4``
 and, after ``make eco1-src``, the same on ``signoff/voqm_eco1.toml``, each with
-its own ``--out``, were run on commit a5f87a2 and on the unchanged commit
-7e617d5. Release 1.1 printed::
+its own ``--out``, were run on that branch's a5f87a2 and on the unchanged
+commit 7e617d5. Release 1.1 printed::
 
     PASS  bench        16 of 16 items passed, 198 s
     PASS  coverage     3 of 3 items passed, 203 s
@@ -173,7 +176,7 @@ its own ``--out``, were run on commit a5f87a2 and on the unchanged commit
     figures: bench_desc_per_kcycle=1000 bench_grant_per_kcycle=1000 bench_enq_latency=7 bench_deq_latency=9 bench_cycles=8471
     SIGNOFF PARTIAL voqm-eco1 (not signed off): 5 passed; not run: gatesim, ...
 
-.. list-table:: Release 1.0 and release 1.1, before (7e617d5) and after (a5f87a2)
+.. list-table:: Release 1.0 and release 1.1, before (7e617d5) and after (a5f87a2, equal to 74a51cf)
    :header-rows: 1
 
    * - Figure

@@ -274,8 +274,8 @@ macros after synthesis, or the die area once placed.
      - 0
      - SIGNOFF PASS under the release bars, 31 checks passed; the ECO stage now gives one patch in every clean run; CI passed in 34 min 11 s; 49,622 die
    * - 27
-     - a5f87a2
-     - bench
+     - 74a51cf (bench), d3b4065 (counter testbench)
+     - bench at three clock pairs, function sign-off of both releases
      -
      -
      -
