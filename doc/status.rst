@@ -63,6 +63,21 @@ Closed
   ``[frozen]`` table and goals on the patch's size (run 25). Release 1.1 is
   commit b6c2afc, tagged ``v1.1``, whose clean-checkout ``make release``
   gives SIGNOFF PASS under the release bars (run 26).
+* The testbench runs each clock at its own period, so every run can be made
+  at any clock pair (``BENCH_TM_PERIOD_NS`` and ``BENCH_FAB_PERIOD_NS`` for
+  ``tb/run.sh``). All twelve runs pass in both simulators at the release
+  clocks, at 0.8 / 1.25 ns and at 1.25 / 0.87 ns, with enqueue and grant
+  latencies of 7 and 9 cycles at each. Case P of the ``ecc`` run makes two
+  ``POISON_CLEAR`` writes meet in the drain scanner while it waits between
+  passes, and fails on a copy of the RTL in which the earlier write wins.
+  Both releases' function checks give the figures of ``runs/signoff.csv``
+  again (run 27).
+* The 800 ps study: release 1.1's RTL, synthesized and laid out at
+  ``tm_clk`` 800 ps in the same outline, passes the sign-off command's slack,
+  electrical, clock, power and drop checks, with +16.6 ps of setup at SS in
+  the update stage, 267.0 mW and 1.80% drop (estimates). 1.25 GHz is within
+  reach with no RTL change, and the record lists the changes that would widen
+  the margin (run 28). The study signs nothing off.
 
 Open
 ----
@@ -105,9 +120,31 @@ Open
   mutants of the draw fell on counter logic, the counters' reset and bit 4 of
   ``GRANT_LOST``'s next value, and the main bench caught both through normal
   counting; none changed only the stop at all ones (run 26).
-* A ``POISON_CLEAR`` that reaches the drain scanner while an earlier one is
-  still pending replaces it. This is release 1.0's behaviour, now stated in the
-  interface; the bench writes one clear at a time.
+* The RTL departs from the interface when a second ``POISON_CLEAR`` reaches
+  the drain scanner in the few cycles in which the scanner works on the first.
+  A diagnostic run that forced the second clear into the scanner, not
+  committed, found two windows at the release clocks. In the cycle in which
+  the scanner captured the first clear's row, it issued the poison unbind for
+  a queue with the first clear's row and the second clear's slot (queue 12,
+  not poisoned), so both clears were dropped; had that queue been poisoned,
+  it would have been unbound. While the first queue's unbind was in flight,
+  the second clear was dropped. The interface says that the later clear
+  replaces the earlier. Two clears written back to back through AHB reach the
+  scanner 9 to 13 cycles apart and can fall in these windows, while software
+  that waits for the unbinds counter before the next clear, as the interface
+  asks, never does. Case P covers clears that meet while the scanner waits,
+  where the RTL gives the interface's outcome. The RTL is left as released,
+  since releases 1.0 and 1.1 must not change (run 27).
+* A single error that the ECC corrects goes unreported (no corrected flag
+  and no count) when a descriptor or grant takes its queue's word forwarded
+  from a scanner visit a few cycles ahead. The visit leaves a corrected word
+  unwritten for the next stream operation to report, but its forwarded copy
+  carries no corrected flag. A diagnostic run found it behind the counter
+  testbench's failure at 1.25 / 0.87 ns. The interface does not promise that
+  every injected error is reported, and the RTL is left as released (run 27).
+* A ``POISON_CLEAR`` of a queue that is not bound (``voqm_drain.sv``, line
+  360) is one of the five branches that no run reaches, by the sign-off
+  command's coverage check (run 27).
 * The ECO patch is chosen on simulated words and proved afterwards by the
   sign-off command's equivalence checks and by ``make equiv-eco1``. The words
   are biased towards rare cases, but a wrong choice is caught only by those

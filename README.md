@@ -25,6 +25,18 @@ the release bars from a clean checkout of commit b6c2afc, tagged `v1.1`
 Status). Each figure below names its run and commit, `runs/README.rst` keeps
 the table of runs, and `doc/status.rst` the longer status.
 
+Since release 1.1 only the testbench and a study have changed, and releases
+1.0 and 1.1 are as they were: their RTL, scripts, layouts and sign-off
+configurations are untouched, and their design, bench, coverage and mutant
+checks give the same figures as before (run 27). The testbench now runs each
+clock at its own period (`+fab_period_ns`, 1.25 ns by default), so it can
+run any clock pair, and its `ecc` run makes two `POISON_CLEAR` writes meet in
+the drain scanner (case P, run 27). A study took release 1.1's RTL, unchanged,
+through synthesis and layout at `tm_clk` 800 ps (1.25 GHz) in the same outline
+(run 28): the sign-off command's timing, electrical, clock, power and drop
+checks pass there with +16.6 ps of setup at SS in the state banks' update
+stage, so 1.25 GHz is within reach with no RTL change, at a thin margin.
+
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
@@ -50,6 +62,7 @@ the table of runs, and `doc/status.rst` the longer status.
 | Equivalence, ECO 1 netlist | proved | 15,062 of 15,062 registers against the patched synthesis; 14,604 against the patched RTL, the rest on random runs | 26, b6c2afc |
 | Coverage, mutants | 90% of lines and branches; 85% of 30, 70% of 20 | 99.5%, 98.8%; 28 of 30, 17 of 20 | 26, b6c2afc |
 | Cells | about 80,000 | 69,449 after synthesis of the patched RTL; 76,352 placed, fill and taps aside | 26, b6c2afc |
+| Study, not a target of release 1.1: `tm_clk` at 800 ps, setup at SS / TT / FF, hold, power, drop | slack >= 0; drop <= 3% | +16.6 / +147.3 / +202.6 ps, hold +8.4 ps; 267.0 mW, 1.80% / 1.36% (estimates) | 28, 74a51cf |
 
 ## Status
 
@@ -57,7 +70,9 @@ Closed: the specification and protocol models, the full-size RTL and
 testbench, the layout flow to GDS with the hand-off views, constraints by
 mode, the scan chains ordered by clock leaf, the floorplan that takes
 global-route overflow from 278 edges to 2, release 1.0's sign-off (run 24),
-and ECO 1 (run 25) with release 1.1's sign-off under the release bars (run 26).
+ECO 1 (run 25) with release 1.1's sign-off under the release bars (run 26),
+the testbench at any clock pair with case P (run 27), and the 800 ps study
+(run 28).
 
 Changed from release 1.0: the event counters (0x080 to 0x0B8) and
 `GRANT_LOST` stop at all ones until their own domain's reset; `BAL_LOST`,
@@ -65,7 +80,13 @@ ports, addresses, reset values, the snapshot, the pin order and the memory map
 are unchanged. The interface now also states what two `POISON_CLEAR` writes
 that meet do (the later wins), which is release 1.0's behaviour.
 
-Open: two gcell edges over capacity at the notch's inner corner (listed in
+Open: a departure of the RTL from the interface when a second
+`POISON_CLEAR` reaches the drain scanner in the few cycles in which it works
+on the first (found by a diagnostic run, run 27; software that waits for the
+unbinds counter, as the interface asks, never meets it; the RTL is left as
+released), a corrected single error that goes unreported when a descriptor
+or grant takes its word forwarded from a scanner visit a few cycles ahead
+(run 27), two gcell edges over capacity at the notch's inner corner (listed in
 `signoff/pending`), five macros whose clock lead is under 45 ps, the five
 mutant survivors that the ports cannot show, an unbounded proof of the
 crossing FIFO's reset handshake (a 100-step bounded check stands, run 21),
@@ -88,6 +109,7 @@ what `doc/status.rst` lists besides.
 | `make model` | the Murphi protocol models (outside CI) |
 | `make formal` | the bounded formal check of the crossing FIFO's reset handshake |
 | `make bench` | the testbench through the sign-off command |
+| `BENCH_TM_PERIOD_NS=0.8 BENCH_FAB_PERIOD_NS=1.25 bash tb/run.sh` | every testbench run at a chosen clock pair, in both simulators |
 | `make eco1-src`, `eco1-synth`, `eco1` | ECO 1: the patched copy of RTL and testbench, its synthesis, and the layout stage on release 1.0's database, into `build/eco1/` |
 | `make eco1-bench` | the patched testbench with the counter testbench, in both simulators |
 | `make handoff-eco1` | every hand-off view of release 1.1 from the ECO 1 layout into `build/handoff-eco1/` |
@@ -96,6 +118,7 @@ what `doc/status.rst` lists besides.
 | `make signoff` | release 1.0's layout through its timing ECO stage, ECO 1 and its views, the own checks, then the whole sign-off command on `signoff/voqm_eco1.toml` |
 | `make signoff-1.0` | the same for release 1.0 alone, on `signoff/voqm.toml` |
 | `make release` | `make signoff` with the sign-off command's release bars |
+| `make study-route`, `study-signoff` | the 800 ps study: release 1.1's RTL through synthesis and layout at `tm_clk` 800 ps into `build/study/`, slack by path class, and the sign-off command's timing, power and drop checks on it (signs nothing off) |
 | `.ci/run` | what CI runs, through `make ci` |
 
 The test command is `make ci`. It runs release 1.1's function checks and its
@@ -129,4 +152,6 @@ equivalence.
 - `doc/design_review.rst`: the review of the plan and what covers each finding
 - `doc/status.rst`: the RTL freeze, and what is closed and open in detail
 - `doc/models.rst`: the protocol models
+- `study/`: the 800 ps study's constraints, settings, targets and path-class
+  report (run 28)
 - `runs/`: the table of runs and a record of each run that decided something
