@@ -260,8 +260,12 @@ backlog would remove the dependence.
 Not run
 -------
 
-Gate-level simulation, the whole sign-off and CI's layout steps were not run,
-since no RTL or flow file changed, and neither was CI in one piece. Pairs
+Gate-level simulation, the whole sign-off and CI's layout steps were not run
+with the first changes, since no RTL or flow file changed, and neither was CI
+in one piece. Afterwards, on commit b7929a1, the sign-off command's
+``gatesim`` check passed on both releases' synthesized and final netlists
+(``--only gatesim``: 24 of 24 items for release 1.0 and for release 1.1), and
+CI passed in one piece (run 27's row in the runs table). Pairs
 other than the three above were not run. The counter testbench failed at
 1.25 / 0.87 ns as said above, and passes at all three pairs since the change
 in the next section. Case P does not place a clear while the scanner works on

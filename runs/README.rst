@@ -281,7 +281,7 @@ macros after synthesis, or the die area once placed.
      -
      -
      -
-     -
+     - every run passes at 0.87 / 1.25, 0.8 / 1.25 and 1.25 / 0.87 ns; both releases' function figures unchanged; on b7929a1 the gate-level bench passed for both releases (24 of 24 each) and CI passed in 22 min 31 s
    * - 28
      - 74a51cf (800 ps study), clean checkout
      - study: release 1.1's RTL routed at ``tm_clk`` 800 ps; sign-off slack, electrical, clocks, power and drop
