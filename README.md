@@ -78,7 +78,8 @@ Changed from release 1.0: the event counters (0x080 to 0x0B8) and
 `GRANT_LOST` stop at all ones until their own domain's reset; `BAL_LOST`,
 ports, addresses, reset values, the snapshot, the pin order and the memory map
 are unchanged. The interface now also states what two `POISON_CLEAR` writes
-that meet do (the later wins), which is release 1.0's behaviour.
+that meet do (the later wins), which is release 1.0's behaviour outside the
+window listed under Open.
 
 Open: a departure of the RTL from the interface when a second
 `POISON_CLEAR` reaches the drain scanner in the few cycles in which it works
