@@ -1,4 +1,4 @@
-include = ["signoff/voqm.limits.toml", "signoff/voqm_common.toml"]
+include = ["signoff/voqm.limits.toml", "signoff/voqm_common.toml", "signoff/voqm_modes.toml"]
 design = "design.json"
 patience = 3
 

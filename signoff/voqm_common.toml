@@ -1,12 +1,4 @@
-# Juazeiro-VOQM sign-off settings shared by every release
-
-[[mode]]
-name = "func"
-sdc = ["constraints/voqm_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/voqm_shift.sdc"]
+# Juazeiro-VOQM sign-off settings shared by every release and the speed grade
 
 [[macro]]
 name = "fakeram_256x64"

@@ -1,5 +1,5 @@
 # Release 1.1: ECO 1 (saturating counters) on the release 1.0 database
-include = ["signoff/voqm.limits.toml", "signoff/voqm_common.toml"]
+include = ["signoff/voqm.limits.toml", "signoff/voqm_common.toml", "signoff/voqm_modes.toml"]
 name = "voqm-eco1"
 design = "eco/design.json"
 patience = 3
