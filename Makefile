@@ -10,7 +10,7 @@ include flow/handoff.mk
 include model/model.mk
 include scripts/checks.mk
 include eco/eco.mk
-include study/study.mk
+include grade/grade.mk
 
 SIGNOFF_CONFIG := signoff/voqm.toml
 SIGNOFF_ECO1_CONFIG := signoff/voqm_eco1.toml

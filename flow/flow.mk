@@ -24,8 +24,11 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 ORFS = $(LAYOUT_MAKE) DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(ORFS_WORK) FLOW_HOME=$(FLOW_HOME) \
        DONT_USE_CELLS='$(DONT_USE)'
 
+# A build's own settings may add hook scripts (LAYOUT_HOOKS). The floorplan stamp covers them, and
+# every later stage follows from it.
+LAYOUT_HOOKS ?=
 FLOORPLAN_INPUTS := $(BUILD)/synth.v $(SDC_FILES) $(FLOW_CONFIG) flow/notch.tcl flow/outline.tcl flow/floorplan.tcl \
-                    flow/scan_swap.tcl flow/scan_enable.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl
+                    flow/scan_swap.tcl flow/scan_enable.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl $(LAYOUT_HOOKS)
 PLACE_INPUTS := $(BUILD)/floorplan.stamp flow/scan_stitch.tcl flow/global_place_done.tcl
 CTS_INPUTS := $(BUILD)/place.stamp flow/cts_setup.tcl flow/cts.tcl flow/scan_order.tcl flow/macro_taps.tcl
 ROUTE_INPUTS := $(BUILD)/cts.stamp flow/global_route_setup.tcl flow/global_route_report.tcl flow/congestion_map.py \

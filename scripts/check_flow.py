@@ -19,8 +19,8 @@ def pending_rows(path):
     return rows
 
 
-def listed(rows, check):
-    return any(row == f"voqm:{check}" or row.startswith(f"voqm:{check}:") for row in rows)
+def listed(rows, name, check):
+    return any(row == f"{name}:{check}" or row.startswith(f"{name}:{check}:") for row in rows)
 
 
 def listed_own(rows, key):
@@ -29,10 +29,18 @@ def listed_own(rows, key):
 
 
 def main():
-    if len(sys.argv) != 5:
-        print("usage: check_flow.py TIMING_REPORT ROUTE_LOG GLOBAL_ROUTE_REPORT PENDING")
+    # The level's name keys the sign-off rows; the own overflow row of a level other than
+    # voqm carries its name
+    arguments = sys.argv[1:]
+    name = "voqm"
+    if len(arguments) >= 2 and arguments[0] == "--name":
+        name = arguments[1]
+        arguments = arguments[2:]
+    if len(arguments) != 4:
+        print("usage: check_flow.py [--name LEVEL] TIMING_REPORT ROUTE_LOG GLOBAL_ROUTE_REPORT PENDING")
         return 2
-    timing_path, route_path, global_route_path, pending_path = sys.argv[1:]
+    timing_path, route_path, global_route_path, pending_path = arguments
+    overflow_key = "overflow" if name == "voqm" else f"{name}-overflow"
     rows = pending_rows(pending_path)
     failures = 0
 
@@ -49,7 +57,7 @@ def main():
         check = "slack"
         state = "negative" if worst < 0 else "met"
         print(f"check_flow: {label} worst slack {worst:.1f} ps ({state})")
-        if worst < 0 and not listed(rows, check):
+        if worst < 0 and not listed(rows, name, check):
             print(f"check_flow: FAIL: negative {label} slack that the pending list does not name")
             failures += 1
 
@@ -62,7 +70,7 @@ def main():
     else:
         count = int(markers[-1])
         print(f"check_flow: {count} router markers")
-        if count > 0 and not listed(rows, "routing"):
+        if count > 0 and not listed(rows, name, "routing"):
             print("check_flow: FAIL: router markers that the pending list does not name")
             failures += 1
 
@@ -75,7 +83,7 @@ def main():
     else:
         edges = int(overflow[-1])
         print(f"check_flow: {edges} gcell edges over capacity at the last global route")
-        if edges > 0 and not listed_own(rows, "overflow"):
+        if edges > 0 and not listed_own(rows, overflow_key):
             print("check_flow: FAIL: global route overflow that the pending list does not name")
             failures += 1
 

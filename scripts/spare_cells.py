@@ -1,0 +1,88 @@
+#!/usr/bin/env python3
+"""Spare-cell listing from a layout"""
+
+import argparse
+import collections
+import re
+import sys
+
+PREFIX = "spare_"
+KINDS = ("flop", "nand2", "nor2", "inv", "aoi21", "oai21", "ao22", "aoi22", "xor2", "buf", "tie")
+COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s.*\+\s+(FIXED|PLACED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
+
+
+def read_spares(path):
+    # Read the spare instances from the COMPONENTS section, in microns
+    units = None
+    spares = []
+    inside = False
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = float(line.split()[3])
+            elif line.startswith("COMPONENTS"):
+                inside = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif inside and line.lstrip().startswith("- " + PREFIX):
+                match = COMPONENT.match(line)
+                if not match:
+                    raise ValueError(f"unparsed component line: {line.strip()}")
+                name, cell, status, x, y, orient = match.groups()
+                spares.append((name, cell, status, int(x), int(y), orient))
+    if units is None:
+        raise ValueError(f"no UNITS line in {path}")
+    return units, spares
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="layout", required=True)
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    try:
+        units, spares = read_spares(args.layout)
+    except (OSError, ValueError) as error:
+        print(f"spare_cells: FAIL: {error}")
+        return 1
+    if not spares:
+        print(f"spare_cells: FAIL: no instance named {PREFIX}* in {args.layout}")
+        return 1
+
+    # Split each name into its cluster and kind
+    rows = []
+    for name, cell, status, x, y, orient in spares:
+        match = re.match(rf"^{PREFIX}(\w+?)_({'|'.join(KINDS)})_(\d+)$", name)
+        if not match:
+            print(f"spare_cells: FAIL: {name} does not read as {PREFIX}CLUSTER_KIND_INDEX")
+            return 1
+        cluster, kind, _ = match.groups()
+        rows.append((cluster, kind, name, cell, x / units, y / units, orient, status))
+    rows.sort(key=lambda row: (row[0], KINDS.index(row[1]), int(row[2].rsplit("_", 1)[1])))
+
+    # Write the listing
+    with open(args.out, "w") as handle:
+        handle.write("# Spare cells of the 1.25 GHz grade, written by scripts/spare_cells.py from the layout\n")
+        handle.write("cluster,kind,instance,cell,x_um,y_um,orient,status\n")
+        for cluster, kind, name, cell, x, y, orient, status in rows:
+            handle.write(f"{cluster},{kind},{name},{cell},{x:.3f},{y:.3f},{orient},{status}\n")
+
+    # Report the count of each kind in each cluster
+    counts = collections.OrderedDict()
+    for cluster, kind, *_ in rows:
+        counts.setdefault(cluster, collections.Counter())[kind] += 1
+    print("spare_cells: " + "cluster".ljust(10) + "".join(kind.rjust(6) for kind in KINDS) + "  total")
+    totals = collections.Counter()
+    for cluster, counter in counts.items():
+        totals.update(counter)
+        print("spare_cells: " + cluster.ljust(10) + "".join(str(counter[kind]).rjust(6) for kind in KINDS)
+              + str(sum(counter.values())).rjust(7))
+    print("spare_cells: " + "all".ljust(10) + "".join(str(totals[kind]).rjust(6) for kind in KINDS)
+          + str(sum(totals.values())).rjust(7))
+    print(f"spare_cells: {len(rows)} spare cells in {len(counts)} clusters written to {args.out}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
