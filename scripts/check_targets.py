@@ -2,6 +2,7 @@
 # Floorplan and scan target check
 
 import argparse
+import os
 import re
 import sys
 
@@ -115,13 +116,58 @@ def parse_statement(design, section, text):
                                         "box": box, "soft": "+ SOFT" in text})
 
 
+PROJECT_ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+HERE = "$(dir $(lastword $(MAKEFILE_LIST)))"
+
+
 def read_make_settings(path):
+    """Flow variables of a settings file and of the files that it includes, in make's order."""
     settings = {}
-    with open(path) as handle:
-        for line in handle:
-            match = re.match(r"^\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
-            if match:
-                settings[match.group(1)] = match.group(2)
+    makefile_list = []
+
+    def read(path, including):
+        real = os.path.realpath(path)
+        if real in including:
+            raise ValueError(f"{path} includes itself")
+        makefile_list.append(path)
+        print(f"check_targets: reading settings {os.path.normpath(path)}")
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+        for number, line in enumerate(lines, 1):
+            place = f"{path}:{number}"
+            text = line.split("#", 1)[0].strip()
+            if not text:
+                continue
+            if text.endswith("\\"):
+                raise ValueError(f"{place}: line not read (continued): {line.strip()}")
+
+            # Includes
+            include = re.match(r"^-?include\s+(.*)$", text)
+            if include:
+                # MAKEFILE_LIST grows with every file read, so after an include this form names
+                # the folder of the file last included, as it does in make.
+                names = include.group(1).replace(HERE, os.path.dirname(makefile_list[-1]) + "/")
+                if "$" in names:
+                    raise ValueError(f"{place}: line not read (include path with a variable): {line.strip()}")
+                for name in names.split():
+                    # Make would skip a missing file after -include, but the settings in it would
+                    # then go unchecked, so both forms fail here.
+                    included = os.path.join(PROJECT_ROOT, name)
+                    if not os.path.isfile(included):
+                        raise ValueError(f"{place}: included settings file {os.path.normpath(included)} does not exist")
+                    read(included, including | {real})
+                continue
+
+            # Assignments
+            assignment = re.match(r"^(?:export\s+)?(\w+)\s*(=|:=|\?=)\s*(.*)$", text)
+            if not assignment:
+                raise ValueError(f"{place}: line not read: {line.strip()}")
+            name, operator, value = assignment.groups()
+            if operator == "?=" and name in settings:
+                continue
+            settings[name] = value
+
+    read(os.path.join(os.getcwd(), path), frozenset())
     return settings
 
 

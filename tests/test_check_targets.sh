@@ -19,10 +19,15 @@ for file in $floorplan $placed; do
 done
 
 check() {
-  # check STATUS TEXT FLOORPLAN PLACED CONFIG: the check must exit with STATUS and print TEXT
+  # check STATUS TEXT FLOORPLAN PLACED CONFIG [OPTION...]: the check must exit with STATUS and print TEXT
   status=$1
   text=$2
-  python3 scripts/check_targets.py --floorplan "$3" --placed "$4" --config "$5" --lef $lefs > "$scratch/out.txt" 2>&1
+  floorplan_def=$3
+  placed_def=$4
+  config=$5
+  shift 5
+  python3 scripts/check_targets.py --floorplan "$floorplan_def" --placed "$placed_def" --config "$config" \
+    --lef $lefs "$@" > "$scratch/out.txt" 2>&1
   got=$?
   if [ "$got" -eq "$status" ] && grep -q -- "$text" "$scratch/out.txt"; then
     echo "test_check_targets: ok: exit $got, '$text'"
@@ -74,6 +79,39 @@ check 1 "FAIL: signal routing layers M2..M8" $floorplan $placed "$scratch/config
 
 # A missing DEF is a failure, not a pass
 check 2 "cannot read the inputs" "$scratch/missing.def" $placed flow/config.mk
+
+# Settings that include others, in a folder of their own
+echo "test_check_targets: planting faults in settings files that include others"
+mkdir -p "$scratch/settings"
+here='$(dir $(lastword $(MAKEFILE_LIST)))'
+
+# Include a copy of the release settings that routes on M8, as a study would
+sed 's/^export MAX_ROUTING_LAYER = .*/export MAX_ROUTING_LAYER = M8/' flow/config.mk > "$scratch/settings/release_m8.mk"
+printf 'include %srelease_m8.mk\nexport SDC_FILE = study.sdc\n' "$here" > "$scratch/settings/study_m8.mk"
+check 1 "FAIL: signal routing layers M2..M8" $floorplan $placed "$scratch/settings/study_m8.mk"
+
+# Include the release settings by their path from the project root
+printf 'include flow/config.mk\nexport SDC_FILE = study.sdc\n' > "$scratch/settings/study.mk"
+check 0 "PASS: signal routing layers M2..M7" $floorplan $placed "$scratch/settings/study.mk"
+
+# Raise the top layer in an included file after the release's own lines
+{ cat flow/config.mk; printf 'include %sraise.mk\n' "$here"; } > "$scratch/settings/raised.mk"
+echo 'MAX_ROUTING_LAYER := M8' > "$scratch/settings/raise.mk"
+check 1 "FAIL: signal routing layers M2..M8" $floorplan $placed "$scratch/settings/raised.mk"
+
+# A default after the include leaves the included value
+{ printf -- '-include %srelease_m8.mk\n' "$here"; echo 'export MAX_ROUTING_LAYER ?= M7'; } > "$scratch/settings/default.mk"
+check 1 "FAIL: signal routing layers M2..M8" $floorplan $placed "$scratch/settings/default.mk"
+
+# A missing include is a failure, not a skip, even where make would skip it
+for form in include -include; do
+  { cat flow/config.mk; printf -- '%s %sabsent.mk\n' "$form" "$here"; } > "$scratch/settings/with_absent.mk"
+  check 2 "cannot read the inputs: .*absent.mk does not exist" $floorplan $placed "$scratch/settings/with_absent.mk"
+done
+
+# An append is not read, so it fails
+{ cat flow/config.mk; echo 'export MAX_ROUTING_LAYER += M8'; } > "$scratch/settings/append.mk"
+check 2 "cannot read the inputs: .*append.mk:[0-9]*: line not read" $floorplan $placed "$scratch/settings/append.mk"
 
 if [ "$failures" -ne 0 ]; then
   echo "test_check_targets: $failures case(s) failed"
