@@ -204,9 +204,6 @@ def check_outline(report, design, settings, sizes):
                  f"{NOTCH_SHARE * height:.2f} +- {NOTCH_TOLERANCE})")
 
     # Utilization over the L core, taps and fill left out
-    margin = float(settings.get("L_CORE_MARGIN", "0"))
-    core = (x0 + margin, y0 + margin, x1 - margin, y1 - margin)
-    core_area = (core[2] - core[0]) * (core[3] - core[1]) - (core[2] - notch[0]) * (core[3] - notch[1])
     used = 0.0
     missing = set()
     for component in design["components"]:
@@ -218,6 +215,16 @@ def check_outline(report, design, settings, sizes):
             continue
         used += sizes[master][0] * sizes[master][1]
     report.check(not missing, f"every master has a size ({len(missing)} without: {sorted(missing)[:5]})")
+
+    # Core margin from the settings
+    margin = settings.get("L_CORE_MARGIN")
+    if margin is None or not re.fullmatch(r"\d+(\.\d*)?", margin):
+        problem = "not set" if margin is None else f"'{margin}' is not a number"
+        report.check(False, f"utilization over the L core not measured: L_CORE_MARGIN {problem}")
+        return notch
+    margin = float(margin)
+    core = (x0 + margin, y0 + margin, x1 - margin, y1 - margin)
+    core_area = (core[2] - core[0]) * (core[3] - core[1]) - (core[2] - notch[0]) * (core[3] - notch[1])
     utilization = used / core_area
     report.check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
                  f"utilization over the L core {100 * utilization:.1f}% (target {100 * UTILIZATION:.0f}% "

@@ -77,6 +77,10 @@ fi
 sed 's/^export MAX_ROUTING_LAYER = .*/export MAX_ROUTING_LAYER = M8/' flow/config.mk > "$scratch/config.mk"
 check 1 "FAIL: signal routing layers M2..M8" $floorplan $placed "$scratch/config.mk"
 
+# Leave out the core margin
+grep -v '^export L_CORE_MARGIN' flow/config.mk > "$scratch/no_margin.mk"
+check 1 "FAIL: utilization over the L core not measured: L_CORE_MARGIN not set" $floorplan $placed "$scratch/no_margin.mk"
+
 # A missing DEF is a failure, not a pass
 check 2 "cannot read the inputs" "$scratch/missing.def" $placed flow/config.mk
 
