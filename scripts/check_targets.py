@@ -10,6 +10,7 @@ NOTCH_SHARE = 0.4
 ASPECT = 1.6
 UTILIZATION = 0.62
 UTILIZATION_TOLERANCE = 0.01
+UTILIZATION_BOUND = (UTILIZATION - UTILIZATION_TOLERANCE, UTILIZATION + UTILIZATION_TOLERANCE)
 EDGE_TOLERANCE = 0.5
 NOTCH_TOLERANCE = 0.3
 ROUTING_LAYERS = ("M2", "M7")
@@ -186,7 +187,7 @@ def covers(box, target, slack):
             and box[2] >= target[2] - slack and box[3] >= target[3] - slack)
 
 
-def check_outline(report, design, settings, sizes):
+def check_outline(report, design, settings, sizes, bound):
     x0, y0, x1, y1 = design["die"]
     width, height = x1 - x0, y1 - y0
     report.check(abs(width / height - ASPECT) < 0.01,
@@ -226,9 +227,9 @@ def check_outline(report, design, settings, sizes):
     core = (x0 + margin, y0 + margin, x1 - margin, y1 - margin)
     core_area = (core[2] - core[0]) * (core[3] - core[1]) - (core[2] - notch[0]) * (core[3] - notch[1])
     utilization = used / core_area
-    report.check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                 f"utilization over the L core {100 * utilization:.1f}% (target {100 * UTILIZATION:.0f}% "
-                 f"+- {100 * UTILIZATION_TOLERANCE:.0f}), {used:.0f} of {core_area:.0f} um2")
+    report.check(bound[0] <= utilization <= bound[1],
+                 f"utilization over the L core {100 * utilization:.2f}% (bound {100 * bound[0]:g}% to "
+                 f"{100 * bound[1]:g}%), {used:.0f} of {core_area:.0f} um2")
     return notch
 
 
@@ -418,7 +419,13 @@ def main():
     parser.add_argument("--chains", help="DEF whose scan chains are checked, by default the placed one")
     parser.add_argument("--config", required=True, help="flow settings (make syntax)")
     parser.add_argument("--lef", nargs="+", required=True, help="LEF files that size the masters")
+    parser.add_argument("--utilization", nargs=2, type=float, metavar=("MIN", "MAX"), default=UTILIZATION_BOUND,
+                        help="bound on the utilization over the L core, as fractions "
+                             f"(default {UTILIZATION_BOUND[0]:g} {UTILIZATION_BOUND[1]:g})")
     arguments = parser.parse_args()
+    low, high = arguments.utilization
+    if not 0 < low <= high <= 1:
+        parser.error(f"--utilization {low:g} {high:g} is not a bound: MIN and MAX must be fractions, MIN at most MAX")
 
     report = Report()
     try:
@@ -440,7 +447,7 @@ def main():
             print(f"check_targets: FAIL: the {name} DEF has no die area or no components")
             return 2
 
-    notch = check_outline(report, floorplan, settings, sizes)
+    notch = check_outline(report, floorplan, settings, sizes, arguments.utilization)
     if notch is None:
         print("check_targets: FAIL: no notch, so its keep-out and the pin sides cannot be checked")
         return 1

@@ -81,6 +81,15 @@ check 1 "FAIL: signal routing layers M2..M8" $floorplan $placed "$scratch/config
 grep -v '^export L_CORE_MARGIN' flow/config.mk > "$scratch/no_margin.mk"
 check 1 "FAIL: utilization over the L core not measured: L_CORE_MARGIN not set" $floorplan $placed "$scratch/no_margin.mk"
 
+# Bound the utilization above and below the measured figure, then around it
+check 1 "FAIL: utilization over the L core [0-9.]*% (bound 63% to 70%)" $floorplan $placed flow/config.mk \
+  --utilization 0.63 0.70
+check 1 "FAIL: utilization over the L core [0-9.]*% (bound 60% to 62%)" $floorplan $placed flow/config.mk \
+  --utilization 0.60 0.62
+check 0 "PASS: utilization over the L core [0-9.]*% (bound 61.5% to 62.5%)" $floorplan $placed flow/config.mk \
+  --utilization 0.615 0.625
+check 2 "is not a bound" $floorplan $placed flow/config.mk --utilization 0.63 0.61
+
 # A missing DEF is a failure, not a pass
 check 2 "cannot read the inputs" "$scratch/missing.def" $placed flow/config.mk
 
