@@ -27,8 +27,10 @@ ORFS = $(LAYOUT_MAKE) DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(ORFS_W
 # A build's own settings may add hook scripts (LAYOUT_HOOKS). The floorplan stamp covers them, and
 # every later stage follows from it.
 LAYOUT_HOOKS ?=
+# The layout repeats exactly only at one thread count, so the count is an input too.
 FLOORPLAN_INPUTS := $(BUILD)/synth.v $(SDC_FILES) $(FLOW_CONFIG) flow/notch.tcl flow/outline.tcl flow/floorplan.tcl \
-                    flow/scan_swap.tcl flow/scan_enable.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl $(LAYOUT_HOOKS)
+                    flow/scan_swap.tcl flow/scan_enable.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl $(LAYOUT_HOOKS) \
+                    $(BUILD)/layout.settings
 PLACE_INPUTS := $(BUILD)/floorplan.stamp flow/scan_stitch.tcl flow/global_place_done.tcl
 CTS_INPUTS := $(BUILD)/place.stamp flow/cts_setup.tcl flow/cts.tcl flow/scan_order.tcl flow/macro_taps.tcl
 ROUTE_INPUTS := $(BUILD)/cts.stamp flow/global_route_setup.tcl flow/global_route_report.tcl flow/congestion_map.py \
@@ -75,6 +77,7 @@ synth: kit
 # The stock flow gets a copy of the constraints that sources the mode file where it stands,
 # since the shared files are found beside it, and then releases scan_en.
 floorplan: synth
+	@echo "THREADS=$(THREADS)" > $(BUILD)/layout.settings
 	@if $(STAMP) fresh $(BUILD)/floorplan.stamp $(FLOORPLAN_INPUTS); then \
 	  echo "floorplan: up to date"; \
 	else \

@@ -116,7 +116,7 @@ grade-checks: grade-eco
 	$(PYTHON) scripts/check_flow.py --name voqm_1g25 $(GRADE)/timing_eco.rpt $(GRADE)/eco.log $(GRADE)/global_route.txt signoff/pending
 	$(PYTHON) scripts/check_targets.py --floorplan $(GRADE)/floorplan.def --placed $(GRADE)/place.def \
 	  --chains $(GRADE)/eco.def --config grade/config.mk --utilization $(GRADE_UTILIZATION) --lef $(GRADE_LEF)
-	$(CHECK_ENV) bash scripts/scan_shift.sh $(GRADE)/eco.v
+	SCAN_OUT=$(GRADE)/scan $(CHECK_ENV) bash scripts/scan_shift.sh $(GRADE)/eco.v
 	FOUR_STATE_OUT=$(GRADE)/four_state $(CHECK_ENV) bash scripts/four_state.sh --rtl $(ECO1_SRC)/rtl --netlist $(GRADE)/synth.v
 	FOUR_STATE_OUT=$(GRADE)/four_state_layout $(CHECK_ENV) bash scripts/four_state.sh --rtl $(ECO1_SRC)/rtl --netlist $(GRADE)/eco.v
 	$(EQUIV_ENV) $(EQUIV_RUN) --design grade/design.json --sdc $(GRADE_SDC) --netlist $(GRADE)/eco.v \

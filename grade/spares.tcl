@@ -13,21 +13,29 @@ set kinds {
   nand2 NAND2x1_ASAP7_75t_L {A B}
   nor2  NOR2x1_ASAP7_75t_L  {A B}
   inv   INVx1_ASAP7_75t_L   {A}
+  and2  AND2x2_ASAP7_75t_L  {A B}
+  or2   OR2x2_ASAP7_75t_L   {A B}
   aoi21 AOI21x1_ASAP7_75t_L {A1 A2 B}
   oai21 OAI21x1_ASAP7_75t_L {A1 A2 B}
   ao22  AO22x1_ASAP7_75t_L  {A1 A2 B1 B2}
   aoi22 AOI22x1_ASAP7_75t_L {A1 A2 B1 B2}
+  ao32  AO32x1_ASAP7_75t_L  {A1 A2 A3 B1 B2}
   xor2  XOR2x1_ASAP7_75t_L  {A B}
   buf   BUFx2_ASAP7_75t_L   {A}
 }
 set tie_master [$db findMaster TIELOx1_ASAP7_75t_L]
 
 # Mixes, in cells of each kind
-# Every cluster holds the general reserve. The drain scanner's and the state banks'
-# clusters also hold twice what the sketched fixes of the two open departures added there.
-set reserve  {flop 4 nand2 6 nor2 6 inv 6 aoi21 4 oai21 4 ao22 3 aoi22 3 xor2 3 buf 3}
-set drain    {flop 12 nand2 16 nor2 14 inv 12 aoi21 10 oai21 8 ao22 10 aoi22 6 xor2 4 buf 4}
-set bank     {flop 4 nand2 8 nor2 6 inv 6 aoi21 6 oai21 6 ao22 4 aoi22 4 xor2 3 buf 3}
+# Every general cluster holds 80 cells, so that the reserve comes to about 1% of the
+# design's cells. The sketched fixes of the two open departures add 9 cells to the drain
+# scanner (a flop, 2 inverters, 4 AND or OR gates and 2 complex gates) and 16 to each
+# state bank (4 flops, 6 inverters, an OR gate, an AOI or OAI gate and 4 complex gates of
+# the AO32 kind, the forwarded corrected mark and the clear's cancel). A pair cluster
+# serves two banks and holds twice that for each, beside some general gates; the drain
+# scanner's cluster holds twice its fix beside the general reserve.
+set reserve {flop 6 nand2 12 nor2 10 inv 12 and2 4 or2 4 aoi21 6 oai21 6 ao22 5 aoi22 5 xor2 4 buf 6}
+set pair    {flop 16 nand2 6 nor2 6 inv 24 and2 2 or2 2 aoi21 2 oai21 2 ao22 8 aoi22 3 ao32 8 xor2 3 buf 3}
+set drain   {flop 8 nand2 12 nor2 10 inv 16 and2 8 or2 8 aoi21 6 oai21 6 ao22 9 aoi22 5 xor2 4 buf 8}
 
 # Find the bounding box of the macros of one master whose names match, in microns
 proc macro_box {master_name pattern} {
@@ -82,11 +90,11 @@ proc beside_pair {first second side offset} {
 # registers and AHB slave (fab_clk) and counters in the band between the map rows, and the
 # fabric link at the west edge (fab_clk).
 set clusters [list \
-  bank_01  tm_clk  $bank    [beside_pair 0 1 south 8] \
-  bank_23  tm_clk  $bank    [beside_pair 2 3 north 8] \
-  bank_45  tm_clk  $bank    [beside_pair 4 5 south 8] \
-  bank_67  tm_clk  $bank    [beside_pair 6 7 north 8] \
-  bank_w   tm_clk  $bank    [across $state 0 0 -8 -10] \
+  bank_01  tm_clk  $pair    [beside_pair 0 1 south 8] \
+  bank_23  tm_clk  $pair    [beside_pair 2 3 north 8] \
+  bank_45  tm_clk  $pair    [beside_pair 4 5 south 8] \
+  bank_67  tm_clk  $pair    [beside_pair 6 7 north 8] \
+  bank_w   tm_clk  $reserve    [across $state 0 0 -8 -10] \
   drain    tm_clk  $drain   [list [expr {([lindex $state 0] + [lindex $reverse 0]) / 2}] [expr {([lindex $reverse 1] + [lindex $reverse 3]) / 2}]] \
   intake   tm_clk  $reserve [across $notch 0 0 -30 [expr {[lindex $enqueue 1] - [lindex $notch 1] - 18}]] \
   binder   tm_clk  $reserve [across $enqueue 0.15 0 0 -20] \
@@ -230,7 +238,7 @@ if {$scan_enable eq "NULL"} {
 }
 
 # Build each cluster
-# Inputs are tied low, four cells to a tie cell, and outputs are left open. The gates and
+# Inputs are tied low, six cells to a tie cell, and outputs are left open. The gates and
 # ties are kept from repair and buffer removal. A flop's SI is tied until the chains are
 # stitched, and its clock is the domain's port net, so the tree reaches it.
 set total 0
@@ -247,9 +255,9 @@ foreach {cluster domain mix centre} $clusters {
     }
     set inputs [lindex $kinds [expr {$entry + 2}]]
     for {set index 0} {$index < $number} {incr index} {
-      if {$count % 4 == 0} {
-        set tie [odb::dbInst_create $block $tie_master "spare_${cluster}_tie_[expr {$count / 4}]"]
-        set tie_net [odb::dbNet_create $block "spare_${cluster}_low_[expr {$count / 4}]"]
+      if {$count % 6 == 0} {
+        set tie [odb::dbInst_create $block $tie_master "spare_${cluster}_tie_[expr {$count / 6}]"]
+        set tie_net [odb::dbNet_create $block "spare_${cluster}_low_[expr {$count / 6}]"]
         [$tie findITerm L] connect $tie_net
         $tie setDoNotTouch 1
         set farthest [expr {max($farthest, [place_near $tie $x $y])}]

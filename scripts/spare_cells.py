@@ -7,7 +7,7 @@ import re
 import sys
 
 PREFIX = "spare_"
-KINDS = ("flop", "nand2", "nor2", "inv", "aoi21", "oai21", "ao22", "aoi22", "xor2", "buf", "tie")
+KINDS = ("flop", "nand2", "nor2", "inv", "and2", "or2", "aoi21", "oai21", "ao22", "aoi22", "ao32", "xor2", "buf", "tie")
 COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s.*\+\s+(FIXED|PLACED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
 
 
