@@ -2,6 +2,7 @@
 # Global route overflow map
 
 import argparse
+import os
 import re
 import struct
 import sys
@@ -93,6 +94,8 @@ def main():
     parser = argparse.ArgumentParser(description="Draw the global route overflow over the floorplan")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--congestion", required=True)
+    parser.add_argument("--no-congestion", action="store_true",
+                        help="the router left no congestion and wrote no report, so draw no markers")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
@@ -100,7 +103,11 @@ def main():
     try:
         sizes = macro_sizes(arguments.lef)
         die, blockages, macros = read_def(arguments.def_file, sizes)
-        markers = read_overflow(arguments.congestion)
+        if arguments.no_congestion and not os.path.exists(arguments.congestion):
+            print("congestion_map: the router wrote no congestion report, so no overflow marker is drawn")
+            markers = []
+        else:
+            markers = read_overflow(arguments.congestion)
     except (OSError, ValueError, AttributeError) as error:
         print(f"congestion_map: FAIL: {error}")
         return 2

@@ -120,6 +120,7 @@ route: cts
 	  grep '^global route:' $(ORFS_LOGS)/5_1_grt.log | tee $(BUILD)/global_route.txt && \
 	  grep -A11 'Final congestion report' $(ORFS_LOGS)/5_1_grt.log | tail -n +2 | tee -a $(BUILD)/global_route.txt && \
 	  $(PYTHON) flow/congestion_map.py --def $(BUILD)/cts.def --congestion $(ORFS_REPORTS)/congestion.rpt \
+	    $$(grep -q 'no congestion report written' $(BUILD)/global_route.txt && echo --no-congestion) \
 	    --lef $(KIT_PLATFORM)/lef/fakeram_256x64.lef $(KIT_PLATFORM)/lef/fakeregfile_128x64.lef \
 	    --out $(BUILD)/congestion.png && \
 	  $(STAMP) save $(BUILD)/route.stamp $(ROUTE_INPUTS); \

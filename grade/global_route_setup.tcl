@@ -2,6 +2,13 @@
 
 source [file join $::env(FLOW_SCRIPTS) global_route_setup.tcl]
 
+# Remove the congestion reports of earlier routes
+# The router writes a report only where it leaves congestion, so an old one would stand for
+# this route's.
+foreach report [glob -nocomplain [file join $::env(REPORTS_DIR) congestion*.rpt]] {
+  file delete $report
+}
+
 # Keep 15% of M6 in reserve, not the platform's 25%
 # Over the state macros only M5 to M7 carry signals, and the wires from the macros' pin
 # channels run across them on M6. With a 25% reserve, two to four gcell edges over the

@@ -11,7 +11,7 @@ GRADE_HANDOFF := build/handoff-grade
 # leaves room for the release's runs at 8 beside it.
 GRADE_THREADS := 4
 GRADE_MAKE = $(MAKE) --no-print-directory THREADS=$(GRADE_THREADS) BUILD=$(GRADE) FLOW_CONFIG=grade/config.mk SDC=$(GRADE_SDC) \
-             SDC_SHIFT=$(GRADE_SDC_SHIFT) SDC_FILES="$(SDC_FILES) $(GRADE_SDC)" LAYOUT_HOOKS="grade/spares.tcl grade/global_route_setup.tcl" \
+             SDC_SHIFT=$(GRADE_SDC_SHIFT) SDC_FILES="$(SDC_FILES) $(GRADE_SDC)" LAYOUT_HOOKS="grade/spares.tcl grade/global_route_setup.tcl grade/global_route_report.tcl" \
              HANDOFF=$(GRADE_HANDOFF) RTL_SOURCES="$(sort $(wildcard $(ECO1_SRC)/rtl/*.sv))"
 GRADE_LEF = $(addprefix $(KIT_PLATFORM)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
             fakeram_256x64.lef fakeregfile_128x64.lef)
@@ -52,6 +52,7 @@ global-route: cts
 	  grep '^global route:' $(ORFS_LOGS)/5_1_grt.log | tee $(BUILD)/global_route.txt && \
 	  grep -A11 'Final congestion report' $(ORFS_LOGS)/5_1_grt.log | tail -n +2 | tee -a $(BUILD)/global_route.txt && \
 	  $(PYTHON) flow/congestion_map.py --def $(BUILD)/cts.def --congestion $(ORFS_REPORTS)/congestion.rpt \
+	    $$(grep -q 'no congestion report written' $(BUILD)/global_route.txt && echo --no-congestion) \
 	    --lef $(KIT_PLATFORM)/lef/fakeram_256x64.lef $(KIT_PLATFORM)/lef/fakeregfile_128x64.lef \
 	    --out $(BUILD)/congestion.png && \
 	  $(STAMP) save $(BUILD)/global_route.stamp $(GLOBAL_ROUTE_INPUTS); \

@@ -76,7 +76,21 @@ def main():
 
     # Read the overflow of the last global route
     with open(global_route_path) as handle:
-        overflow = re.findall(r"^global route: after repair (\d+) gcell edges over capacity", handle.read(), re.M)
+        global_route = handle.read()
+    overflow = re.findall(r"^global route: after repair (\d+) gcell edges over capacity", global_route, re.M)
+
+    # The router writes no congestion report where it leaves none, so a count read without
+    # a report must agree with the total of the first pass's congestion table
+    if overflow and re.search(r"^global route: after repair .*\(no congestion report written\)", global_route, re.M):
+        total = re.findall(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)", global_route, re.M)
+        if not total:
+            print(f"check_flow: FAIL: no congestion report and no congestion table in {global_route_path}")
+            failures += 1
+        elif int(total[-1][2]) != 0:
+            print(f"check_flow: FAIL: no congestion report, but the congestion table shows {total[-1][2]} of overflow")
+            failures += 1
+        else:
+            print("check_flow: no congestion report written, and the congestion table shows no overflow")
     if not overflow:
         print(f"check_flow: FAIL: no overflow count of the last global route in {global_route_path}")
         failures += 1

@@ -9,7 +9,7 @@ failures=0
 
 expect() {
   # expect STATUS TEXT: the check must exit with STATUS and print TEXT
-  python3 scripts/check_flow.py "$scratch/timing.rpt" "$scratch/route.log" "$scratch/global_route.txt" "$scratch/pending" \
+  python3 scripts/check_flow.py ${LEVEL:-} "$scratch/timing.rpt" "$scratch/route.log" "$scratch/global_route.txt" "$scratch/pending" \
     > "$scratch/out.txt" 2>&1
   got=$?
   if [ "$got" -eq "$1" ] && grep -q -- "$2" "$scratch/out.txt"; then
@@ -78,6 +78,42 @@ expect 0 "check_flow: PASS"
 : > "$scratch/global_route.txt"
 echo "test_check_flow: missing overflow count"
 expect 1 "no overflow count"
+
+# A route that wrote no congestion report, with the first pass's table beside it
+cat > "$scratch/global_route.txt" <<'REPORT'
+global route: first pass 0 gcell edges over capacity, 0 tracks of overflow, worst 0 (no congestion report written)
+global route: after repair 0 gcell edges over capacity, 0 tracks of overflow, worst 0 (no congestion report written)
+Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Congestion
+M2              636928        135896           21.34%             0 /  0 /  0
+Total          4633007       1290101           27.85%             0 /  0 /  0
+REPORT
+: > "$scratch/pending"
+echo "test_check_flow: no congestion report, table without overflow"
+expect 0 "the congestion table shows no overflow"
+
+# The same with overflow in the table
+sed -i 's|27.85%             0 /  0 /  0|27.85%             1 /  0 /  2|' "$scratch/global_route.txt"
+echo "test_check_flow: no congestion report, table with overflow"
+expect 1 "but the congestion table shows 2 of overflow"
+
+# The same without the table
+grep '^global route:' "$scratch/global_route.txt" > "$scratch/counts.txt"
+mv "$scratch/counts.txt" "$scratch/global_route.txt"
+echo "test_check_flow: no congestion report and no table"
+expect 1 "no congestion report and no congestion table"
+
+# Negative slack of another level, listed under that level's name only
+printf 'global route: first pass 0 gcell edges over capacity, 0 tracks of overflow, worst 0\nglobal route: after repair 0 gcell edges over capacity, 0 tracks of overflow, worst 0\n' \
+  > "$scratch/global_route.txt"
+sed -i 's/WNS      3.2 ps/WNS     -3.2 ps/' "$scratch/timing.rpt"
+echo "voqm:slack  3 ps short" > "$scratch/pending"
+echo "test_check_flow: negative slack of the grade, listed only for voqm"
+LEVEL="--name voqm_1g25"
+expect 1 "negative tm_clk slack that the pending list does not name"
+echo "voqm_1g25:slack  3 ps short" > "$scratch/pending"
+echo "test_check_flow: negative slack of the grade, listed for it"
+expect 0 "check_flow: PASS"
+LEVEL=""
 
 if [ "$failures" -ne 0 ]; then
   echo "test_check_flow: $failures failed"
