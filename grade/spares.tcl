@@ -30,9 +30,10 @@ set tie_master [$db findMaster TIELOx1_ASAP7_75t_L]
 # design's cells. The sketched fixes of the two open departures add 9 cells to the drain
 # scanner (a flop, 2 inverters, 4 AND or OR gates and 2 complex gates) and 16 to each
 # state bank (4 flops, 6 inverters, an OR gate, an AOI or OAI gate and 4 complex gates of
-# the AO32 kind, the forwarded corrected mark and the clear's cancel). A pair cluster
-# serves two banks and holds twice that for each, beside some general gates; the drain
-# scanner's cluster holds twice its fix beside the general reserve.
+# the AO32 kind, the forwarded corrected mark and the clear's cancel). The placer spreads
+# each bank's pipeline around the state row, not by its own macro, so the four clusters
+# along the row together hold twice the eight banks' fixes, beside some general gates.
+# The drain scanner's cluster holds twice its fix beside the general reserve.
 set reserve {flop 6 nand2 12 nor2 10 inv 12 and2 4 or2 4 aoi21 6 oai21 6 ao22 5 aoi22 5 xor2 4 buf 6}
 set pair    {flop 16 nand2 6 nor2 6 inv 24 and2 2 or2 2 aoi21 2 oai21 2 ao22 8 aoi22 3 ao32 8 xor2 3 buf 3}
 set drain   {flop 8 nand2 12 nor2 10 inv 16 and2 8 or2 8 aoi21 6 oai21 6 ao22 9 aoi22 5 xor2 4 buf 8}
@@ -84,17 +85,18 @@ proc beside_pair {first second side offset} {
 
 # Clusters: name, clock domain, mix and centre
 # Each stands beside the logic that it could serve, placed from the macro rows and the
-# notch: the banks' update stage north and south of the state row's macro pairs, the drain
+# notch: the banks' pipelines north and south of the state row's macro pairs and west of
+# the row, the drain
 # scanner between the state row and the reverse map, intake and binder under the
 # enqueue-map row, grant handler and request generator west of the notch's inner corner,
 # registers and AHB slave (fab_clk) and counters in the band between the map rows, and the
 # fabric link at the west edge (fab_clk).
 set clusters [list \
-  bank_01  tm_clk  $pair    [beside_pair 0 1 south 8] \
-  bank_23  tm_clk  $pair    [beside_pair 2 3 north 8] \
-  bank_45  tm_clk  $pair    [beside_pair 4 5 south 8] \
-  bank_67  tm_clk  $pair    [beside_pair 6 7 north 8] \
-  bank_w   tm_clk  $reserve    [across $state 0 0 -8 -10] \
+  state_01s tm_clk $pair    [beside_pair 0 1 south 8] \
+  state_23n tm_clk $pair    [beside_pair 2 3 north 8] \
+  state_45s tm_clk $pair    [beside_pair 4 5 south 8] \
+  state_67n tm_clk $pair    [beside_pair 6 7 north 8] \
+  state_w  tm_clk  $reserve    [across $state 0 0 -8 -10] \
   drain    tm_clk  $drain   [list [expr {([lindex $state 0] + [lindex $reverse 0]) / 2}] [expr {([lindex $reverse 1] + [lindex $reverse 3]) / 2}]] \
   intake   tm_clk  $reserve [across $notch 0 0 -30 [expr {[lindex $enqueue 1] - [lindex $notch 1] - 18}]] \
   binder   tm_clk  $reserve [across $enqueue 0.15 0 0 -20] \
