@@ -23,7 +23,7 @@ GRADE_LEF = $(addprefix $(KIT_PLATFORM)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asa
 GRADE_UTILIZATION := 0.62 0.66
 
 .PHONY: grade-synth grade-place grade-cts grade-global-route grade-route grade-eco grade-classes-place \
-        grade-classes-cts grade-classes-global-route grade-classes-final grade-picture grade-spares \
+        grade-classes-cts grade-classes-global-route grade-classes-final grade-picture grade-layout-picture grade-spares \
         grade-handoff grade-handoff-load grade-checks grade-early grade-signoff grade-release global-route
 
 # Synthesis of release 1.1's RTL for 800 ps
@@ -95,6 +95,11 @@ grade-picture: grade-eco
 	QT_QPA_PLATFORM=offscreen KIT_PLATFORM=$(KIT_PLATFORM) PICTURE_DEF=$(GRADE)/eco.def PICTURE_PNG=$(GRADE)/eco.png \
 	  openroad -exit flow/picture.tcl > $(GRADE)/picture_eco.log 2>&1 || { tail -20 $(GRADE)/picture_eco.log; exit 1; }
 	@echo "picture: $(GRADE)/eco.png"
+
+# The same picture for the README, scaled to 700 pixels wide
+grade-layout-picture: grade-picture
+	convert $(GRADE)/eco.png -resize 700x -colors 256 runs/layout-1g25.png
+	@echo "picture: runs/layout-1g25.png"
 
 # Listing of the spare cells, kind and place, from the grade's layout
 grade-spares: grade-eco
