@@ -35,3 +35,21 @@ voqm-eco1,setup_slack_ns,0.026981
 voqm-eco1,synth_cells,69449
 voqm-eco1,timed_endpoints,64156
 voqm-eco1,wire_length_um,748223
+voqm_1g25,bench_cycles,8447
+voqm_1g25,bench_deq_latency,9
+voqm_1g25,bench_desc_per_kcycle,1000
+voqm_1g25,bench_enq_latency,7
+voqm_1g25,bench_grant_per_kcycle,1000
+voqm_1g25,cell_area_um2,12264.8
+voqm_1g25,core_area_um2,36553.8
+voqm_1g25,die_area_um2,49622.2
+voqm_1g25,excepted_endpoints,1656
+voqm_1g25,exceptions,9
+voqm_1g25,hold_slack_ns,0.005056
+voqm_1g25,max_delays_ns,12.78
+voqm_1g25,period_ns,0.8
+voqm_1g25,power_mw,266.186
+voqm_1g25,setup_slack_ns,0.012215
+voqm_1g25,synth_cells,70959
+voqm_1g25,timed_endpoints,64410
+voqm_1g25,wire_length_um,744090
