@@ -37,7 +37,7 @@ ROUTE_INPUTS := $(BUILD)/cts.stamp flow/global_route_setup.tcl flow/global_route
                 tools/route_finish.tcl
 FINAL_INPUTS := $(BUILD)/route.stamp flow/final_setup.tcl
 
-.PHONY: synth floorplan place cts route final eco clock-report clock-report-final signoff-timing \
+.PHONY: synth floorplan place cts global-route route final eco clock-report clock-report-final signoff-timing \
         signoff-layout-timing picture picture-final layout-picture timing-place timing-stages check-targets
 
 # Synthesis margin
@@ -110,6 +110,25 @@ cts: place
 	  $(STAMP) save $(BUILD)/cts.stamp $(CTS_INPUTS); \
 	fi
 
+# Overflow counts, congestion table and congestion map of the last global route
+GLOBAL_ROUTE_SUMMARY = grep '^global route:' $(ORFS_LOGS)/5_1_grt.log | tee $(BUILD)/global_route.txt && \
+  grep -A11 'Final congestion report' $(ORFS_LOGS)/5_1_grt.log | tail -n +2 | tee -a $(BUILD)/global_route.txt && \
+  $(PYTHON) flow/congestion_map.py --def $(BUILD)/cts.def --congestion $(ORFS_REPORTS)/congestion.rpt \
+    $$(grep -q 'no congestion report written' $(BUILD)/global_route.txt && echo --no-congestion) \
+    --lef $(KIT_PLATFORM)/lef/fakeram_256x64.lef $(KIT_PLATFORM)/lef/fakeregfile_128x64.lef \
+    --out $(BUILD)/congestion.png
+
+# Global route alone, to judge a change before detailed routing
+GLOBAL_ROUTE_INPUTS := $(BUILD)/cts.stamp flow/global_route_setup.tcl flow/global_route_report.tcl
+global-route: cts
+	@if $(STAMP) fresh $(BUILD)/global_route.stamp $(GLOBAL_ROUTE_INPUTS); then \
+	  echo "global-route: up to date"; \
+	else \
+	  $(ORFS) do-grt && \
+	  $(GLOBAL_ROUTE_SUMMARY) && \
+	  $(STAMP) save $(BUILD)/global_route.stamp $(GLOBAL_ROUTE_INPUTS); \
+	fi
+
 # Global and detailed routing, antenna repair and filler cells
 route: cts
 	@if $(STAMP) fresh $(BUILD)/route.stamp $(ROUTE_INPUTS); then \
@@ -117,12 +136,7 @@ route: cts
 	else \
 	  $(ORFS) do-route && \
 	  DEF_FROM=$(ORFS_RESULTS)/5_route.odb DEF_TO=$(BUILD)/route.def $(LAYOUT_RUN) flow/write_def.tcl && \
-	  grep '^global route:' $(ORFS_LOGS)/5_1_grt.log | tee $(BUILD)/global_route.txt && \
-	  grep -A11 'Final congestion report' $(ORFS_LOGS)/5_1_grt.log | tail -n +2 | tee -a $(BUILD)/global_route.txt && \
-	  $(PYTHON) flow/congestion_map.py --def $(BUILD)/cts.def --congestion $(ORFS_REPORTS)/congestion.rpt \
-	    $$(grep -q 'no congestion report written' $(BUILD)/global_route.txt && echo --no-congestion) \
-	    --lef $(KIT_PLATFORM)/lef/fakeram_256x64.lef $(KIT_PLATFORM)/lef/fakeregfile_128x64.lef \
-	    --out $(BUILD)/congestion.png && \
+	  $(GLOBAL_ROUTE_SUMMARY) && \
 	  $(STAMP) save $(BUILD)/route.stamp $(ROUTE_INPUTS); \
 	fi
 

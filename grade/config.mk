@@ -10,4 +10,3 @@ export POST_PDN_TCL = $(VOQM_ROOT)/grade/spares.tcl
 # Global routing: the release's setup, with more tracks where the grade's first routes
 # overflowed
 export PRE_GLOBAL_ROUTE_TCL = $(VOQM_ROOT)/grade/global_route_setup.tcl
-export POST_GLOBAL_ROUTE_TCL = $(VOQM_ROOT)/grade/global_route_report.tcl

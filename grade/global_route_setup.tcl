@@ -4,10 +4,11 @@ source [file join $::env(FLOW_SCRIPTS) global_route_setup.tcl]
 
 # Remove the congestion reports of earlier routes
 # The router writes a report only where it leaves congestion, so an old one would stand for
-# this route's.
+# this route's, and the report hook counts a missing one as no overflow.
 foreach report [glob -nocomplain [file join $::env(REPORTS_DIR) congestion*.rpt]] {
   file delete $report
 }
+set ::global_route_reports_cleared 1
 
 # Keep 15% of M6 in reserve, not the platform's 25%
 # Over the state macros only M5 to M7 carry signals, and the wires from the macros' pin

@@ -11,7 +11,7 @@ GRADE_HANDOFF := build/handoff-grade
 # leaves room for the release's runs at 8 beside it.
 GRADE_THREADS := 4
 GRADE_MAKE = $(MAKE) --no-print-directory THREADS=$(GRADE_THREADS) BUILD=$(GRADE) FLOW_CONFIG=grade/config.mk SDC=$(GRADE_SDC) \
-             SDC_SHIFT=$(GRADE_SDC_SHIFT) SDC_FILES="$(SDC_FILES) $(GRADE_SDC)" LAYOUT_HOOKS="grade/spares.tcl grade/global_route_setup.tcl grade/global_route_report.tcl" \
+             SDC_SHIFT=$(GRADE_SDC_SHIFT) SDC_FILES="$(SDC_FILES) $(GRADE_SDC)" LAYOUT_HOOKS="grade/spares.tcl grade/global_route_setup.tcl" \
              HANDOFF=$(GRADE_HANDOFF) RTL_SOURCES="$(sort $(wildcard $(ECO1_SRC)/rtl/*.sv))"
 GRADE_LEF = $(addprefix $(KIT_PLATFORM)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
             fakeram_256x64.lef fakeregfile_128x64.lef)
@@ -24,7 +24,7 @@ GRADE_UTILIZATION := 0.62 0.66
 
 .PHONY: grade-synth grade-place grade-cts grade-global-route grade-route grade-eco grade-classes-place \
         grade-classes-cts grade-classes-global-route grade-classes-final grade-picture grade-layout-picture grade-spares \
-        grade-handoff grade-handoff-load grade-checks grade-early grade-signoff grade-release global-route
+        grade-handoff grade-handoff-load grade-checks grade-early grade-signoff grade-release
 
 # Synthesis of release 1.1's RTL for 800 ps
 grade-synth: eco1-src
@@ -41,22 +41,6 @@ grade-cts: eco1-src
 # Global route only, with its congestion
 grade-global-route: eco1-src
 	$(GRADE_MAKE) global-route grade-classes-global-route
-
-# Global route of whichever build the command line names
-GLOBAL_ROUTE_INPUTS := $(BUILD)/cts.stamp flow/global_route_setup.tcl flow/global_route_report.tcl
-global-route: cts
-	@if $(STAMP) fresh $(BUILD)/global_route.stamp $(GLOBAL_ROUTE_INPUTS); then \
-	  echo "global-route: up to date"; \
-	else \
-	  $(ORFS) do-grt && \
-	  grep '^global route:' $(ORFS_LOGS)/5_1_grt.log | tee $(BUILD)/global_route.txt && \
-	  grep -A11 'Final congestion report' $(ORFS_LOGS)/5_1_grt.log | tail -n +2 | tee -a $(BUILD)/global_route.txt && \
-	  $(PYTHON) flow/congestion_map.py --def $(BUILD)/cts.def --congestion $(ORFS_REPORTS)/congestion.rpt \
-	    $$(grep -q 'no congestion report written' $(BUILD)/global_route.txt && echo --no-congestion) \
-	    --lef $(KIT_PLATFORM)/lef/fakeram_256x64.lef $(KIT_PLATFORM)/lef/fakeregfile_128x64.lef \
-	    --out $(BUILD)/congestion.png && \
-	  $(STAMP) save $(BUILD)/global_route.stamp $(GLOBAL_ROUTE_INPUTS); \
-	fi
 
 # Detailed routing and the final layout, with setup by class at SS and hold by class at FF
 grade-route: eco1-src
