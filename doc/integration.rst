@@ -323,3 +323,123 @@ specification's 4 mW for each single-port macro and 5 mW for each 1R1W macro
 to the macros' own power, so the drop is judged at 213.5 mW of macro power
 against the 108 mW that the specification gives. The timing models' port arcs
 start and end at registers and pass through no macro.
+
+Release 2.0, the 1.25 GHz grade
+-------------------------------
+
+Release 2.0 runs ``tm_clk`` at 1.25 GHz (800 ps) with ``fab_clk`` still at
+800 MHz. It has the function of release 1.1 and the same outline, pins, pin
+order, ports, 25 macros and memory map, so ``doc/pin_order.csv`` and
+``doc/memory_map.csv`` hold for both releases. It is a layout of its own,
+from synthesis at 800 ps to GDS, and not an ECO of release 1.1's database.
+Take its views from ``build/handoff-grade/``, which holds the same files as
+``build/handoff-eco1/`` and the spare-cell listing:
+
+.. code-block:: sh
+
+   make grade-handoff
+   make grade-handoff-load
+
+What differs at the boundary is given below. The rest of this page holds for
+both releases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Release 1.1
+     - Release 2.0
+   * - ``tm_clk`` period, functional mode
+     - 870 ps
+     - 800 ps
+   * - Functional constraints
+     - ``constraints/voqm_func.sdc``
+     - ``grade/voqm_func.sdc``, with the Gray-pointer bound at 730 ps
+   * - Scan shift constraints
+     - ``constraints/voqm_shift.sdc``
+     - ``grade/voqm_shift.sdc``, the release's file with the Gray-pointer bound at 730 ps
+   * - ``tm_clk`` insertion at the 301 port registers, SS
+     - 209.0 to 231.8 ps, 215.5 ps on average (run 16)
+     - 223.7 to 241.5 ps, 227.5 ps on average (run 29)
+   * - Power at TT on the workload, macros included (estimate)
+     - 245.7 mW
+     - 266.2 mW, 231.9 mW of it in the macros (run 29)
+   * - Static drop on ``VDD`` and ``VSS`` (estimate)
+     - 1.656% and 1.249%
+     - 1.800% and 1.357% (run 29)
+   * - Spare cells
+     - none
+     - 1,160 in 14 clusters, with 203 tie cells (``doc/spare_cells.csv``)
+
+The port budgets stay in absolute time (350, 480 and 625 ps), so the chip's
+side keeps the same budgets at both grades. The macros' power at full rate is
+taken at 4.35 mW for each single-port macro and 5.44 mW for each 1R1W macro,
+which is the specification's 4 mW and 5 mW scaled to 800 ps.
+
+ECO reserve
+~~~~~~~~~~~
+
+The block's reserve for metal-only ECOs is the spare cells of release 2.0.
+They are fixed in clusters before placement, each next to the logic that it
+could serve, and every instance name starts with ``spare_``.
+``doc/spare_cells.csv`` lists each spare with its cluster, kind, cell and
+place. It is written from the layout by ``scripts/spare_cells.py`` (``make
+grade-spares``), and sign-off checks that the committed file equals the built
+one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 14 52
+
+   * - Cluster
+     - Clock
+     - Cells
+     - Place
+   * - ``state_01s``, ``state_45s``
+     - ``tm_clk``
+     - 85 each
+     - 8 um south of the state macros of banks 0 and 1, and of banks 4 and 5
+   * - ``state_23n``, ``state_67n``
+     - ``tm_clk``
+     - 85 each
+     - 8 um north of the state macros of banks 2 and 3, and of banks 6 and 7
+   * - ``state_w``
+     - ``tm_clk``
+     - 80
+     - south-west of the state row
+   * - ``drain``
+     - ``tm_clk``
+     - 100
+     - between the state row and the reverse map
+   * - ``intake``, ``binder``, ``enq_map``
+     - ``tm_clk``
+     - 80 each
+     - under the enqueue-map row: by the notch, at its west end and at its centre
+   * - ``grant``, ``counters``
+     - ``tm_clk``
+     - 80 each
+     - west of the notch's inner corner, and in the west of the band between the map rows
+   * - ``grant_map``
+     - ``tm_clk``
+     - 80
+     - over the grant-map row's centre
+   * - ``regs``, ``link``
+     - ``fab_clk``
+     - 80 each
+     - in the band between the map rows, and at the west edge
+
+Each general cluster holds 6 flops and 74 gates: NAND2, NOR2, INV, AND2,
+OR2, AOI21, OAI21, AO22, AOI22, XOR2 and BUFx2 cells. The four clusters along
+the state row hold 16 flops, 24 inverters and 16 AO22 and AO32 gates each, and
+the drain scanner's cluster 8 flops and 16 AND2 and OR2 gates. Every gate
+input is tied low, six cells to a ``TIELOx1`` cell, and every gate output is
+open. The gates and tie cells are marked don't-touch in the database.
+
+The spare flops are the design's scan flop, ``SDFHx1``, since the kit's only
+flop with a reset has asynchronous pins and no scan form. Each is clocked
+from its domain's tree and stitched into that domain's scan chains, with its
+data input tied low, so the chains hold 15,188 flops in all. A fix that needs
+a synchronous reset builds it from spare gates in front of the flop's data
+input, as the RTL's resets are built. A fix that uses a spare flop keeps the
+flop in its chain, so the chain lengths and the scan shift stay as they are.

@@ -28,7 +28,10 @@ Targets
    * - Item
      - Target
    * - ``tm_clk``
-     - 1.15 GHz (870 ps) at SS, 0.63 V, 100 C with 5% OCV; hold also at FF
+     - 1.15 GHz (870 ps) at SS, 0.63 V, 100 C with 5% OCV; hold also at FF.
+       The 1.25 GHz grade (release 2.0) runs it at 800 ps, with the macros'
+       power for IR analysis scaled to 4.35 mW and 5.44 mW and every other
+       target the same
    * - ``fab_clk``
      - 800 MHz (1,250 ps), asynchronous to ``tm_clk``
    * - Scan shift

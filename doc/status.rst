@@ -29,6 +29,21 @@ prints beside it the box that the netlist would give. The locked limits hold
 the die area between 49,621 and 49,623 um\ :sup:`2`. A later RTL change needs
 a reason from a report, a review or a failing test.
 
+Release 2.0 RTL freeze
+----------------------
+
+Release 2.0, the 1.25 GHz grade, is frozen on release 1.1's RTL (``rtl/``
+with ``eco/rtl.patch``), with no change for margin. Its first full pass, from
+synthesis at 800 ps to the timing ECO stage, met setup and hold with no
+overflow at commit 3b508e0, and the whole sign-off command passed on that
+layout (run 29). None of the margin changes that the study listed was taken,
+because the grade's own paths do not call for one. The grade keeps the
+released outline. Utilization over the L core is 62.5% at the floorplan and
+62.9% with the spare cells, and the grade's floorplan check bounds it
+between 62% and 66% (``GRADE_UTILIZATION`` in ``grade/grade.mk``), because
+release 1.0's RTL freeze fixed the outline and the grade's cells fill it a
+little more.
+
 Closed
 ------
 
@@ -78,6 +93,18 @@ Closed
   the update stage, 267.0 mW and 1.80% drop (estimates). 1.25 GHz is within
   reach with no RTL change, and the record lists the changes that would widen
   the margin (run 28). The study signs nothing off.
+* Release 2.0, the 1.25 GHz grade: release 1.1's RTL laid out anew at
+  ``tm_clk`` 800 ps in the released outline, with its own constraints,
+  settings and build folder (``grade/``, ``build/grade``), 1,160 spare cells
+  in 14 clusters fixed before placement, no global-route overflow and no
+  router marker. The whole sign-off command on ``signoff/voqm_1g25.toml``
+  gives SIGNOFF PASS with +12.2 ps of setup at SS, and the project's own
+  checks pass on its layout (run 29). The release run from a clean checkout
+  is run 30.
+* The floorplan and scan target check reads the settings files that a
+  settings file includes, and takes a utilization bound of its own for the
+  grade. Its test shows that the old check passed a settings file whose
+  included file set the routing layers wrong.
 
 Open
 ----
@@ -152,4 +179,40 @@ Open
 * The ECO's incremental global route writes no congestion report, so the
   overflow item of the routed-result check reads release 1.0's last global
   route for the ECO layout.
+
+Open in release 2.0
+-------------------
+
+* Both departures of the RTL from the interface above stay in release 2.0,
+  which keeps release 1.1's function. Its spare cells are sized to take
+  sketched fixes of both as a metal-only ECO, which has not been made (run
+  29, ``doc/integration.rst``).
+* The testbench is locked for the grade as it stood for release 1.1, so its
+  weaknesses stand:
+
+  * The ``ahb`` run reads ``STATUS`` without bit 2 after a write to it at
+    every clock pair, although only a pair in which ``tm_clk`` is the slower
+    clock needs that, because the copy of the threshold then takes longer in
+    ``fab_clk`` cycles. At the release pairs this check is weaker than it
+    was before run 27.
+  * At 800 ps the bench no longer catches control mutant 109
+    (``u_fabric_link.u_grant_fifo.wr_flush_req`` stuck at 0 where the write
+    side drops its flush request), which ``fab_reset`` catches at 870 ps. The
+    grade's mutant check passes with 16 of 20 control mutants caught, where
+    release 1.1 has 17 (run 29).
+
+* The update stage keeps +12.2 ps of setup at SS, on a cell path from the
+  older-operation register through the forwarding mux and the byte add. No
+  RTL change was taken for margin, since the grade closes without one, and
+  every class that starts or ends at a macro, whose figures rest on the
+  typical-only views, keeps 39.9 ps or more (run 29).
+* The grade's global route met the notch-corner edge of release 1.0 (one
+  track on M2) at 8 threads and not at its pinned 4 threads. No change of its
+  own mends that edge, so a new placement could bring it back, and the
+  routed-result check would then fail (run 29).
+* Three macros lead their feeding registers by less than 45 ps at SS: state
+  bank 1 (17.0 ps), the enqueue-map macro 7 (40.4 ps) and state bank 2
+  (44.2 ps). Hold at every macro input passes (run 29).
+* The sign-off figures of power and drop are estimates, as for the releases,
+  with the macros at 4.35 mW and 5.44 mW each.
 

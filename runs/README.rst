@@ -291,12 +291,22 @@ macros after synthesis, or the die area once placed.
      - 1
      - 0
      - PASS in the five checks run, not a sign-off; 80,444 cells, 14.1% SLVT, 267.0 mW, drop 1.80%; 49,622 die
+   * - 29
+     - 3b508e0 (layout), ffd1c4c (sign-off), working tree of ``main``
+     - release 2.0 (1.25 GHz grade) from synthesis at 800 ps to the timing ECO stage, own checks, whole sign-off, ``--record``
+     - +6.2 (own, routed); +12.2 (sign-off)
+     - 0
+     - +5.1 (sign-off, FF)
+     - 0 (6, 2, 74 and 1 in the attempts at 8 threads)
+     - 0
+     - SIGNOFF PASS, 29 checks passed; 80,450 cells with 1,160 spares, 62.9% over the L core, 10.8% SLVT, 266.2 mW, drop 1.80%; 49,622 die
 
 ``signoff.csv`` holds the main figures that the sign-off command compares in
 its record check. The command itself writes it (``signoff run
 signoff/voqm.toml --record``): run 22 wrote it for the new layout, and run 23
 renewed the testbench's figures. Run 25 added release 1.1's rows under the
-name ``voqm-eco1`` (``signoff/voqm_eco1.toml``).
+name ``voqm-eco1`` (``signoff/voqm_eco1.toml``), and run 29 the grade's rows
+under ``voqm_1g25`` (``signoff/voqm_1g25.toml``).
 
 Records: ``01-first-synthesis.rst``, ``02-first-placement.rst``,
 ``03-first-gds.rst``, ``04-placement-timing.rst``, ``05-power-grid.rst``,
@@ -310,7 +320,8 @@ Records: ``01-first-synthesis.rst``, ``02-first-placement.rst``,
 ``21-crossing-fifo-formal.rst``, ``22-whole-signoff.rst`` (runs 22 and 23),
 ``24-release.rst``, ``25-eco1.rst``, ``26-release.rst``,
 ``27-bench-clocks.rst``, ``28-speed-study.rst`` (with its layout picture
-``28-speed-study.png``).
+``28-speed-study.png``), ``29-speed-grade.rst`` (with the grade's layout
+picture ``layout-1g25.png``).
 The layout picture ``layout.png`` is drawn from the ECO 1 layout of run 26 by
 ``flow/picture.tcl`` (``make layout-picture-eco1``), with the macros, cells,
 notch and pins and without wires.

@@ -5,43 +5,67 @@ traffic manager. It binds 1,024 physical queues on demand to 8,192 pairs of
 fabric destination and class, keeps each queue's byte, packet and credit state
 in SECDED-protected banks, turns packet descriptors into enqueue commands and
 fabric credit grants into dequeue commands, and unbinds queues that stay empty.
-It runs on `tm_clk` at 1.15 GHz, with the fabric credit link and an AHB-Lite
-slave on the asynchronous `fab_clk` at 800 MHz. The block is one flat level,
+It runs on `tm_clk` at 1.15 GHz (release 1.1) or 1.25 GHz (release 2.0), with
+the fabric credit link and an AHB-Lite slave on the asynchronous `fab_clk` at
+800 MHz. The block is one flat level,
 `voqm`, on ASAP7 with 25 SRAM macros, in an L-shaped outline that leaves the
 north-east corner to the packet buffer controller.
 
-![Floorplan of the ECO 1 layout of release 1.1, drawn by make layout-picture-eco1: the enqueue-map row along the north edge, the grant-map row along the south edge, the state row and the reverse map under the notch, pins in green and red](runs/layout.png)
+![Routed layout of release 2.0, drawn by make grade-layout-picture: the enqueue-map row along the north edge, the grant-map row along the south edge, the state row and the reverse map under the notch, pins in green and red](runs/layout-1g25.png)
 
-Release 1.1 is the current release. It makes the 15 event counters and
+Two releases stand side by side. Release 2.0 is the 1.25 GHz grade: the
+function of release 1.1 with `tm_clk` at 800 ps, in the same outline with the
+same pins, pin order, ports, 25 macros and memory map. It is a layout of its
+own from synthesis at 800 ps to GDS, with its constraints, settings and build
+folder in `grade/`, and 1,160 spare cells fixed in 14 clusters before
+placement as the block's reserve for metal-only ECOs. Its sign-off
+configuration `signoff/voqm_1g25.toml` gives SIGNOFF PASS, with +12.2 ps of
+setup at SS (run 29); the release run from a clean checkout of the commit
+tagged `v2.0` is run 30.
+
+Release 1.1 is the 1.15 GHz release. It makes the 15 event counters and
 `GRANT_LOST` stop at 0xFFFFFFFF instead of wrapping, and it was taken as a
 functional ECO on release 1.0's signed-off database: the frozen RTL and
 scripts still rebuild release 1.0 (commit 50c6d6d, tag `v1.0`) exactly, the
 RTL and testbench changes are patches in `eco/`, and `make eco1` brings the
 changed next-state logic into the database with 770 cells added, 8 removed
-and none moved (run 25). Its own sign-off configuration, with the same limits,
-a `[frozen]` table and goals on the patch's size, gives SIGNOFF PASS under
-the release bars from a clean checkout of commit b6c2afc, tagged `v1.1`
-(run 26). Items that the sign-off command does not judge stay open (see
-Status). Each figure below names its run and commit, `runs/README.rst` keeps
-the table of runs, and `doc/status.rst` the longer status.
-
-Since release 1.1 only the testbench and a study have changed, and releases
-1.0 and 1.1 are as they were: their RTL, scripts, layouts and sign-off
-configurations are untouched, and their design, bench, coverage and mutant
-checks give the same figures as before (run 27). The testbench now runs each
-clock at its own period (`+fab_period_ns`, 1.25 ns by default), so it can
-run any clock pair, and its `ecc` run makes two `POISON_CLEAR` writes meet in
-the drain scanner (case P, run 27). A study took release 1.1's RTL, unchanged,
-through synthesis and layout at `tm_clk` 800 ps (1.25 GHz) in the same outline
-(run 28): the sign-off command's timing, electrical, clock, power and drop
-checks pass there with +16.6 ps of setup at SS in the state banks' update
-stage, so 1.25 GHz is within reach with no RTL change, at a thin margin.
+and none moved (run 25). Its own sign-off configuration gives SIGNOFF PASS
+under the release bars from a clean checkout of commit b6c2afc, tagged
+`v1.1` (run 26), and again from a clean checkout of bdc18b6, with its
+databases byte for byte the same (run 30). Items that the sign-off command
+does not judge stay open (see Status). Each figure below names its run and
+commit, `runs/README.rst` keeps the table of runs, and `doc/status.rst` the
+longer status.
 
 ## Targets and results
 
+Release 2.0, the 1.25 GHz grade:
+
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off of release 1.1, whole command, release bars | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed, 3 with nothing to judge, frozen check clean | 26, b6c2afc |
+| Sign-off of release 2.0, whole command | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, 5 with nothing to judge | 29, ffd1c4c |
+| tm_clk setup, func, SS / TT / FF | 800 ps, slack >= 0 | +12.2 / +146.7 / +205.1 ps | 29, ffd1c4c |
+| Setup, shift, SS | 10 ns, slack >= 0 | +607.5 ps | 29, ffd1c4c |
+| Hold, func and shift, SS / TT / FF | >= 0 | +21.3 / +11.5 / +5.1 ps | 29, ffd1c4c |
+| Port skew at SS, tm_clk and fab_clk | 40 and 62.5 ps | 9.6 and 2.2 ps | 29, ffd1c4c |
+| Descriptors and grants per 1,000 cycles | >= 1,000 each | 1,000 and 1,000 | 29, bench `workload` at 800 / 1,250 ps |
+| Enqueue and grant latency | <= 8 and <= 11 tm_clk cycles | 7 and 9 at 800 / 1,250 ps | 29, every bench run |
+| Outline, utilization over the L core | released outline, 49,622 um2 | unchanged; 62.5% at the floorplan, 62.9% with the spare cells | 29, 3b508e0 |
+| SLVT share | <= 28% of cells | 10.8% | 29, 3b508e0 |
+| Static IR drop, VDD / VSS | <= 3% | 1.800% / 1.357% (estimate) | 29, ffd1c4c |
+| Power at the workload, TT | | 266.2 mW, 231.9 mW of it in the macros (estimate) | 29, ffd1c4c |
+| Global-route overflow, router violations, DRC, LVS | 0; no class beyond a stock block's | 0, 0; passed | 29, 3b508e0 and ffd1c4c |
+| Hold buffers, own count | few hundred at macro inputs | 1,644: 192 on scan inputs, 76 on ports, 33 on macro inputs | 29, 3b508e0 |
+| Macro clock lead over feeding registers, SS | about 60 ps | 16.9 to 65.6 ps; 22 of 25 at 45 ps or more | 29, 3b508e0 |
+| Spare cells | about 1% of the cells, twice the sketched fixes where they land | 1,160 in 14 clusters (126 flops), 151.4 um2 with their ties | 29, 3b508e0 |
+| Coverage, mutants | 90% of lines and branches; 85% of 30, 70% of 20 | 99.5%, 98.8%; 28 of 30, 16 of 20 | 29, ffd1c4c |
+| Cells | about 80,000 | 70,959 after synthesis; 80,450 placed, fill and taps aside | 29, ffd1c4c |
+
+Release 1.1, at 1.15 GHz:
+
+| Target | Specification | Measured | Run, commit |
+|---|---|---|---|
+| Sign-off of release 1.1, whole command, release bars | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed, 3 with nothing to judge, frozen check clean | 26, b6c2afc; 30, bdc18b6 |
 | ECO 1 patch, against goals set before its layout stage | at most 850 cells added, 0 moved, 2,200 nets rerouted | 770 added, 8 removed, 0 resized, 0 moved, 1,780 nets rerouted | 26, b6c2afc |
 | tm_clk setup, func, SS / TT / FF | 870 ps, slack >= 0 | +26.9 / +192.2 / +257.9 ps (release 1.0: +38.5 / +193.5 / +258.3) | 26, b6c2afc |
 | Setup, shift, SS | 10 ns, slack >= 0 | +678.7 ps | 26, b6c2afc |
@@ -62,7 +86,6 @@ stage, so 1.25 GHz is within reach with no RTL change, at a thin margin.
 | Equivalence, ECO 1 netlist | proved | 15,062 of 15,062 registers against the patched synthesis; 14,604 against the patched RTL, the rest on random runs | 26, b6c2afc |
 | Coverage, mutants | 90% of lines and branches; 85% of 30, 70% of 20 | 99.5%, 98.8%; 28 of 30, 17 of 20 | 26, b6c2afc |
 | Cells | about 80,000 | 69,449 after synthesis of the patched RTL; 76,352 placed, fill and taps aside | 26, b6c2afc |
-| Study, not a target of release 1.1: `tm_clk` at 800 ps, setup at SS / TT / FF, hold, power, drop | slack >= 0; drop <= 3% | +16.6 / +147.3 / +202.6 ps, hold +8.4 ps; 267.0 mW, 1.80% / 1.36% (estimates) | 28, 74a51cf |
 
 ## Status
 
@@ -71,8 +94,9 @@ testbench, the layout flow to GDS with the hand-off views, constraints by
 mode, the scan chains ordered by clock leaf, the floorplan that takes
 global-route overflow from 278 edges to 2, release 1.0's sign-off (run 24),
 ECO 1 (run 25) with release 1.1's sign-off under the release bars (run 26),
-the testbench at any clock pair with case P (run 27), and the 800 ps study
-(run 28).
+the testbench at any clock pair with case P (run 27), the 800 ps study
+(run 28), and release 2.0, the 1.25 GHz grade, with its spare cells, zero
+global-route overflow and SIGNOFF PASS (runs 29 and 30).
 
 Changed from release 1.0: the event counters (0x080 to 0x0B8) and
 `GRANT_LOST` stop at all ones until their own domain's reset; `BAL_LOST`,
@@ -81,20 +105,29 @@ are unchanged. The interface now also states what two `POISON_CLEAR` writes
 that meet do (the later wins), which is release 1.0's behaviour outside the
 window listed under Open.
 
-Open: a departure of the RTL from the interface when a second
+Release 2.0 changes nothing at the ports or registers from release 1.1. It
+differs in `tm_clk`'s period, its power (266.2 mW against 245.7 mW, estimates),
+its clock insertion and its spare cells, which `doc/integration.rst` gives.
+
+Open in both releases: a departure of the RTL from the interface when a second
 `POISON_CLEAR` reaches the drain scanner in the few cycles in which it works
 on the first (found by a diagnostic run, run 27; software that waits for the
 unbinds counter, as the interface asks, never meets it; the RTL is left as
 released), a corrected single error that goes unreported when a descriptor
 or grant takes its word forwarded from a scanner visit a few cycles ahead
-(run 27), two gcell edges over capacity at the notch's inner corner (listed in
-`signoff/pending`), five macros whose clock lead is under 45 ps, the five
+(run 27), both kept in release 2.0 with spare cells sized for their fix,
+two gcell edges over capacity at the notch's inner corner in release 1.1's
+route (listed in `signoff/pending`; release 2.0 has none), five macros whose
+clock lead is under 45 ps in release 1.1 and three in release 2.0, the five
 mutant survivors that the ports cannot show, an unbounded proof of the
 crossing FIFO's reset handshake (a 100-step bounded check stands, run 21),
 estimates that rest on the SRAMs' typical-only views, the counter testbench
 that the sign-off command cannot run (it reaches inside the design, so the
 command's coverage and mutant checks do not see the stop at all ones), and
-what `doc/status.rst` lists besides.
+what `doc/status.rst` lists besides. The locked testbench judges release 2.0
+as it judged release 1.1, so two of its weaknesses carry over: the `ahb` run
+ignores bit 2 of `STATUS` at every clock pair, and at 800 ps it no longer
+catches one control mutant that it catches at 870 ps (run 29).
 
 ## Using the repository
 
@@ -119,13 +152,20 @@ what `doc/status.rst` lists besides.
 | `make signoff` | release 1.0's layout through its timing ECO stage, ECO 1 and its views, the own checks, then the whole sign-off command on `signoff/voqm_eco1.toml` |
 | `make signoff-1.0` | the same for release 1.0 alone, on `signoff/voqm.toml` |
 | `make release` | `make signoff` with the sign-off command's release bars |
-| `make study-route`, `study-signoff` | the 800 ps study: release 1.1's RTL through synthesis and layout at `tm_clk` 800 ps into `build/study/`, slack by path class, and the sign-off command's timing, power and drop checks on it (signs nothing off) |
+| `make grade-synth`, `grade-place`, `grade-cts`, `grade-global-route`, `grade-route`, `grade-eco` | release 2.0's layout, stage by stage, into `build/grade/`, with slack by path class at each stage (pinned at 4 threads) |
+| `make grade-handoff`, `grade-handoff-load` | every hand-off view of release 2.0 into `build/handoff-grade/`, with the spare-cell listing, and each view loaded once |
+| `make grade-checks`, `grade-early` | the project's own checks on release 2.0's layout, and the sign-off command's early check on its placed layout |
+| `make grade-signoff` | release 2.0's layout through its timing ECO stage and views, the own checks, then the whole sign-off command on `signoff/voqm_1g25.toml` |
+| `make grade-release` | `make grade-signoff` with the release bars: reproduces release 2.0's sign-off from a clean checkout |
 | `.ci/run` | what CI runs, through `make ci` |
 
-The test command is `make ci`. It runs release 1.1's function checks and its
-counter testbench, release 1.0's layout flow with its checks, the patched
-synthesis, the ECO 1 layout stage with its own checks, and the hand-off views
-from the ECO 1 layout. `make signoff` signs off release 1.1 only: release
+The test command is `make ci`. It runs two lanes side by side. The releases'
+lane runs release 1.1's function checks and its counter testbench, release
+1.0's layout flow with its checks, the patched synthesis, the ECO 1 layout
+stage with its own checks, and the hand-off views from the ECO 1 layout. The
+grade's lane runs release 2.0's function checks at 800 ps, its layout flow
+through detailed routing and the timing ECO stage, its own checks and the
+early check. `make signoff` signs off release 1.1 only: release
 1.0's database is the ECO's start, which the frozen check compares, and its
 own verdict is on record (run 24), so repeating it would add about 40 minutes
 for no new figure. `build/` may be a link to a folder
@@ -146,13 +186,16 @@ equivalence.
   outcome of requests that meet
 - `doc/integration.rst`: notes for the chip team, with the hand-off views
 - `doc/pin_order.csv`, `doc/memory_map.csv`: the pin order and the rebanked
-  memory map, written from the ECO 1 layout by `make handoff-eco1` (and from
-  release 1.0's by `make handoff`), unchanged by the ECO
+  memory map, written from the ECO 1 layout by `make handoff-eco1`, from
+  release 1.0's by `make handoff` and from release 2.0's by `make
+  grade-handoff`, the same for all three
 - `eco/`: the RTL and testbench patches of ECO 1, its design description and
   its make stages
 - `doc/design_review.rst`: the review of the plan and what covers each finding
 - `doc/status.rst`: the RTL freeze, and what is closed and open in detail
 - `doc/models.rst`: the protocol models
-- `study/`: the 800 ps study's constraints, settings, targets and path-class
-  report (run 28)
+- `grade/`: release 2.0's constraints, layout settings, spare cells, route
+  hooks, design description and make stages
+- `doc/spare_cells.csv`: release 2.0's spare cells with kind and place,
+  written from its layout by `make grade-spares`
 - `runs/`: the table of runs and a record of each run that decided something
