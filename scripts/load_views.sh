@@ -71,13 +71,19 @@ read_sdc $folder/voqm_$mode.sdc
 read_spef $folder/voqm_$corner.spef
 
 # Check that every net with a load has parasitics
-# Outputs that nothing reads, such as a full adder's unused carry, have none.
+# Outputs that nothing reads, such as a full adder's unused carry, have none, and the
+# outputs of spare cells have no net at all.
 with_output_to_variable report { report_parasitic_annotation -report_unannotated }
 set unloaded 0
+set open 0
 foreach line [split \$report \n] {
   if {![regexp {^ (\S+)\$} \$line -> name]} continue
   set driver [expr {[string first / \$name] >= 0 ? [get_pins \$name] : [get_ports \$name]}]
-  set net [get_nets -of_objects \$driver]
+  set net [get_nets -quiet -of_objects \$driver]
+  if {\$net eq "" || \$net eq "NULL"} {
+    incr open
+    continue
+  }
   if {[llength [get_pins -quiet -of_objects \$net -filter "direction == input"]]
       || [llength [get_ports -quiet -of_objects \$net -filter "direction == output"]]} {
     error "net [get_full_name \$net] has loads and no parasitics"
@@ -86,7 +92,7 @@ foreach line [split \$report \n] {
 }
 set clocks [llength [all_clocks]]
 if {\$clocks != 2} { error "\$clocks clocks, 2 expected" }
-puts "LOADED timer_${corner}_$mode: [llength [get_cells *]] cells, \$clocks clocks, \$unloaded unloaded nets without parasitics,\
+puts "LOADED timer_${corner}_$mode: [llength [get_cells *]] cells, \$clocks clocks, \$unloaded unloaded nets without parasitics, \$open open outputs,\
  worst setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps,\
  worst hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
 EOF
