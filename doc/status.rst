@@ -99,8 +99,11 @@ Closed
   in 14 clusters fixed before placement, no global-route overflow and no
   router marker. The whole sign-off command on ``signoff/voqm_1g25.toml``
   gives SIGNOFF PASS with +12.2 ps of setup at SS, and the project's own
-  checks pass on its layout (run 29). The release run from a clean checkout
-  is run 30.
+  checks pass on its layout (run 29). Release 2.0 is commit 2c959f9, tagged
+  ``v2.0``, whose clean-checkout ``make grade-release`` gives SIGNOFF PASS
+  under the release bars, and its hand-off views each load in a fresh
+  session (run 30). Release 1.1's ``make release`` still gives SIGNOFF PASS,
+  with both releases' databases byte for byte as before (run 30).
 * The floorplan and scan target check reads the settings files that a
   settings file includes, and takes a utilization bound of its own for the
   grade. Its test shows that the old check passed a settings file whose

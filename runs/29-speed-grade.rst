@@ -14,8 +14,9 @@ the place of the study's ``study/``.
 
 The runs below were made on the working tree of ``main`` between commits
 50d1b95 and d69e87a, and the layout that sign-off judged is the one of
-3b508e0 (``make grade-route grade-eco``), whose scripts later commits up to
-ff53908 leave unchanged. ``make grade-signoff SIGNOFF_FLAGS=--record
+3b508e0 (``make grade-route grade-eco``). Later commits up to 2c959f9 leave
+that layout byte for byte the same, which ``make grade-eco`` showed after
+ec143dd and run 30 shows from a clean checkout. ``make grade-signoff SIGNOFF_FLAGS=--record
 THREADS=8`` on ffd1c4c ran the project's own checks and the whole sign-off
 command, which gave SIGNOFF PASS and wrote the grade's rows of
 ``runs/signoff.csv``. It took 24 min 0 s with the layout up to date.

@@ -300,6 +300,15 @@ macros after synthesis, or the die area once placed.
      - 0 (6, 2, 74 and 1 in the attempts at 8 threads)
      - 0
      - SIGNOFF PASS, 29 checks passed; 80,450 cells with 1,160 spares, 62.9% over the L core, 10.8% SLVT, 266.2 mW, drop 1.80%; 49,622 die
+   * - 30
+     - 2c959f9 (release 2.0, tag ``v2.0``), bdc18b6 (release 1.1), clean checkouts
+     - ``make grade-release``, ``make grade-handoff-load``, ``make release`` (release 1.1), CI
+     - +12.2 (sign-off)
+     - 0
+     - +5.1 (sign-off, FF)
+     - 0
+     - 0
+     - SIGNOFF PASS under the release bars, 30 checks passed, layout byte for byte run 29's; release 1.1 SIGNOFF PASS again with its databases unchanged; CI passed in 25 min 40 s on ``v2.0`` (26 min 42 s on ff53908); 49,622 die
 
 ``signoff.csv`` holds the main figures that the sign-off command compares in
 its record check. The command itself writes it (``signoff run
@@ -321,7 +330,7 @@ Records: ``01-first-synthesis.rst``, ``02-first-placement.rst``,
 ``24-release.rst``, ``25-eco1.rst``, ``26-release.rst``,
 ``27-bench-clocks.rst``, ``28-speed-study.rst`` (with its layout picture
 ``28-speed-study.png``), ``29-speed-grade.rst`` (with the grade's layout
-picture ``layout-1g25.png``).
+picture ``layout-1g25.png``), ``30-release-2.0.rst``.
 The layout picture ``layout.png`` is drawn from the ECO 1 layout of run 26 by
 ``flow/picture.tcl`` (``make layout-picture-eco1``), with the macros, cells,
 notch and pins and without wires.

@@ -19,9 +19,9 @@ same pins, pin order, ports, 25 macros and memory map. It is a layout of its
 own from synthesis at 800 ps to GDS, with its constraints, settings and build
 folder in `grade/`, and 1,160 spare cells fixed in 14 clusters before
 placement as the block's reserve for metal-only ECOs. Its sign-off
-configuration `signoff/voqm_1g25.toml` gives SIGNOFF PASS, with +12.2 ps of
-setup at SS (run 29); the release run from a clean checkout of the commit
-tagged `v2.0` is run 30.
+configuration `signoff/voqm_1g25.toml` gives SIGNOFF PASS under the release
+bars from a clean checkout of commit 2c959f9, tagged `v2.0`, with +12.2 ps of
+setup at SS (run 30; `make grade-release`).
 
 Release 1.1 is the 1.15 GHz release. It makes the 15 event counters and
 `GRANT_LOST` stop at 0xFFFFFFFF instead of wrapping, and it was taken as a
@@ -43,7 +43,7 @@ Release 2.0, the 1.25 GHz grade:
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off of release 2.0, whole command | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, 5 with nothing to judge | 29, ffd1c4c |
+| Sign-off of release 2.0, whole command, release bars | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, 4 with nothing to judge | 30, 2c959f9 |
 | tm_clk setup, func, SS / TT / FF | 800 ps, slack >= 0 | +12.2 / +146.7 / +205.1 ps | 29, ffd1c4c |
 | Setup, shift, SS | 10 ns, slack >= 0 | +607.5 ps | 29, ffd1c4c |
 | Hold, func and shift, SS / TT / FF | >= 0 | +21.3 / +11.5 / +5.1 ps | 29, ffd1c4c |
@@ -165,11 +165,14 @@ lane runs release 1.1's function checks and its counter testbench, release
 stage with its own checks, and the hand-off views from the ECO 1 layout. The
 grade's lane runs release 2.0's function checks at 800 ps, its layout flow
 through detailed routing and the timing ECO stage, its own checks and the
-early check. `make signoff` signs off release 1.1 only: release
-1.0's database is the ECO's start, which the frozen check compares, and its
-own verdict is on record (run 24), so repeating it would add about 40 minutes
-for no new figure. `build/` may be a link to a folder
-elsewhere; every stage is redone when the content of its inputs changes.
+early check. CI passed on `v2.0` in 25 min 40 s (run 30).
+
+`make signoff` signs off release 1.1 only: release 1.0's database is the
+ECO's start, which the frozen check compares, and its own verdict is on
+record (run 24), so repeating it would add about 40 minutes for no new
+figure. `make grade-signoff` signs off release 2.0. `build/` may be a link to
+a folder elsewhere; every stage is redone when the content of its inputs
+changes, and the layouts repeat byte for byte at their pinned thread counts.
 
 The project needs the installed sign-off command `signoff`, which judges the
 design; only its verdict SIGNOFF PASS counts as signed off. It also needs
