@@ -531,6 +531,7 @@ gate and the cone of its inputs are added, and the old logic stays. Otherwise
 the new cone is copied down to nets that the database already has, found by
 structure or by an equal simulated word. An input that many such gates read
 gets a small buffer tree. The equivalence checks then prove the result.
+
 * The ECO has its own sign-off configuration, with the same limits, a
   ``[frozen]`` table that holds the ports, pins, pin order, outline, clock
   tree and placement of the start database, and goals on the size of the
@@ -548,6 +549,9 @@ gets a small buffer tree. The equivalence checks then prove the result.
    * - 1.1
      - ECO 1: event counters and ``GRANT_LOST`` saturate at 0xFFFFFFFF
      - ECO 1 stage on release 1.0's timing ECO database
+   * - 2.0
+     - 1.25 GHz grade: release 1.1's function with ``tm_clk`` at 800 ps, and spare cells for metal-only ECOs
+     - full flow from release 1.1's RTL, with the grade's constraints and settings in ``grade/``
 
 ECO 1 changes the next-state logic of 512 registers: the 15 event counters of
 ``voqm_counters`` (480 flops) and ``GRANT_LOST`` in ``voqm_fabric_link`` (32
