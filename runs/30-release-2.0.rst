@@ -55,10 +55,17 @@ the routed-result and floorplan target checks, the congestion map, the
 hand-off load check and the split of the sign-off settings. ``make release
 THREADS=8`` on a clean checkout of bdc18b6, after the first group of these,
 gave SIGNOFF PASS under the release bars for ``voqm-eco1`` in 28 min 6 s,
-with 31 checks passed and the figures of run 26. Release 1.0's database
+with 31 checks passed and the figures of run 26, and on a clean checkout of
+``v2.0``, after all of them, again in 28 min 48 s::
+
+    PASS  record       20 of 20 items passed, 0 s
+    figures: ... synth_cells=69449 ... power_mw=245.71 period_ns=0.87 setup_slack_ns=0.026896 ...
+    SIGNOFF PASS voqm-eco1: 31 passed; not applicable: antenna, levels, faults
+
+In both runs release 1.0's database
 (``build/voqm/eco.def``, ``eco.v``, ``synth.v``) and release 1.1's
 (``build/eco1/eco1.def``, ``eco1.v``, ``eco1.spef``, ``synth.v``) are byte for
-byte those of the session before this job. CI on ff53908 and on ``v2.0``
+byte those built before the grade's changes began. CI on ff53908 and on ``v2.0``
 rebuilt both releases' layouts again, and their DEFs are byte for byte the
 same too.
 

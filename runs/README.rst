@@ -301,7 +301,7 @@ macros after synthesis, or the die area once placed.
      - 0
      - SIGNOFF PASS, 29 checks passed; 80,450 cells with 1,160 spares, 62.9% over the L core, 10.8% SLVT, 266.2 mW, drop 1.80%; 49,622 die
    * - 30
-     - 2c959f9 (release 2.0, tag ``v2.0``), bdc18b6 (release 1.1), clean checkouts
+     - 2c959f9 (release 2.0, tag ``v2.0``), bdc18b6 and 2c959f9 (release 1.1), clean checkouts
      - ``make grade-release``, ``make grade-handoff-load``, ``make release`` (release 1.1), CI
      - +12.2 (sign-off)
      - 0

@@ -31,8 +31,8 @@ RTL and testbench changes are patches in `eco/`, and `make eco1` brings the
 changed next-state logic into the database with 770 cells added, 8 removed
 and none moved (run 25). Its own sign-off configuration gives SIGNOFF PASS
 under the release bars from a clean checkout of commit b6c2afc, tagged
-`v1.1` (run 26), and again from a clean checkout of bdc18b6, with its
-databases byte for byte the same (run 30). Items that the sign-off command
+`v1.1` (run 26), and again from clean checkouts of bdc18b6 and `v2.0`, with
+its databases byte for byte the same (run 30). Items that the sign-off command
 does not judge stay open (see Status). Each figure below names its run and
 commit, `runs/README.rst` keeps the table of runs, and `doc/status.rst` the
 longer status.
@@ -65,7 +65,7 @@ Release 1.1, at 1.15 GHz:
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off of release 1.1, whole command, release bars | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed, 3 with nothing to judge, frozen check clean | 26, b6c2afc; 30, bdc18b6 |
+| Sign-off of release 1.1, whole command, release bars | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed, 3 with nothing to judge, frozen check clean | 26, b6c2afc; 30, bdc18b6 and 2c959f9 |
 | ECO 1 patch, against goals set before its layout stage | at most 850 cells added, 0 moved, 2,200 nets rerouted | 770 added, 8 removed, 0 resized, 0 moved, 1,780 nets rerouted | 26, b6c2afc |
 | tm_clk setup, func, SS / TT / FF | 870 ps, slack >= 0 | +26.9 / +192.2 / +257.9 ps (release 1.0: +38.5 / +193.5 / +258.3) | 26, b6c2afc |
 | Setup, shift, SS | 10 ns, slack >= 0 | +678.7 ps | 26, b6c2afc |
