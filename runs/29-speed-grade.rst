@@ -56,7 +56,10 @@ inside one clock.
      - the faster clock's period less the release's 70 ps of skew margin, so that neighbouring bits are sampled in one cycle
 
 ``grade/voqm_shift.sdc`` sources the release's shift file and sets the
-730 ps pointer bound, since shift mode keeps the functional bound. Scan
+730 ps pointer bound, since shift mode keeps the functional bound. The bounds
+serve the crossing schemes that the sign-off command's crossings check finds
+in the netlist (9 of 9 items, run 30), and the crossing FIFO's reset
+handshake has its bounded formal check (``make formal``, run 21, in CI). Scan
 chains, clock gates, on-chip variation and the SRAM derate are the
 release's.
 
