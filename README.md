@@ -119,7 +119,7 @@ or grant takes its word forwarded from a scanner visit a few cycles ahead
 two gcell edges over capacity at the notch's inner corner in release 1.1's
 route (listed in `signoff/pending`; release 2.0 has none), five macros whose
 clock lead is under 45 ps in release 1.1 and three in release 2.0, the five
-mutant survivors that the ports cannot show, an unbounded proof of the
+mutant survivors that the ports cannot show (a sixth at 800 ps), an unbounded proof of the
 crossing FIFO's reset handshake (a 100-step bounded check stands, run 21),
 estimates that rest on the SRAMs' typical-only views, the counter testbench
 that the sign-off command cannot run (it reaches inside the design, so the
