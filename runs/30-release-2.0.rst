@@ -121,7 +121,10 @@ its own log, with the time of each step.
      - 1,139
 
 CI passed on ``v2.0`` in 25 min 40 s and on ff53908 in 26 min 42 s, against
-22 to 34 minutes before the grade joined it. The releases' lane sets the
+22 to 34 minutes before the grade joined it. A run on 8a96cc6, after the tag,
+stopped at the releases' hand-off views when the machine's disk filled with
+the clean-checkout builds of these runs; once those folders were removed, CI
+passed on f309047, whose scripts are the tag's, in 30 min 5 s. The releases' lane sets the
 time, and the grade's lane ends about 7 minutes before it. The sign-off
 configurations are validated, and the kit and the patched sources built,
 before the lanes start.
