@@ -11,6 +11,7 @@ include model/model.mk
 include scripts/checks.mk
 include eco/eco.mk
 include grade/grade.mk
+include eco/eco2.mk
 
 SIGNOFF_CONFIG := signoff/voqm.toml
 SIGNOFF_ECO1_CONFIG := signoff/voqm_eco1.toml

@@ -319,6 +319,39 @@ The epoch of a pair grows by one, modulo 16, at each bind and at each
 pair and must answer every request within 16 hold-off periods, so that the
 epoch cannot wrap while a grant of an earlier binding is in flight.
 
+ECC errors
+~~~~~~~~~~
+
+Every queue's state word is stored with SECDED. An operation that reads a word
+with a single-bit error corrects it, reports it and writes the corrected word
+back, so each such error is reported once. A descriptor reports it in the ECC
+corrected bit of its enqueue command, a grant in that of its dequeue command,
+and a scanner visit in that of the dequeue command that it issues when it
+releases credits. The ECC corrected counter (0x0B0) counts every corrected
+error once, a visit's included. An operation that follows within the few
+cycles before the write-back takes the corrected word and reports nothing. A
+visit that corrects an error otherwise acts as any other visit: it releases
+credits, counts the queue idle, and unbinds it. A word with an uncorrectable
+error is not changed, and the queue is poisoned as described under
+``ECC_INJECT`` and ``POISON_CLEAR``.
+
+.. list-table:: ECC reports and poison clears by release
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Case
+     - Releases 1.0, 1.1 and 2.0
+     - Release 2.1
+   * - A scanner visit reads a word with a single-bit error
+     - The visit reports nothing, does nothing else, and leaves the word for the next descriptor or grant of the queue to report. An operation that takes its word from such a visit within the forwarding window reports nothing either, and the error is never counted. A drained queue whose word holds the error is not unbound while no descriptor or grant reads it
+     - The visit reports and writes back the word, and acts as any other visit
+   * - A grant reads a single-bit error in a word that it does not change (a poisoned or unbound queue, or a grant that is returned in full)
+     - Reported, and reported again by every later read
+     - Reported once, and the word is written back
+   * - A ``POISON_CLEAR`` reaches the scanner while it works on the previous clear
+     - The later clear, and in some cycles the earlier one too, can be dropped. A clear that arrives as the scanner reads the earlier queue's row is applied to the queue of that row in the later queue's slot, which is left alone unless it is poisoned
+     - The later clear is always done. The earlier queue stays poisoned unless its unbind had already been sent
+
 Outcomes of meeting requests
 ----------------------------
 
@@ -344,6 +377,10 @@ Outcomes of meeting requests
      - ERROR response, no effect
    * - A counter read while a snapshot is in progress
      - The transfer waits (``hreadyout`` low) until the snapshot is complete
+   * - Two ``POISON_CLEAR`` writes, the later reaching the scanner while it works on the earlier (release 2.1)
+     - The later queue is unbound. The earlier queue is also unbound if the scanner had sent its unbind before the later clear arrived, and stays poisoned otherwise. The unbinds counter counts each unbind
+   * - A scanner visit and a descriptor or grant of one queue whose word holds a single-bit error (release 2.1)
+     - Whichever reads the word first reports the error, and the counter counts it once
    * - An ECC injection and an update of the same queue
      - The injection applies to the next state write of that queue after the command reaches ``tm_clk``. A later write of the same word replaces the damaged one, so an injected single error may be removed before any read reports it
 
@@ -465,7 +502,7 @@ that reaches ``tm_clk`` while that domain is not ready is dropped.
      - ``POISON_CLEAR``
      - WO, tm_clk
      -
-     - bits 9:0 queue. Unbinds a poisoned queue: its map entry is cleared, a credit return of zero is sent for its pair and epoch, and the queue returns to the free map. The drain scanner holds one clear at a time, so a clear that arrives before the previous one has been done replaces it, and the earlier queue stays poisoned. Write the next clear once the unbinds counter (0x0A4) has counted the previous one
+     - bits 9:0 queue. Unbinds a poisoned queue: its map entry is cleared, a credit return of zero is sent for its pair and epoch, and the queue returns to the free map. The drain scanner holds one clear at a time. A clear that arrives before the scanner has sent the previous clear's unbind to the queue's bank replaces it, and the earlier queue stays poisoned. A clear that arrives after that unbind was sent is done next, so both queues are unbound. The later clear is always done. Write the next clear once the unbinds counter (0x0A4) has counted the previous one. Releases 2.0 and earlier differ (ECC errors)
    * - 0x048
      - ``SNAPSHOT``
      - WO, tm_clk

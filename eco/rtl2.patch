@@ -1,0 +1,95 @@
+diff -u a/rtl/voqm_drain.sv b/rtl/voqm_drain.sv
+--- a/rtl/voqm_drain.sv
++++ b/rtl/voqm_drain.sv
+@@ -301,6 +301,15 @@
+   assign read_now = prefetch && !blocked;
+   assign row_done = phase == PHASE_ISSUE && !poison_mode && (!has_current || ((issue || skip) && !more_after));
+ 
++  // A clear that reaches the scanner in the cycle that it reads a waiting clear's row, or
++  // while it works on that clear, restarts the work with the later queue. The earlier
++  // queue's unbind, once sent to its bank, still completes.
++  logic poison_restart;
++
++  assign poison_restart = poison_clear_valid
++                       && ((phase == PHASE_READ && poison_pending)
++                           || (poison_mode && (phase == PHASE_CAPTURE || phase == PHASE_ISSUE || phase == PHASE_RESULT)));
++
+   // Scanner sequence: passes run back to back, and a pass marks idle queues only
+   // when HOLDOFF cycles have passed since the last marking pass ended
+   always_ff @(posedge clk) begin
+@@ -389,6 +398,11 @@
+           end
+         end
+       endcase
++      // A clear that arrives while the scanner works on the previous one, up to that
++      // one's unbind, replaces it, so the scanner reads the row again for the later queue
++      if (poison_restart) begin
++        phase <= PHASE_READ;
++      end
+     end
+   end
+ 
+diff -u a/rtl/voqm_state_bank.sv b/rtl/voqm_state_bank.sv
+--- a/rtl/voqm_state_bank.sv
++++ b/rtl/voqm_state_bank.sv
+@@ -308,6 +308,7 @@
+   logic                  c_uncorrectable;
+   queue_state_t          c_read_state;
+   logic                  c_read_corrected;
++  logic                  c_visit_corrected;
+   logic                  c_read_uncorrectable;
+   logic                  c_older;
+   queue_state_t          c_older_state;
+@@ -556,7 +557,8 @@
+     c_mark <= b_mark;
+     c_may_release <= b_may_release;
+     c_read_state <= decoded_state;
+-    c_read_corrected <= decoded_corrected;
++    c_read_corrected <= decoded_corrected && b_kind != KIND_VISIT;
++    c_visit_corrected <= decoded_corrected && b_kind == KIND_VISIT;
+     c_read_uncorrectable <= decoded_uncorrectable;
+     c_older <= older;
+     c_older_state <= older_state;
+@@ -569,6 +571,13 @@
+   assign c_corrected = !c_older && c_read_corrected;
+   assign c_uncorrectable = c_older ? c_older_uncorrectable : c_read_uncorrectable;
+ 
++  // Report a single error that a visit's own read corrected
++  // Visits leave c_read_corrected clear, so the update treats such a visit as any other, and
++  // the status stage writes its word back.
++  logic visit_corrected;
++
++  assign visit_corrected = c_visit_corrected && !c_older && !c_from_u[3];
++
+   // Initialization adds up the balances of the bound words it clears, unless the words are
+   // left from power-up or the fabric's end was reset as well
+   // The sum is kept in two halves with a registered carry between them, and is complete one
+@@ -786,7 +795,9 @@
+         next_poison = 1'b1;
+         next_return = 1'b1;
+       end else if (c_visit && base_corrected) begin
+-        // Leave a corrected word to the next stream operation, which reports it
++        // Release 2.0 left a corrected word here for the next stream operation. Visits no
++        // longer set c_read_corrected, so this arm stays only because release 2.1 is a
++        // metal-only change of release 2.0's layout, which still holds its gates.
+         next_write = 1'b0;
+       end else if (base_uncorrectable || base.poison || !base.bound) begin
+         // Leave the word alone, so a double error stays visible to later operations
+@@ -880,7 +891,7 @@
+     u_drop <= next_drop;
+     u_reason <= next_reason;
+     u_first <= next_first;
+-    u_corrected <= base_corrected && !c_visit;
++    u_corrected <= (base_corrected && !c_visit) || visit_corrected;
+     u_deq <= next_deq;
+     u_release <= next_release;
+     u_packets <= (base.packets > 11'd31) ? 5'd31 : base.packets[4:0];
+@@ -988,7 +999,7 @@
+     s_index <= u_index;
+     s_state <= final_state;
+     s_uncorrectable <= u_uncorrectable;
+-    s_write <= u_write || (status_active && !u_hold && (final_state.unsent != unsent_before || final_state.reported != reported_before));
++    s_write <= u_write || u_corrected || (status_active && !u_hold && (final_state.unsent != unsent_before || final_state.reported != reported_before));
+     w1_write <= s_write;
+     w1_index <= s_index;
+     w1_state <= s_state;
