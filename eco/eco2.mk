@@ -53,3 +53,70 @@ eco2-synth: eco2-src grade-synth
 	  $(PYTHON) flow/vt_share.py $(ECO2)/synth.v && \
 	  $(STAMP) save $(ECO2)/synth.stamp $(ECO2_SYNTH_INPUTS); \
 	fi
+
+# Patch on the spare cells of release 2.0's layout
+# The functional difference comes register by register from the two netlists. Its added
+# logic is mapped again, region by region, onto the kinds that the spare clusters there hold,
+# and each gate then takes the nearest free spare of its kind.
+ECO2_REGISTERS := u_drain.phase* g_bank*.u_bank.c_read_corrected* g_bank*.u_bank.c_visit_clean* \
+                  g_bank*.u_bank.u_corrected* g_bank*.u_bank.s_write*
+ECO2_NEW_REGISTERS := g_bank*.u_bank.c_visit_clean*
+# The scanner state has too little slack for a gate on its next state, which is corrected
+# through the scan mux instead
+ECO2_OVERRIDE := u_drain.phase* g_bank*.u_bank.s_write*
+ECO2_REGIONS := state:g_bank*:state_01s,state_23n,state_45s,state_67n,state_w:1 drain:u_drain*:regs,grant:1
+ECO2_LIBERTY = $(filter-out %FAKE.lib,$(wildcard $(KIT_PLATFORM)/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*) \
+               $(wildcard $(KIT_PLATFORM)/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib*)) \
+               $(KIT_PLATFORM)/lib/NLDM/fakeram_256x64.lib $(KIT_PLATFORM)/lib/NLDM/fakeregfile_128x64.lib
+ECO2_SPARE_LIBERTY = $(addprefix $(KIT_PLATFORM)/lib/NLDM/asap7sc7p5t_,AO_LVT_SS_nldm_211120.lib.gz \
+                     INVBUF_LVT_SS_nldm_220122.lib.gz OA_LVT_SS_nldm_211120.lib.gz SIMPLE_LVT_SS_nldm_211120.lib.gz)
+ECO2_SPARES := $(GRADE_HANDOFF)/spare_cells.csv
+ECO2_MAP_INPUTS = $(ECO2)/synth.stamp $(GRADE)/eco.stamp $(ECO2_SPARES) flow/eco_diff.py flow/eco_spares.py \
+                  tools/synth_spares.tcl eco/eco2.mk
+
+.PHONY: eco2-map eco2-timing
+
+eco2-map: eco2-synth grade-spares
+	@if $(STAMP) fresh $(ECO2)/map.stamp $(ECO2_MAP_INPUTS); then \
+	  echo "eco2-map: up to date"; \
+	else \
+	  mkdir -p $(ECO2)/map && \
+	  $(PYTHON) flow/eco_diff.py --old $(GRADE)/eco.v --new $(ECO2)/synth.v --def $(GRADE)/eco.def --inserted "scan_out*" \
+	    --liberty $(ECO2_LIBERTY) --registers $(ECO2_REGISTERS) --new-registers $(ECO2_NEW_REGISTERS) --ignore "spare_*" --override $(ECO2_OVERRIDE) \
+	    --prefix eco2_ --correct --patch $(ECO2)/map/difference.txt --report $(ECO2)/map/difference.rpt \
+	    --unread $(ECO2)/map/unread.txt && \
+	  $(PYTHON) flow/eco_spares.py cone --patch $(ECO2)/map/difference.txt --liberty $(ECO2_LIBERTY) \
+	    --spares $(ECO2_SPARES) --spare-liberty $(ECO2_SPARE_LIBERTY) --region $(ECO2_REGIONS) --top eco2 \
+	    --verilog $(ECO2)/map/cone --ports $(ECO2)/map/ports.json --dont-use $(ECO2)/map/barred && \
+	  for region in $(foreach r,$(ECO2_REGIONS),$(firstword $(subst :, ,$(r)))); do \
+	    echo "eco2-map: mapping region $$region onto spare kinds"; \
+	    KIT_PLATFORM=$(KIT_PLATFORM) SPARE_DONT_USE=$(ECO2)/map/barred_$$region.txt SPARE_TOP=eco2_$$region \
+	    SPARE_CONE=$(ECO2)/map/cone_$$region.v SPARE_NETLIST=$(ECO2)/map/mapped_$$region.v \
+	      $(SYNTHESIZE_SPARES) > $(ECO2)/map/mapped_$$region.log 2>&1 || { tail -20 $(ECO2)/map/mapped_$$region.log; exit 1; }; \
+	  done && \
+	  $(PYTHON) flow/eco_spares.py assign --ports $(ECO2)/map/ports.json \
+	    --mapped $(foreach r,$(ECO2_REGIONS),$(firstword $(subst :, ,$(r)))=$(ECO2)/map/mapped_$(firstword $(subst :, ,$(r))).v) \
+	    --spares $(ECO2_SPARES) --def $(GRADE)/eco.def --old $(GRADE)/eco.v --register-near c_visit_clean=c_read_corrected \
+	    --unread $(ECO2)/map/unread.txt --prefix eco2_ --out $(ECO2)/patch.txt --table $(ECO2)/spares_used.csv && \
+	  $(STAMP) save $(ECO2)/map.stamp $(ECO2_MAP_INPUTS); \
+	fi
+
+# Timing of the patch before routing, at SS for setup and FF for hold
+# Every untouched net keeps sign-off's parasitics of release 2.0, and the touched nets get
+# wires estimated from where their pins stand. The path that sign-off found worst in release
+# 2.0 is reported first, as the check of this set-up.
+ECO2_SIGNOFF_PARASITICS = $(SIGNOFF_OUT)/voqm_1g25/parasitics
+GRADE_ORFS_RESULTS = $(GRADE)/orfs/results/asap7/$(DESIGN)/base
+ECO2_REFERENCE_PATH := g_bank[4].u_bank.u_state[19]$$_DFF_P_/D
+
+eco2-timing: eco2-map
+	@mkdir -p $(ECO2)/timing
+	@for corner in SS FF; do \
+	  test -f $(ECO2_SIGNOFF_PARASITICS)/$$corner.spef || \
+	    { echo "eco2-timing: no sign-off parasitics $(ECO2_SIGNOFF_PARASITICS)/$$corner.spef; run make grade-signoff"; exit 1; }; \
+	  KIT_PLATFORM=$(KIT_PLATFORM) ECO_TIMING_DB=$(abspath $(GRADE_ORFS_RESULTS))/7_eco.odb ECO_TIMING_CORNER=$$corner \
+	  ECO_TIMING_SPEF=$(abspath $(ECO2_SIGNOFF_PARASITICS))/$$corner.spef VOQM_SDC=$(GRADE_SDC) PYTHON=$(PYTHON) \
+	  ECO_PATCH=$(ECO2)/patch.txt ECO_TIMING_REFERENCE='$(ECO2_REFERENCE_PATH)' ECO_TIMING_WORK=$(ECO2)/timing \
+	    $(LAYOUT_RUN) flow/eco_timing.tcl > $(ECO2)/timing/eco_$$corner.log 2>&1 || { tail -20 $(ECO2)/timing/eco_$$corner.log; exit 1; }; \
+	  grep '^eco_timing:' $(ECO2)/timing/eco_$$corner.log; \
+	done

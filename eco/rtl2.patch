@@ -36,7 +36,7 @@ diff -u a/rtl/voqm_state_bank.sv b/rtl/voqm_state_bank.sv
    logic                  c_uncorrectable;
    queue_state_t          c_read_state;
    logic                  c_read_corrected;
-+  logic                  c_visit_corrected;
++  logic                  c_visit_clean;
    logic                  c_read_uncorrectable;
    logic                  c_older;
    queue_state_t          c_older_state;
@@ -46,25 +46,28 @@ diff -u a/rtl/voqm_state_bank.sv b/rtl/voqm_state_bank.sv
      c_read_state <= decoded_state;
 -    c_read_corrected <= decoded_corrected;
 +    c_read_corrected <= decoded_corrected && b_kind != KIND_VISIT;
-+    c_visit_corrected <= decoded_corrected && b_kind == KIND_VISIT;
++    c_visit_clean <= !(decoded_corrected && b_kind == KIND_VISIT && !older);
      c_read_uncorrectable <= decoded_uncorrectable;
      c_older <= older;
      c_older_state <= older_state;
-@@ -569,6 +571,13 @@
-   assign c_corrected = !c_older && c_read_corrected;
-   assign c_uncorrectable = c_older ? c_older_uncorrectable : c_read_uncorrectable;
+@@ -567,6 +569,16 @@
  
-+  // Report a single error that a visit's own read corrected
-+  // Visits leave c_read_corrected clear, so the update treats such a visit as any other, and
-+  // the status stage writes its word back.
+   assign c_state = c_older ? c_older_state : c_read_state;
+   assign c_corrected = !c_older && c_read_corrected;
++
++  // A visit reports the single error that its own read corrected, unless it takes its word
++  // forwarded, so that the update treats it as any other visit and the status stage writes
++  // the word back. Visits leave c_read_corrected clear. The forwarding tests are taken from
++  // the flags' copy of the one-ahead select and from the older select before its register,
++  // both off the byte-count path. The mark is held inverted, as c_visit_clean, because the
++  // scan flop's only output is inverted and the mark is then read without a gate.
 +  logic visit_corrected;
 +
-+  assign visit_corrected = c_visit_corrected && !c_older && !c_from_u[3];
-+
++  assign visit_corrected = !c_visit_clean && !c_from_u[3];
+   assign c_uncorrectable = c_older ? c_older_uncorrectable : c_read_uncorrectable;
+ 
    // Initialization adds up the balances of the bound words it clears, unless the words are
-   // left from power-up or the fabric's end was reset as well
-   // The sum is kept in two halves with a registered carry between them, and is complete one
-@@ -786,7 +795,9 @@
+@@ -786,7 +798,9 @@
          next_poison = 1'b1;
          next_return = 1'b1;
        end else if (c_visit && base_corrected) begin
@@ -75,7 +78,7 @@ diff -u a/rtl/voqm_state_bank.sv b/rtl/voqm_state_bank.sv
          next_write = 1'b0;
        end else if (base_uncorrectable || base.poison || !base.bound) begin
          // Leave the word alone, so a double error stays visible to later operations
-@@ -880,7 +891,7 @@
+@@ -880,7 +894,7 @@
      u_drop <= next_drop;
      u_reason <= next_reason;
      u_first <= next_first;
@@ -84,7 +87,7 @@ diff -u a/rtl/voqm_state_bank.sv b/rtl/voqm_state_bank.sv
      u_deq <= next_deq;
      u_release <= next_release;
      u_packets <= (base.packets > 11'd31) ? 5'd31 : base.packets[4:0];
-@@ -988,7 +999,7 @@
+@@ -988,7 +1002,7 @@
      s_index <= u_index;
      s_state <= final_state;
      s_uncorrectable <= u_uncorrectable;

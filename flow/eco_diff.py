@@ -398,10 +398,18 @@ def main():
                         help="output ports that the layout drives and the RTL ties, such as scan outputs")
     parser.add_argument("--patterns", type=int, default=PATTERNS,
                         help="words that choose the patch; the check takes %d others" % PATTERNS)
+    parser.add_argument("--new-registers", nargs="*", default=[],
+                        help="patterns of registers that only the new netlist has, to be made from spare flops")
+    parser.add_argument("--ignore", nargs="*", default=[],
+                        help="patterns of start-netlist cells outside the function, such as spare cells")
+    parser.add_argument("--override", nargs="*", default=[],
+                        help="patterns of scan registers whose one-gate correction is made through their scan "
+                             "enable and scan input, leaving the data path as it is")
     parser.add_argument("--correct", action="store_true",
                         help="correct the old next state by one gate where that serves")
     parser.add_argument("--patch", required=True, help="patch file for the layout stage")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--unread", help="file for the old gates whose outputs lose every reader")
     args = parser.parse_args()
 
     outputs, functions = read_liberty(args.liberty)
@@ -411,15 +419,22 @@ def main():
     placed = def_components(args.layout)
 
     # Pair sequential cells and ports by name
-    old_sequential = {n for n in old.instances if old.sequential(n)}
+    def matches_any(name, patterns):
+        return any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)
+
+    old_sequential = {n for n in old.instances if old.sequential(n) and not matches_any(n, args.ignore)}
     new_sequential = {n for n in new.instances if new.sequential(n)}
-    if old_sequential != new_sequential:
+    added_registers = {n for n in new_sequential - old_sequential if matches_any(n, args.new_registers)}
+    if added_registers:
+        say("%d registers only in the new netlist, as allowed: %s" % (
+            len(added_registers), " ".join(sorted(added_registers)[:4])))
+    if old_sequential != new_sequential - added_registers:
         fail("registers differ: %d only in the old netlist, %d only in the new, such as %s" % (
             len(old_sequential - new_sequential), len(new_sequential - old_sequential),
             sorted(old_sequential ^ new_sequential)[:3]))
     if old.ports != new.ports:
         fail("ports differ")
-    for name in sorted(new_sequential):
+    for name in sorted(new_sequential - added_registers):
         missing = [pin for pin in new.instances[name][1] if pin not in old.instances[name][1]]
         if missing:
             fail("register %s lacks pins %s in the start netlist" % (name, missing))
@@ -437,7 +452,11 @@ def main():
 
     # Register pins and output ports whose function changed
     changed = []
+    # A new register keeps the clock of the spare flop that it takes, so only its data pin counts
     for name in sorted(new_sequential):
+        if name in added_registers:
+            changed.extend((name, pin) for pin, net in new.inputs(name) if pin == "D")
+            continue
         old_pins = old.instances[name][1]
         for pin, net in new.inputs(name):
             if pin not in old_pins or old.words[old_pins[pin]] != new.words[net]:
@@ -457,7 +476,7 @@ def main():
     # A word is trusted only if it is neither nearly always 0 nor nearly always 1.
     # Nets of the old next-state logic come first, so that its gates serve again where they
     # can, and fewer of them, with the nets around them, are removed.
-    old_cone = left_dead(old, changed, [])
+    old_cone = left_dead(old, [(n, p) for n, p in changed if n not in added_registers], [])
     by_key = {}
     by_word = {}
     ordered = sorted(old.keys, key=lambda n: n not in old.driver or old.driver[n][0] not in old_cone)
@@ -584,6 +603,8 @@ def main():
     if args.correct:
         favourites = []
         for name, pin in changed:
+            if name in added_registers:
+                continue
             old_net = old.instances[name][1][pin]
             new_net_name = new.instances[name][1][pin]
             found = correct(old, new, old_net, new_net_name, favourites, placed, cost, depth)
@@ -602,9 +623,115 @@ def main():
             corrections[(name, pin)] = output
         say("%d of %d changed pins corrected by one gate on the old next state" % (len(corrections), len(changed)))
 
-    stack = [new.instances[name][1][pin] for name, pin in changed if (name, pin) not in corrections]
+    # Make a correction of a scan register through its scan mux instead, where a late data path
+    # leaves no room for a gate: the correction's condition joins the scan enable, and the scan
+    # input gives the corrected value while the scan enable is low. In shift the register works
+    # as before, and in function it takes the value K whenever the condition holds.
+    overrides = {}
+
+    def condition_for(name, pin):
+        """Gate and value of a condition that alone turns the old next state into the new"""
+        was = old.words[old.instances[name][1][pin]]
+        want = new.words[new.instances[name][1][pin]]
+        differ = was ^ want
+        nets = [n for gate in added for p, n in added[gate][1].items()
+                if p != "Y" and not n.startswith(("old:", "ovr:")) and n in new.words]
+        nets += cone(new, new.instances[name][1][pin], 300)[1:]
+        nets = [n for n in dict.fromkeys(nets) if new.leaf(n) is None or not new.leaf(n).startswith("open:")]
+        every = stimulus.all
+        for value in (0, 1):
+            allowed = want if value else ~want & every
+            for first in nets:
+                a = new.words[first]
+                if differ & ~a == 0 and a & ~allowed == 0:
+                    return value, None, {"A": first}
+                if differ & a == 0 and ~a & every & ~allowed == 0:
+                    return value, "INVx1_ASAP7_75t_L", {"A": first}
+            for first in nets[:120]:
+                for second in nets[:120]:
+                    a, b = new.words[first], new.words[second]
+                    for cell, word in (("AND2x2_ASAP7_75t_L", a & b), ("NOR2x1_ASAP7_75t_L", ~(a | b) & every)):
+                        if first < second and differ & ~word == 0 and word & ~allowed == 0:
+                            return value, cell, {"A": first, "B": second}
+        return None
+
+    for name, pin in changed:
+        if pin == "D" and name not in added_registers and (name, pin) not in corrections \
+                and matches_any(name, args.override):
+            found = condition_for(name, pin)
+            if found is None:
+                fail("no condition of one gate makes register %s's change through its scan mux" % name)
+            value, cell, terms = found
+            gate = "fix_%s_%s" % (name, pin)
+            output = "fix:%s/%s" % (name, pin)
+            if cell is None:
+                terms = {"A": "old:" + old.instances[name][1][pin], "B": terms["A"]}
+                cell = "OR2x2_ASAP7_75t_L" if value else "AND2x2_ASAP7_75t_L"
+                if not value:
+                    fail("register %s: a condition that clears needs its complement" % name)
+            else:
+                # The condition gate goes in as the correction's own gate, read back below
+                added["ovr_condition_%s" % name] = (cell, dict(terms, Y="ovr:%s/condition" % name))
+                reference["ovr:%s/condition" % name] = new_net("ovr_condition_%s" % name)
+                cell = "OR2x2_ASAP7_75t_L" if value else "AND2x2_ASAP7_75t_L"
+                terms = {"A": "old:" + old.instances[name][1][pin], "B": "ovr:%s/condition" % name}
+                if not value:
+                    fail("register %s: a condition that clears needs its complement" % name)
+            terms["Y"] = output
+            added[gate] = (cell, terms)
+            reference[output] = new_net(gate)
+            corrections[(name, pin)] = output
+
+    for (name, pin), output in list(corrections.items()):
+        if pin != "D" or not matches_any(name, args.override):
+            continue
+        gate = "fix_%s_%s" % (name, pin)
+        cell, terms = added.pop(gate)
+        del reference[output]
+        del corrections[(name, pin)]
+        inputs = {p: n for p, n in terms.items() if p != "Y" and not n.startswith("old:")}
+        condition = "ovr:%s/condition" % name
+        if cell.startswith("OR2"):
+            value = 1
+            condition = [n for p, n in terms.items() if p != "Y" and not n.startswith("old:")][0]
+        elif cell.startswith("AO21"):
+            value = 1
+            added["ovr_condition_%s" % name] = ("AND2x2_ASAP7_75t_L", {"A": inputs["A1"], "B": inputs["A2"], "Y": condition})
+        elif cell.startswith("AND2"):
+            value = 0
+            added["ovr_condition_%s" % name] = ("INVx1_ASAP7_75t_L", {"A": inputs["B"] if "B" in inputs else inputs["A"],
+                                                                     "Y": condition})
+        elif cell.startswith("OA21"):
+            value = 0
+            added["ovr_condition_%s" % name] = ("NOR2x1_ASAP7_75t_L", {"A": inputs["A1"], "B": inputs["A2"], "Y": condition})
+        else:
+            fail("correction %s of %s has no scan form" % (cell, name))
+        if condition.startswith("ovr:"):
+            reference[condition] = new_net("ovr_condition_%s" % name)
+        pins = old.instances[name][1]
+        if "SE" not in pins or "SI" not in pins:
+            fail("register %s has no scan pins for an override" % name)
+        enable, scan_in = "old:" + pins["SE"], "old:" + pins["SI"]
+        reference[enable] = "d:%s/SE" % name
+        reference[scan_in] = "d:%s/SI" % name
+        added["ovr_enable_%s" % name] = ("OR2x2_ASAP7_75t_L", {"A": enable, "B": condition, "Y": "ovr:%s/SE" % name})
+        reference["ovr:%s/SE" % name] = new_net("ovr_enable_%s" % name)
+        if value:
+            added["ovr_shift_%s" % name] = ("INVx1_ASAP7_75t_L", {"A": enable, "Y": "ovr:%s/shift" % name})
+            reference["ovr:%s/shift" % name] = new_net("ovr_shift_%s" % name)
+            added["ovr_input_%s" % name] = ("OR2x2_ASAP7_75t_L", {"A": scan_in, "B": "ovr:%s/shift" % name,
+                                                                  "Y": "ovr:%s/SI" % name})
+        else:
+            added["ovr_input_%s" % name] = ("AND2x2_ASAP7_75t_L", {"A": scan_in, "B": enable, "Y": "ovr:%s/SI" % name})
+        reference["ovr:%s/SI" % name] = new_net("ovr_input_%s" % name)
+        overrides[name] = value
+    if overrides:
+        say("%d corrections made through the scan mux: %s" % (len(overrides), " ".join(sorted(overrides))))
+
+    stack = [new.instances[name][1][pin] for name, pin in changed
+             if (name, pin) not in corrections and name not in overrides]
     for gate, (cell, terms) in list(added.items()):
-        stack.extend(n for p, n in terms.items() if p != "Y" and not n.startswith("old:"))
+        stack.extend(n for p, n in terms.items() if p != "Y" and not n.startswith(("old:", "ovr:")))
     while stack:
         net = stack.pop()
         if net in reference:
@@ -619,6 +746,9 @@ def main():
         if not key.startswith("const:") and same_function(net) is not None:
             reference[net] = existing(same_function(net))
             reused["function"] += 1
+            continue
+        if key.startswith("leaf:") and key[5:].split("/")[0] in added_registers:
+            reference[net] = "t:" + key[5:]
             continue
         if not key.startswith("gate:"):
             fail("leaf %s has no counterpart in the start netlist" % key)
@@ -700,6 +830,8 @@ def main():
             kind, name = current[0], current[2:]
             if kind == "c":
                 patched_words[current] = check.all if name == "1" else 0
+            elif kind == "t" and name.rpartition("/")[0] in added_registers:
+                patched_words[current] = check("leaf:" + name)
             elif kind in "td":
                 instance, _, pin = name.rpartition("/")
                 net = old.instances[instance][1][pin]
@@ -725,6 +857,19 @@ def main():
     patched_words = {}
     wrong = []
     for name, pin in changed:
+        if name in overrides:
+            # The scan flop takes SI when SE is high: the same as before in shift, the new
+            # netlist's next state in function
+            enable = patched(reference["ovr:%s/SE" % name])
+            scan_in = patched(reference["ovr:%s/SI" % name])
+            was_enable = patched("d:%s/SE" % name)
+            was_in = patched("d:%s/SI" % name)
+            data = patched("d:%s/D" % name)
+            got = (enable & scan_in) | (~enable & data & check.all)
+            want = (was_enable & was_in) | (~was_enable & new_words[new.instances[name][1][pin]] & check.all)
+            if got != want:
+                wrong.append(name)
+            continue
         target = reference[corrections.get((name, pin), new.instances[name][1][pin])]
         if patched(target) != new_words[new.instances[name][1][pin]]:
             wrong.append(name)
@@ -741,15 +886,21 @@ def main():
             target = reference.get(net, "")
             if target.startswith("t:"):
                 name, _, driver_pin = target[2:].rpartition("/")
-                reads.append((old.instances[name][1][driver_pin], (args.prefix + gate, pin)))
+                if name not in added_registers:
+                    reads.append((old.instances[name][1][driver_pin], (args.prefix + gate, pin)))
             elif target.startswith("d:"):
                 reads.append((net[4:], (args.prefix + gate, pin)))
     for name, pin in changed:
+        if name in overrides:
+            continue
         target = reference[corrections.get((name, pin), new.instances[name][1][pin])]
         if target.startswith("t:"):
             driver, _, driver_pin = target[2:].rpartition("/")
-            reads.append((old.instances[driver][1][driver_pin], (name, pin)))
-    dead = left_dead(old, changed, reads)
+            if driver not in added_registers:
+                reads.append((old.instances[driver][1][driver_pin], (name, pin)))
+    rewired = [(n, p) for n, p in changed if n not in added_registers and n not in overrides]
+    rewired += [(n, p) for n in sorted(overrides) for p in ("SE", "SI")]
+    dead = left_dead(old, rewired, reads)
 
     # Write the patch: new cells with their pins, then the rewired register pins
     with open(args.patch, "w") as patch:
@@ -761,9 +912,27 @@ def main():
                 terms.append("{%s %s}" % (pin, reference.get(net) or new_net(net)))
             name = args.prefix + re.sub(r"[^\w]", "_", gate).strip("_")
             patch.write("cell {%s} %s {%s}\n" % (name, cell, " ".join(terms)))
+        for name in sorted(added_registers):
+            cell, pins = new.instances[name]
+            patch.write("register {%s} %s {%s}\n" % (name, cell, pins.get("CLK", "")))
         for name, pin in changed:
+            if name in overrides:
+                for scan_pin in ("SE", "SI"):
+                    patch.write("connect {%s} %s {%s}\n" % (name, scan_pin, reference["ovr:%s/%s" % (name, scan_pin)]))
+                continue
             net = corrections.get((name, pin), new.instances[name][1][pin])
             patch.write("connect {%s} %s {%s}\n" % (name, pin, reference[net]))
+
+    # Old gates whose outputs the rewired pins leave without any reader, for a change that
+    # keeps every cell in place and disconnects them instead
+    if args.unread:
+        with open(args.unread, "w") as unread:
+            unread.write("# Generated by flow/eco_diff.py: outputs of old gates left without readers\n")
+            for gate in sorted(dead):
+                cell, pins = old.instances[gate]
+                for pin, net in sorted(pins.items()):
+                    if old.driver.get(net) == (gate, pin) and not any(r[0] in dead for r in old.readers[net]):
+                        unread.write("%s %s %s\n" % (gate, pin, cell))
 
     with open(args.report, "w") as report:
         report.write("# Generated by flow/eco_diff.py\n")
