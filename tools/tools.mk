@@ -28,3 +28,6 @@ SIMULATE = $(SIM_EXE) sim
 
 # Equivalence of a netlist with the RTL, from a job file
 EQUIVALENCE = $(EQUIV_EXE) --config
+
+# Mapping of an ECO's added logic onto the spare cells' kinds
+SYNTHESIZE_SPARES = $(SYNTH_EXE) tools/synth_spares.tcl
