@@ -34,6 +34,7 @@ $(MODEL_BUILD)/%.pass: $(MODEL_DIR)%.m
 	if [ $$status -eq 124 ]; then echo "model: $* did not finish"; exit 1; fi; \
 	if [ $$status -ne 0 ] || ! grep -q "No error found" $(MODEL_BUILD)/$*.log; then \
 	  grep -A2 "error trace for" $(MODEL_BUILD)/$*.log; \
+	  grep "property .* violated" $(MODEL_BUILD)/$*.log; \
 	  echo "model: $* FAILED, see $(MODEL_BUILD)/$*.log"; exit 1; \
 	fi
 	@touch $@
@@ -41,6 +42,8 @@ $(MODEL_BUILD)/%.pass: $(MODEL_DIR)%.m
 # Run one model with rule constants changed, for example
 #   make model-variant MODEL=pipeline SET="RETENTION=1"
 # The run is expected to fail and prints the error and the log name.
+# MODEL_ERRORS above 1 lets the run go on past the first error.
+MODEL_ERRORS ?= 1
 MODEL_VARIANT_NAME = $(MODEL)-$(subst =,-,$(subst $(eval) ,_,$(strip $(SET))))
 model-variant:
 	@test -n "$(MODEL)" -a -n "$(SET)" || { echo "set MODEL and SET"; exit 1; }
@@ -53,10 +56,13 @@ model-variant:
 	  echo "model-variant: $$name = $$value"; \
 	done
 	$(RUMUR) $(RUMUR_FLAGS) $(if $(filter protocol,$(MODEL)),--deadlock-detection stuck) \
+	  --max-errors $(MODEL_ERRORS) \
 	  --output $(MODEL_BUILD)/variant/$(MODEL).c $(MODEL_BUILD)/variant/$(MODEL).m
 	$(MODEL_CC) $(MODEL_CFLAGS) -o $(MODEL_BUILD)/variant/$(MODEL) $(MODEL_BUILD)/variant/$(MODEL).c -lpthread
 	-timeout $(MODEL_LIMIT) taskset -c $(MODEL_CPUS) $(MODEL_BUILD)/variant/$(MODEL) \
 	  > $(MODEL_BUILD)/variant/$(MODEL_VARIANT_NAME).log 2>&1; \
 	  echo "model-variant: exit $$?"
-	@grep -A2 "error trace for" $(MODEL_BUILD)/variant/$(MODEL_VARIANT_NAME).log || echo "model-variant: no error found"
+	@{ grep -A2 "error trace for" $(MODEL_BUILD)/variant/$(MODEL_VARIANT_NAME).log; \
+	   grep "property .* violated" $(MODEL_BUILD)/variant/$(MODEL_VARIANT_NAME).log; } \
+	  | grep . || echo "model-variant: no error found"
 	@echo "model-variant: trace in $(MODEL_BUILD)/variant/$(MODEL_VARIANT_NAME).log"
