@@ -4,7 +4,7 @@ MODEL_DIR   := $(dir $(lastword $(MAKEFILE_LIST)))
 MODEL_BUILD ?= build/model
 MODEL_CPUS  ?= 0,1
 MODEL_LIMIT ?= 300
-MODELS      := protocol pipeline bank
+MODELS      := protocol pipeline scanner bank
 
 RUMUR       ?= rumur
 RUMUR_FLAGS := --threads 2 --deadlock-detection off
