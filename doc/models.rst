@@ -1,11 +1,12 @@
 Protocol models
 ===============
 
-The credit protocol with the fabric and the two pipelines that read and write
-the queue state are model-checked in Murphi with Rumur. Each model is small
-enough that requests collide on one map word, one queue or one bank, and
-large enough that every race of the binding and unbinding rules can happen.
-Both models check four properties:
+The credit protocol with the fabric, the two pipelines that read and write
+the queue state, the state bank's ECC write-back and the drain scanner's
+handling of ``POISON_CLEAR`` are model-checked in Murphi with Rumur. Each
+model is small enough that requests collide on one map word, one queue or one
+bank, and large enough that every race of the rules that it covers can
+happen. The protocol and pipeline models check four properties:
 
 * ownership: one queue for each pair and one pair for each queue,
 * credit conservation for each pair and epoch: credits granted equal credits
@@ -15,10 +16,15 @@ Both models check four properties:
   were sent or admitted,
 * progress: no reachable state in which work is pending and nothing can move.
 
-You run both with ``make model``, which needs the Debian package ``rumur``.
-Each model is turned into C, compiled with ``-O2 -mcx16``, run on two pinned
-cores for at most 300 s, and fails the target on any error, a time-out or a
-log without ``No error found``. The models are not run in CI.
+The state bank and scanner models check the outcomes that release 2.1 states
+for single-bit ECC errors and for two poison clears that meet. Their sections
+below list their checks.
+
+You run all four with ``make model``, which needs the Debian package
+``rumur``. Each model is turned into C, compiled with ``-O2 -mcx16``, run on
+two pinned cores for at most 300 s, and fails the target on any error, a
+violated liveness property, a time-out or a log without ``No error found``.
+The models are not run in CI.
 
 Rule constants
 --------------
@@ -35,6 +41,15 @@ which prints the error and the name of the log that holds the full trace.
 one-entry command outputs to hold a grant long enough::
 
     make model-variant MODEL=pipeline SET="RELEASE_TOKEN=0 COMMAND_DEPTH=1"
+
+The drained-queue variant of the state bank needs the next operation at least
+six cycles after each visit, so that nothing takes its word from a visit::
+
+    make model-variant MODEL=bank SET="VISIT_WRITES_BACK=0 VISIT_GAP=6"
+
+A variant stops at its first error. With two threads the first error can
+differ from run to run, so ``MODEL_ERRORS=1000`` lets the run go on and print
+up to 1,000 errors, each with its trace in the log.
 
 .. list-table::
    :header-rows: 1
@@ -76,6 +91,18 @@ one-entry command outputs to hold a grant long enough::
      - ``FORWARD_DEPTH``
      - 2
      - The update forwards from the two operations ahead of it only
+   * - bank
+     - ``VISIT_WRITES_BACK``
+     - 0
+     - A visit that takes a corrected word from the macro reports nothing, leaves the word unwritten and does nothing else (release 2.0)
+   * - bank
+     - ``UNCHANGED_WRITES_BACK``
+     - 0
+     - An operation that takes a corrected word from the macro and does not change it reports the error and leaves the word unwritten (release 2.0)
+   * - scanner
+     - ``CLEAR_RESTARTS``
+     - 0
+     - A later clear overwrites the scanner's queue register while it works on the earlier one, and the end of the earlier one clears the pending clear (release 2.0)
 
 Protocol model
 --------------
@@ -164,11 +191,137 @@ tried on an earlier version of the model, was still in its liveness phase
 after about three minutes and was stopped, so a livelock that depends on
 a particular pattern of ready inputs is not excluded by this model.
 
+State bank model
+----------------
+
+``model/bank.m`` follows one queue through one state bank cycle by cycle, with
+the bank's own stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work in the model
+   * - A
+     - admitted operation, macro read
+   * - B
+     - read in flight
+   * - C
+     - forwarding choice and update
+   * - U
+     - updated state and the ECC report
+   * - S
+     - write decision
+   * - W1
+     - state write, with an injected error if any
+   * - W2
+     - written, still ahead of a read in flight
+
+An operation takes the state of the newest of the five operations admitted in
+the five cycles before it. Only when those five cycles admitted nothing does
+it use the word that it read from the macro, and only then can it find an
+injected error. Operations of other queues appear as empty slots. A descriptor
+resolves against a map flag that a bind sets and an unbind clears, waits in
+one admission register and is admitted when the bank takes it. A grant can
+be admitted in any cycle, as a grant that resolved before an unbind's clear
+can be, and one that finds the queue unbound is returned. A scanner visit can
+be admitted in any cycle, and its flags (marking pass, dequeue credit held,
+unbind allowed) are chosen at its update. A visit releases the lesser of
+balance and backlog when it holds a dequeue credit, counts an idle marking
+visit, and unbinds on the second one unless an enqueue is in A or B, waits
+for admission or resolves in the same cycle. A visit writes the word only
+when it changes it.
+
+A single-bit error is injected on a state write, as ``ECC_INJECT`` does, at
+most once in a run. The model follows it until a later write replaces it,
+and checks that:
+
+* an error is reported at most once,
+* an error that an operation took from the macro is reported before a write
+  replaces it, and is reported in the end if no write comes (liveness),
+* once traffic stops, a bound queue without backlog is unbound in the end
+  (liveness: from every state after traffic stops, a state in which the queue
+  is unbound or holds backlog is reachable),
+* every update finds the state of the latest update of its queue, and the map
+  flag agrees with the queue state while no operation is between resolve and
+  update.
+
+"Replaced before read" has the meaning of the interface document: a write of
+the queue's word that lands before any operation takes the damaged word from
+the macro removes the error, and no report is owed for it.
+
+Each run is bounded to two descriptors, two grants and one injected error.
+Each grant carries one credit, and the backlog is at most two packets. The
+idle count stops at two where the RTL's stops at three, which only saves one
+write of the word. ``VISIT_GAP`` (1 in the file) is the least number of cycles from a
+visit to the next admission. The model lets the scanner visit the queue in
+any cycle, which is more often than its passes allow.
+
+The model leaves out double errors and poison, the poison unbind's read of a
+corrected word, the byte threshold, status requests and the writes that only
+change status flags, the balance limit, the hold-off time (any visit can be a
+marking one), the command outputs and epochs (a grant finds its queue bound
+or is returned). The writes of status flags could only replace an error
+sooner.
+
+The pipeline model was the first place considered for the mark. A scratch
+copy of it (commit ac526f8, not kept) with only an error bit in each stored
+word, one injection and a corrected flag on each operation, and with no
+visits and no new checks, explored 3,987,371 states in 287 s, against 956,589
+states in 54 s without them. The mark and the visits
+therefore have a model of their own, which follows the bank's stages. The
+scanner's handling of poison clears shares only the bank slot with the
+bank's forwarding, and one model of both would multiply their state spaces,
+so it is a model of its own too.
+
+Scanner model
+-------------
+
+``model/scanner.m`` runs the drain scanner's sequence cycle by cycle with two
+reverse-map rows of two queues each, the smallest layout in which the row of
+one clear and the slot of another name a third queue. The phases (idle, read,
+capture, issue, result), the pending flag and queue register of the poison
+clear, the restart of release 2.1 and the four-cycle pipe from issue to the
+bank's update follow the RTL. The runs start from every combination of bound
+and poisoned queues. Two clears of any queues arrive in any cycles, at most
+one in a cycle.
+
+The environment chooses when a pass starts, when a row read is blocked by a
+reverse-map write, when the bank takes the scanner's operation, whether the
+unbind's credits and buffer room are there, when a visit is passed over, and
+whether a poison unbind is aborted at its update by an enqueue behind it (at
+most once in a run). A poison unbind unbinds its queue at the update if the
+queue is bound and poisoned, and does nothing otherwise.
+
+Each clear is waiting, sent (its unbind has been issued), replaced (a later
+clear arrived before that) or done. The model checks that:
+
+* a poison unbind reaches the bank for the queue that its clear names,
+* no queue is unbound by a clear that a later clear replaced, so the earlier
+  queue is unbound only if its unbind was sent before the later clear arrived,
+* a waiting clear of a bound, poisoned queue is held by the scanner's pending
+  flag,
+* a done clear leaves its queue unbound or not poisoned,
+* every clear of a poisoned queue that is not replaced is done in the end
+  (liveness).
+
+A clear of a queue that is not bound and poisoned has no outcome that
+software can see, so only clears of poisoned queues are held to being done.
+A clear that arrives in the cycle in which the previous clear's unbind is
+sent counts as arriving after it.
+
+The model leaves out what normal visits do to the queues (no queue becomes
+idle, so no visit unbinds one), the reservations of marking passes (the
+unbind credit input stands for them), the release token, the hold-off time,
+more than two clears and more than two rows.
+
 Runs
 ----
 
-The committed models were run with ``make model`` on this machine, pinned to
-two cores while other jobs shared it. The logs are ``build/model/*.log``.
+The figures below are from ``make model`` on commit ac526f8, from a clean
+``build/model``, on the 15-core build machine with the models pinned to two
+of its cores. The whole target took 2 min 53 s, compiles included. The logs
+are ``build/model/*.log``.
 
 .. list-table::
    :header-rows: 1
@@ -181,18 +334,33 @@ two cores while other jobs shared it. The logs are ``build/model/*.log``.
    * - protocol
      - 1,577,690
      - 5,088,386
-     - 93 s
+     - 36 s
      - No error found
    * - pipeline
      - 956,589
      - 3,635,577
-     - 131 s
+     - 54 s
+     - No error found
+   * - scanner
+     - 125,281
+     - 527,784
+     - 7 s
+     - No error found
+   * - bank
+     - 761,574
+     - 7,238,937
+     - 31 s
      - No error found
 
-Compiling the pipeline verifier takes about a minute on top of its run. The
-same verifiers took 67 s and 86 s in earlier runs on a quieter machine. The
-pipeline model with one-entry command outputs (``COMMAND_DEPTH = 1``) also
-passes: 645,819 states in 85 s.
+Each run time includes the liveness phase of the protocol, scanner and bank
+models. Compiling the pipeline verifier takes about a minute on top of its
+run. The protocol and pipeline models explored the same states as in earlier
+runs, which took 93 s and 131 s while other jobs shared the machine, and 67 s
+and 86 s on a quieter one. The pipeline model with one-entry command outputs
+(``COMMAND_DEPTH = 1``) also passes: 645,819 states in 85 s, from an earlier
+run. Two larger sizes of the bank model were run once and pass:
+``DESCRIPTORS = 3`` (1,709,748 states in 80 s) and ``VISIT_GAP = 6``
+(30,846 states in 1 s).
 
 Each naive variant was run once with ``make model-variant`` settings, and
 each failed:
@@ -227,11 +395,61 @@ each failed:
    * - ``FORWARD_DEPTH=2``
      - update missed an earlier update of its queue
      - 941
+   * - bank ``VISIT_WRITES_BACK=0``
+     - a corrected error was overwritten before it was reported
+     - 570,434
+   * - bank ``VISIT_WRITES_BACK=0 VISIT_GAP=6``
+     - both liveness properties violated (error never reported, drained queue never unbound)
+     - 30,940 (all)
+   * - bank ``UNCHANGED_WRITES_BACK=0``
+     - a corrected error was reported twice
+     - 747,111
+   * - scanner ``CLEAR_RESTARTS=0``
+     - a waiting clear of a poisoned queue is not held by the scanner
+     - 10,126
 
 ``FABRIC_ANSWER_BOUND=0`` found no error and explored the same 1,577,690
 states as the committed model in 103 s, so the guard never fires in this
 model (see Findings). The ``model`` target was also seen to fail on a model
-with ``UNBIND_DROPS_STATUS=0`` and on a run limit of 5 s.
+with ``UNBIND_DROPS_STATUS=0``, on a run limit of 5 s, and on the bank model
+with ``VISIT_WRITES_BACK = 0`` and ``VISIT_GAP = 6``, whose only errors are
+liveness violations.
+
+The bank and scanner variants were run on commit ac526f8. The states to the
+first error change from run to run with two threads. The scanner variant with
+``MODEL_ERRORS=1000`` explored 43,596 states and met the three errors of its
+findings below: the waiting clear not held (969 times), the poison unbind
+reaching a queue that its clear does not name (27) and the earlier queue
+unbound after the later clear replaced it (4).
+
+Every check of the bank and scanner models was seen to fail at least once.
+The checks that no variant above trips were each run on a scratch copy with
+one change, not kept:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Change in the scratch copy
+     - Error
+   * - bank
+     - no forwarding from W1
+     - update missed an earlier update of its queue
+   * - bank
+     - every descriptor resolves to a bind
+     - bind of a queue that is still bound
+   * - bank
+     - the unbind's abort looks at A and B only
+     - enqueue finds its queue unbound
+   * - bank
+     - an unbind leaves the map flag set
+     - the map and the queue agree (invariant)
+   * - scanner
+     - a poison unbind leaves its queue bound and poisoned
+     - a done clear leaves its queue unpoisoned (invariant)
+   * - scanner
+     - the scanner never leaves idle
+     - every clear of a poisoned queue that is not replaced is done (liveness)
 
 Findings
 --------
@@ -306,6 +524,74 @@ Forwarding from two operations (``FORWARD_DEPTH = 2``):
 No retention (``RETENTION = 0``) fails as fixed retention does, with a
 shorter trace (seven cycles).
 
+In the bank and scanner findings below, a cycle is the edge that registers
+its result: an operation admitted in cycle n is in stage A after edge n and
+updates in cycle n + 3. Each finding names the testbench case of the release
+2.1 bench patch that it becomes.
+
+Visit leaves a corrected word (``VISIT_WRITES_BACK = 0``), testbench case D2
+(forwarding). The next operation takes the word forwarded from the visit and
+writes it back clean:
+
+#. Cycle 1: a descriptor of the unbound pair resolves. Its bind is admitted in cycle 2 and updates in cycle 5 with one packet.
+#. Cycle 8: the bind's state write takes an injected single error, and a scanner visit of the queue is admitted.
+#. Cycle 9: a grant of the queue is admitted, one cycle behind the visit.
+#. Cycle 11: the visit updates with the word from the macro and corrects the error. As in release 2.0 it reports nothing and leaves the word.
+#. Cycle 12: the grant updates with the visit's state, forwarded, so it reports nothing. It releases the packet.
+#. Cycle 15: the grant writes the clean word. An error that was read from the macro is never reported, and the ECC corrected counter misses it.
+
+This is the case that run 27's diagnostic found with a descriptor four cycles
+behind the visit. The testbench injects a single error into a bound queue,
+lets a scanner visit read it, and sends a grant (and in another round a
+descriptor) of the queue one to five cycles behind the visit. Release 2.1
+must count the error once in the ECC corrected counter, set the flag in the
+visit's dequeue command if the visit releases credits, and leave the flag
+clear in the grant's dequeue command or the descriptor's enqueue command.
+
+Visit never writes a drained queue (``VISIT_WRITES_BACK = 0`` with
+``VISIT_GAP = 6``), testbench case D3 (drained queue):
+
+#. Cycles 1 to 5: a descriptor binds the queue with one packet.
+#. Cycle 10: a grant is admitted, and it releases the packet in cycle 13.
+#. Cycle 11: a visit of a marking pass is admitted. It counts the first idle visit in cycle 14, and its state write in cycle 17 takes an injected single error.
+#. Traffic stops. Every later visit reads the damaged word from the macro, leaves it unwritten and does nothing else, so the second idle visit is never counted, the queue is never unbound, and the error is never reported.
+
+With visits less than six cycles apart, the next visit takes its word
+forwarded and writes it clean, which is the D2 failure. The testbench drains
+a queue, injects a single error on the write of its first idle visit, keeps
+enough rows bound that visits of one queue are six or more cycles apart, and
+sends nothing more to the queue. Release 2.1 must unbind the queue after its
+second idle visit and count the error once.
+
+Unchanged word left (``UNCHANGED_WRITES_BACK = 0``), no case among D1 to D3:
+
+#. A bound queue drains and is unbound by its second idle visit, which updates in cycle 8. That visit's state write in cycle 11 takes an injected single error.
+#. Cycle 11: a grant that resolved before the clear is admitted. It updates in cycle 14, finds the queue unbound, reports the error and is returned, and leaves the word.
+#. Cycle 17: a visit is admitted, reads the same damaged word and reports the error a second time in cycle 20.
+
+With release 2.0's visit rule as well, the second report comes from the next
+descriptor or grant of the queue instead. The D1 to D3 cases do not cover it.
+The interface's table of ECC reports by release states the outcome (a grant
+that reads an error in a word that it does not change), and it needs a
+testbench case of its own: a grant returned from an unbound or poisoned queue
+whose word holds a single error, then another read of that queue.
+
+Poison clears meeting (``CLEAR_RESTARTS = 0``), testbench case D1 (two
+clears). The variant fails in three ways, each in eight cycles. The queues
+are numbered row times two plus slot.
+
+#. Queue 0 is cleared in cycle 1, and the scanner reads row 0 for it in cycle 2. The clear of queue 3 (row 1, slot 1) arrives in cycle 3, as the row is captured, and overwrites the queue register. In cycle 4 the scanner issues the poison unbind to row 0 with the new slot, queue 1, which no clear names, and it reaches the bank in cycle 8. Run 27's diagnostic found the same with clears of queues 15 and 0, which sent the unbind to queue 12.
+#. Queue 0 is poisoned and cleared in cycle 1. The clear of queue 2 (row 1, slot 0) arrives in cycle 3. The unbind issued in cycle 4 goes to row 0, slot 0, and unbinds queue 0 in cycle 8, although the later clear arrived before it was sent. The end of that work clears the pending flag, so queue 2's clear is lost.
+#. Queue 1, not poisoned, is cleared in cycle 1, and its unbind is sent in cycle 4. The clear of poisoned queue 0 arrives in cycle 7, while that unbind is on its way. In cycle 8 the unbind finds queue 1 not poisoned, the scanner ends the work and clears its pending flag, and queue 0's clear is lost. Run 27's diagnostic saw the second clear dropped in the same window, with a poisoned first queue that was unbound.
+
+The testbench writes two ``POISON_CLEAR`` commands whose second reaches the
+scanner in the cycle in which the scanner captures the first clear's row,
+once with the second queue in another row and slot and once in another row
+with the same slot, and a third time between the first unbind's issue and
+its update. In release 2.1 the later queue
+must be unbound each time, the earlier queue must stay poisoned in the first
+two, and no other queue may be unbound.
+
 Rules for the specification
 ---------------------------
 
@@ -321,3 +607,8 @@ The models follow these rules, and the specification should state them:
 #. An empty queue that holds balance is unbound like any other, and its unbind returns the whole balance in its credit return. Otherwise a queue that was granted more than its backlog is never unbound. This replaces the abort on balance. A queue with both balance and backlog is emptied by the zero-credit release first.
 #. At an unbind, a status of the binding that is still in the status queue is dropped, together with the unsent mark.
 #. The fabric counts a credit return against the grants of its pair and epoch and ends nothing on it. A credit return of an unbind and one of a returned grant look the same on the link.
+#. In the bank's stages (A to W2), an operation takes a queue's word from the macro only when none of the five operations admitted to the bank in the five cycles before it is for the same queue. Otherwise it takes the word forwarded and reports nothing. An injected single error is replaced before it is read when a write of the queue's word lands before any operation takes the damaged word from the macro.
+#. Every operation that takes a corrected word from the macro reports it and writes the word back, whether or not it changes the word, and a visit that does so acts as any other visit. Each error read from the macro is then reported exactly once.
+#. A clear that reaches the scanner in the cycle in which the previous clear's unbind is sent counts as arriving after it, so both clears are done. The interface speaks only of a clear arriving before or after the unbind is sent.
+#. If the earlier clear's unbind was sent and is then aborted at its update by an enqueue behind it, after the later clear arrived, it is not tried again and the earlier queue stays poisoned. The row of the interface for two clears that meet should say that the earlier queue is unbound if its unbind was sent before the later clear arrived and was not aborted. This follows from the RTL's restart, and the scanner model allows it. No counterexample shows it, because the model's checks do not require the earlier queue to be unbound.
+#. A clear of a queue that is not bound and poisoned changes nothing, and whether the scanner drops it cannot be seen. The scanner model does not require it to be done.

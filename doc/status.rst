@@ -47,8 +47,8 @@ little more.
 Closed
 ------
 
-* Specification, interface and review table (``doc/``), and both protocol
-  models, which pass (``make model``, outside CI).
+* Specification, interface and review table (``doc/``), and the four
+  Murphi models, which pass (``make model``, outside CI).
 * Full-size RTL with all 25 macros and ``NUM_BANKS`` = 8 (run 01), and the
   testbench, whose 12 runs pass in Verilator, in the four-state simulator and
   on both gate-level netlists.
