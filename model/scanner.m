@@ -336,17 +336,9 @@ begin
 end;
 end;
 
--- A clear of a queue that is not poisoned has nothing to do, so only a
--- clear of a poisoned queue is held to these
-function outstanding(k: ClearIndex): boolean;
-begin
-  return (s.clears[k].state = ClearWaiting | s.clears[k].state = ClearSent)
-    & s.bound[s.clears[k].queue] & s.poisoned[s.clears[k].queue];
-end;
-
-invariant "a waiting clear of a poisoned queue is held by the scanner"
+invariant "a waiting clear is held by the scanner"
   forall k: ClearIndex do
-    (outstanding(k) & s.clears[k].state = ClearWaiting) -> s.poison_pending
+    s.clears[k].state = ClearWaiting -> s.poison_pending
   end;
 
 invariant "a done clear leaves its queue unpoisoned"
@@ -354,7 +346,7 @@ invariant "a done clear leaves its queue unpoisoned"
     s.clears[k].state = ClearDone -> !(s.bound[s.clears[k].queue] & s.poisoned[s.clears[k].queue])
   end;
 
-liveness "every clear of a poisoned queue that is not replaced is done"
+liveness "every clear that is not replaced is done"
   forall k: ClearIndex do
-    !outstanding(k)
+    s.clears[k].state != ClearWaiting & s.clears[k].state != ClearSent
   end;
