@@ -48,8 +48,8 @@ six cycles after each visit, so that nothing takes its word from a visit::
     make model-variant MODEL=bank SET="VISIT_WRITES_BACK=0 VISIT_GAP=6"
 
 A variant stops at its first error. With two threads the first error can
-differ from run to run, so ``MODEL_ERRORS=1000`` lets the run go on and print
-up to 1,000 errors, each with its trace in the log.
+differ from run to run. ``MODEL_ERRORS=100000`` lets the run go on past
+every error, and the log then holds a trace of each.
 
 .. list-table::
    :header-rows: 1
@@ -299,14 +299,11 @@ clear arrived before that) or done. The model checks that:
 * a poison unbind reaches the bank for the queue that its clear names,
 * no queue is unbound by a clear that a later clear replaced, so the earlier
   queue is unbound only if its unbind was sent before the later clear arrived,
-* a waiting clear of a bound, poisoned queue is held by the scanner's pending
-  flag,
+* a waiting clear is held by the scanner's pending flag,
 * a done clear leaves its queue unbound or not poisoned,
-* every clear of a poisoned queue that is not replaced is done in the end
-  (liveness).
+* every clear that is not replaced is done in the end (liveness), so its
+  queue is unbound or found not poisoned.
 
-A clear of a queue that is not bound and poisoned has no outcome that
-software can see, so only clears of poisoned queues are held to being done.
 A clear that arrives in the cycle in which the previous clear's unbind is
 sent counts as arriving after it.
 
@@ -318,9 +315,9 @@ more than two clears and more than two rows.
 Runs
 ----
 
-The figures below are from ``make model`` on commit ac526f8, from a clean
+The figures below are from ``make model`` on commit 3825103, from a clean
 ``build/model``, on the 15-core build machine with the models pinned to two
-of its cores. The whole target took 2 min 53 s, compiles included. The logs
+of its cores. The whole target took 2 min 50 s, compiles included. The logs
 are ``build/model/*.log``.
 
 .. list-table::
@@ -339,17 +336,17 @@ are ``build/model/*.log``.
    * - pipeline
      - 956,589
      - 3,635,577
-     - 54 s
+     - 52 s
      - No error found
    * - scanner
      - 125,281
      - 527,784
-     - 7 s
+     - 9 s
      - No error found
    * - bank
      - 761,574
      - 7,238,937
-     - 31 s
+     - 30 s
      - No error found
 
 Each run time includes the liveness phase of the protocol, scanner and bank
@@ -397,16 +394,16 @@ each failed:
      - 941
    * - bank ``VISIT_WRITES_BACK=0``
      - a corrected error was overwritten before it was reported
-     - 570,434
+     - 629,218
    * - bank ``VISIT_WRITES_BACK=0 VISIT_GAP=6``
      - both liveness properties violated (error never reported, drained queue never unbound)
      - 30,940 (all)
    * - bank ``UNCHANGED_WRITES_BACK=0``
      - a corrected error was reported twice
-     - 747,111
+     - 709,278
    * - scanner ``CLEAR_RESTARTS=0``
-     - a waiting clear of a poisoned queue is not held by the scanner
-     - 10,126
+     - a waiting clear is not held by the scanner
+     - 9,894
 
 ``FABRIC_ANSWER_BOUND=0`` found no error and explored the same 1,577,690
 states as the committed model in 103 s, so the guard never fires in this
@@ -415,12 +412,12 @@ with ``UNBIND_DROPS_STATUS=0``, on a run limit of 5 s, and on the bank model
 with ``VISIT_WRITES_BACK = 0`` and ``VISIT_GAP = 6``, whose only errors are
 liveness violations.
 
-The bank and scanner variants were run on commit ac526f8. The states to the
+The bank and scanner variants were run on commit 3825103. The states to the
 first error change from run to run with two threads. The scanner variant with
-``MODEL_ERRORS=1000`` explored 43,596 states and met the three errors of its
-findings below: the waiting clear not held (969 times), the poison unbind
-reaching a queue that its clear does not name (27) and the earlier queue
-unbound after the later clear replaced it (4).
+``MODEL_ERRORS=100000`` explored 127,301 states and met the three errors of
+its findings below: the waiting clear not held (6,840 times), the poison
+unbind reaching a queue that its clear does not name (792) and the earlier
+queue unbound after the later clear replaced it (432).
 
 Every check of the bank and scanner models was seen to fail at least once.
 The checks that no variant above trips were each run on a scratch copy with
@@ -449,7 +446,7 @@ one change, not kept:
      - a done clear leaves its queue unpoisoned (invariant)
    * - scanner
      - the scanner never leaves idle
-     - every clear of a poisoned queue that is not replaced is done (liveness)
+     - every clear that is not replaced is done (liveness)
 
 Findings
 --------
@@ -526,8 +523,12 @@ shorter trace (seven cycles).
 
 In the bank and scanner findings below, a cycle is the edge that registers
 its result: an operation admitted in cycle n is in stage A after edge n and
-updates in cycle n + 3. Each finding names the testbench case of the release
-2.1 bench patch that it becomes.
+updates in cycle n + 3. The bank traces are from ``make model-variant`` runs
+of the committed bank model, and the scanner traces from a one-thread run of
+its variant that went on past every error. Other runs can find the same
+failures with other cycle numbers, because the first error found depends on
+the two threads. Each finding names
+the testbench case of the release 2.1 bench patch that it becomes.
 
 Visit leaves a corrected word (``VISIT_WRITES_BACK = 0``), testbench case D2
 (forwarding). The next operation takes the word forwarded from the visit and
@@ -578,7 +579,9 @@ whose word holds a single error, then another read of that queue.
 
 Poison clears meeting (``CLEAR_RESTARTS = 0``), testbench case D1 (two
 clears). The variant fails in three ways, each in eight cycles. The queues
-are numbered row times two plus slot.
+are numbered row times two plus slot. The first error of a run is often a
+short form of the first way, in which the mixed queue is not bound, so the
+scanner ends the work in cycle 4 and the later clear is lost.
 
 #. Queue 0 is cleared in cycle 1, and the scanner reads row 0 for it in cycle 2. The clear of queue 3 (row 1, slot 1) arrives in cycle 3, as the row is captured, and overwrites the queue register. In cycle 4 the scanner issues the poison unbind to row 0 with the new slot, queue 1, which no clear names, and it reaches the bank in cycle 8. Run 27's diagnostic found the same with clears of queues 15 and 0, which sent the unbind to queue 12.
 #. Queue 0 is poisoned and cleared in cycle 1. The clear of queue 2 (row 1, slot 0) arrives in cycle 3. The unbind issued in cycle 4 goes to row 0, slot 0, and unbinds queue 0 in cycle 8, although the later clear arrived before it was sent. The end of that work clears the pending flag, so queue 2's clear is lost.
@@ -611,4 +614,3 @@ The models follow these rules, and the specification should state them:
 #. Every operation that takes a corrected word from the macro reports it and writes the word back, whether or not it changes the word, and a visit that does so acts as any other visit. Each error read from the macro is then reported exactly once.
 #. A clear that reaches the scanner in the cycle in which the previous clear's unbind is sent counts as arriving after it, so both clears are done. The interface speaks only of a clear arriving before or after the unbind is sent.
 #. If the earlier clear's unbind was sent and is then aborted at its update by an enqueue behind it, after the later clear arrived, it is not tried again and the earlier queue stays poisoned. The row of the interface for two clears that meet should say that the earlier queue is unbound if its unbind was sent before the later clear arrived and was not aborted. This follows from the RTL's restart, and the scanner model allows it. No counterexample shows it, because the model's checks do not require the earlier queue to be unbound.
-#. A clear of a queue that is not bound and poisoned changes nothing, and whether the scanner drops it cannot be seen. The scanner model does not require it to be done.
