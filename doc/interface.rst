@@ -378,7 +378,7 @@ Outcomes of meeting requests
    * - A counter read while a snapshot is in progress
      - The transfer waits (``hreadyout`` low) until the snapshot is complete
    * - Two ``POISON_CLEAR`` writes, the later reaching the scanner while it works on the earlier (release 2.1)
-     - The later queue is unbound. The earlier queue is also unbound if the scanner had sent its unbind before the later clear arrived, and stays poisoned otherwise. The unbinds counter counts each unbind
+     - The later queue is unbound. The earlier queue is also unbound if the scanner had sent its unbind before or in the cycle that the later clear arrived and that unbind did not abort, and stays poisoned otherwise. The unbinds counter counts each unbind
    * - A scanner visit and a descriptor or grant of one queue whose word holds a single-bit error (release 2.1)
      - Whichever reads the word first reports the error, and the counter counts it once
    * - An ECC injection and an update of the same queue
@@ -502,7 +502,7 @@ that reaches ``tm_clk`` while that domain is not ready is dropped.
      - ``POISON_CLEAR``
      - WO, tm_clk
      -
-     - bits 9:0 queue. Unbinds a poisoned queue: its map entry is cleared, a credit return of zero is sent for its pair and epoch, and the queue returns to the free map. The drain scanner holds one clear at a time. A clear that arrives before the scanner has sent the previous clear's unbind to the queue's bank replaces it, and the earlier queue stays poisoned. A clear that arrives after that unbind was sent is done next, so both queues are unbound. The later clear is always done. Write the next clear once the unbinds counter (0x0A4) has counted the previous one. Releases 2.0 and earlier differ (ECC errors)
+     - bits 9:0 queue. Unbinds a poisoned queue: its map entry is cleared, a credit return of zero is sent for its pair and epoch, and the queue returns to the free map. The drain scanner holds one clear at a time. A clear that arrives before the scanner has sent the previous clear's unbind to the queue's bank replaces it, and the earlier queue stays poisoned. A clear that arrives in the cycle that unbind is sent, or later, is done next, so both queues are unbound, unless the earlier unbind aborts on a descriptor behind it, which leaves the earlier queue poisoned without a retry. The later clear is always done. Write the next clear once the unbinds counter (0x0A4) has counted the previous one. Releases 2.0 and earlier differ (ECC errors)
    * - 0x048
      - ``SNAPSHOT``
      - WO, tm_clk

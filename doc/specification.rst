@@ -552,6 +552,9 @@ gets a small buffer tree. The equivalence checks then prove the result.
    * - 2.0
      - 1.25 GHz grade: release 1.1's function with ``tm_clk`` at 800 ps, and spare cells for metal-only ECOs
      - full flow from release 1.1's RTL, with the grade's constraints and settings in ``grade/``
+   * - 2.1
+     - ECO 2: a later ``POISON_CLEAR`` is never dropped, and every single error that a read corrects is reported once, a scanner visit's included
+     - metal-only ECO 2 stage on release 2.0's routed database, on its spare cells
 
 ECO 1 changes the next-state logic of 512 registers: the 15 event counters of
 ``voqm_counters`` (480 flops) and ``GRANT_LOST`` in ``voqm_fabric_link`` (32
@@ -565,4 +568,44 @@ register addresses and reset values, the pin order and the memory map as they
 were. The pin order and the memory map are rebuilt from the ECO database and
 must equal the committed tables. No flop is added or removed, so the scan
 chains and the clock tree are those of release 1.0.
+
+ECO 2 mends three departures from the interface found in release 2.0. A
+second ``POISON_CLEAR`` that reached the drain scanner while it worked on the
+first could be dropped or applied to another queue of the first queue's row.
+A single error that a scanner visit corrected was left in the word for the
+next descriptor or grant to report, which reported nothing when it took its
+word forwarded from the visit. And such a visit did nothing else, so a drained
+queue whose word held a single error was never unbound while no traffic came.
+
+In release 2.1 a clear that reaches the scanner while it works on the previous
+clear, up to the cycle in which the previous clear's unbind is sent, restarts
+the scanner's work with the later queue, so the scanner reads the row again.
+An unbind already sent still completes. A visit no longer sets
+``c_read_corrected``, so the update treats it as any other visit. It keeps
+its own mark in ``c_visit_clean``, taken off the read of the macro when the
+word is not forwarded from an older operation, and reports the error through
+``u_corrected``. An operation that reports a corrected error also forces the
+write of its word, so no later read meets the error again.
+
+Release 2.1 is a metal-only change: every cell of release 2.0 keeps its place,
+the fill and the clock tree are unchanged, and only spare cells placed in
+release 2.0 take the new logic. The patch comes from the two synthesized
+netlists as for ECO 1, with these differences:
+
+* A register that only the new netlist has (``c_visit_clean`` of each bank)
+  takes the nearest free spare flop of its clock. A spare flop keeps its clock
+  and scan connections.
+* A correction of a register whose next-state path has too little slack for
+  another gate is made through the register's scan mux. The correction's
+  condition joins the scan enable, and the scan input gives the corrected
+  value while the scan enable is low. In shift the register works as before.
+  The scanner state (``u_drain.phase``) and each bank's ``s_write`` are
+  corrected this way.
+* The added logic is mapped again, region by region, onto the kinds that the
+  spare clusters of that region hold, and each gate takes the nearest free
+  spare of its kind. Where a kind runs short, an AND-OR or AND-OR-invert spare
+  stands in, with its unused product left on its tie cell (low) or both inputs
+  of a product on one net.
+* Logic that the patch leaves without readers is disconnected, not removed.
+* The touched nets alone are routed, with every other wire held.
 

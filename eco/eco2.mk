@@ -74,7 +74,7 @@ ECO2_SPARES := $(GRADE_HANDOFF)/spare_cells.csv
 ECO2_MAP_INPUTS = $(ECO2)/synth.stamp $(GRADE)/eco.stamp $(ECO2_SPARES) flow/eco_diff.py flow/eco_spares.py \
                   tools/synth_spares.tcl eco/eco2.mk
 
-.PHONY: eco2-map eco2-timing
+.PHONY: eco2-map eco2-patch-timing
 
 eco2-map: eco2-synth grade-spares
 	@if $(STAMP) fresh $(ECO2)/map.stamp $(ECO2_MAP_INPUTS); then \
@@ -109,14 +109,31 @@ ECO2_SIGNOFF_PARASITICS = $(SIGNOFF_OUT)/voqm_1g25/parasitics
 GRADE_ORFS_RESULTS = $(GRADE)/orfs/results/asap7/$(DESIGN)/base
 ECO2_REFERENCE_PATH := g_bank[4].u_bank.u_state[19]$$_DFF_P_/D
 
-eco2-timing: eco2-map
+eco2-patch-timing: eco2-map
 	@mkdir -p $(ECO2)/timing
 	@for corner in SS FF; do \
 	  test -f $(ECO2_SIGNOFF_PARASITICS)/$$corner.spef || \
-	    { echo "eco2-timing: no sign-off parasitics $(ECO2_SIGNOFF_PARASITICS)/$$corner.spef; run make grade-signoff"; exit 1; }; \
+	    { echo "eco2-patch-timing: no sign-off parasitics $(ECO2_SIGNOFF_PARASITICS)/$$corner.spef; run make grade-signoff"; exit 1; }; \
 	  KIT_PLATFORM=$(KIT_PLATFORM) ECO_TIMING_DB=$(abspath $(GRADE_ORFS_RESULTS))/7_eco.odb ECO_TIMING_CORNER=$$corner \
 	  ECO_TIMING_SPEF=$(abspath $(ECO2_SIGNOFF_PARASITICS))/$$corner.spef VOQM_SDC=$(GRADE_SDC) PYTHON=$(PYTHON) \
 	  ECO_PATCH=$(ECO2)/patch.txt ECO_TIMING_REFERENCE='$(ECO2_REFERENCE_PATH)' ECO_TIMING_WORK=$(ECO2)/timing \
 	    $(LAYOUT_RUN) flow/eco_timing.tcl > $(ECO2)/timing/eco_$$corner.log 2>&1 || { tail -20 $(ECO2)/timing/eco_$$corner.log; exit 1; }; \
 	  grep '^eco_timing:' $(ECO2)/timing/eco_$$corner.log; \
 	done
+
+# Hand-off views of release 2.1, with the spare listing that says what the ECO takes
+ECO2_HANDOFF := build/handoff-eco2
+
+.PHONY: eco2-handoff eco2-handoff-views eco2-handoff-load
+
+eco2-handoff: eco2-layout
+	$(GRADE_MAKE) eco2-handoff-views
+	$(PYTHON) scripts/spare_cells.py --def $(ECO2)/eco2.def --out $(ECO2_HANDOFF)/spare_cells.csv --used $(ECO2)/spares_used.csv
+	cp $(ECO2)/spares_used.csv $(ECO2_HANDOFF)/spares_used.csv
+
+eco2-handoff-views:
+	$(call HANDOFF_VIEWS,$(ECO2_HANDOFF),$(ECO2)/views,$(ECO2)/eco2.odb,$(ECO2)/eco2.def,$(ECO2)/eco2,$(ECO2)/layout.stamp)
+
+# Load each view of release 2.1 once in a fresh session of the tool that reads it
+eco2-handoff-load: eco2-handoff
+	KIT_PLATFORM=$(KIT_PLATFORM) LAYOUT_RUN="$(LAYOUT_RUN)" bash scripts/load_views.sh $(ECO2_HANDOFF)
