@@ -12,7 +12,12 @@ ECO2_START = $(GRADE)/eco.def
 ECO2_START_RECORD := eco/release_2.0.sha256
 ECO2_SIGNOFF_REPORT = $(SIGNOFF_OUT)/voqm_1g25/report.json
 
-.PHONY: eco2-layout eco2-start-record
+# Layers that the ECO must leave as they are: M1 under the cells' pins, and the power mesh
+ECO2_HELD := M1 V7 M8 V8 M9
+ECO2_LEF = $(KIT_PLATFORM)/lef/asap7_tech_1x_201209.lef $(GRADE_LEF)
+ECO2_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
+
+.PHONY: eco2-layout eco2-wires eco2-start-record
 
 # Layout stage: the patch on release 2.0's layout, at the grade's pinned thread count
 # The start is checked, the patch is applied and routed in a scratch session, the changed
@@ -66,6 +71,13 @@ eco2-layout: eco1-src
 	  cat $(ECO2)/eco2.log && \
 	  $(STAMP) save $(ECO2)/layout.stamp $(ECO2_INPUTS); \
 	fi
+
+# Wiring and masks of the ECO layout against release 2.0's
+eco2-wires: eco2-layout
+	$(ECO2_PYTHON) scripts/compare_wires.py --old $(ECO2_START) --new $(ECO2)/eco2.def --lef $(ECO2_LEF) \
+	  --held $(ECO2_HELD) --gds $(GRADE)/eco.gds $(ECO2)/eco2.gds \
+	  --lyt $(abspath $(GRADE))/orfs/objects/asap7/$(DESIGN)/base/klayout.lyt --threads $(GRADE_THREADS) \
+	  --report $(ECO2)/wires.rpt 2>&1 | tee $(ECO2)/wires.log; exit $${PIPESTATUS[0]}
 
 # Record of the start, from the sign-off report of release 2.0
 eco2-start-record:
