@@ -17,7 +17,7 @@ ECO2_HELD := M1 V7 M8 V8 M9
 ECO2_LEF = $(KIT_PLATFORM)/lef/asap7_tech_1x_201209.lef $(GRADE_LEF)
 ECO2_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 
-.PHONY: eco2-layout eco2-wires eco2-start-record
+.PHONY: eco2-layout eco2-wires eco2-layout-picture eco2-start-record
 
 # Layout stage: the patch on release 2.0's layout, at the grade's pinned thread count
 # The start is checked, the patch is applied and routed in a scratch session, the changed
@@ -78,6 +78,22 @@ eco2-wires: eco2-layout
 	  --held $(ECO2_HELD) --gds $(GRADE)/eco.gds $(ECO2)/eco2.gds \
 	  --lyt $(abspath $(GRADE))/orfs/objects/asap7/$(DESIGN)/base/klayout.lyt --threads $(GRADE_THREADS) \
 	  --report $(ECO2)/wires.rpt 2>&1 | tee $(ECO2)/wires.log; exit $${PIPESTATUS[0]}
+
+# Pictures of the ECO layout: the whole layout and a close view, with the used spare cells
+# and the changed nets marked
+# The layout viewer draws the marks only with its window, which always exits with status 0
+# and stays open after an error, so it runs under a time limit and its images and log are
+# checked.
+eco2-layout-picture: eco2-layout
+	rm -f $(ECO2)/eco2.png $(ECO2)/eco2_spares.png
+	QT_QPA_PLATFORM=offscreen KIT_PLATFORM=$(KIT_PLATFORM) PICTURE_DEF=$(ECO2)/eco2.def \
+	  PICTURE_SPARES=$(ECO2)/used_spares.txt PICTURE_NETS=$(ECO2)/changed_nets.txt \
+	  PICTURE_PNG=$(ECO2)/eco2.png PICTURE_ZOOM_PNG=$(ECO2)/eco2_spares.png \
+	  timeout 600 openroad -gui -no_init flow/eco_picture.tcl > $(ECO2)/picture.log 2>&1 \
+	  || { tail -20 $(ECO2)/picture.log; exit 1; }
+	@grep '^picture:' $(ECO2)/picture.log
+	@! grep -q '^picture: FAIL' $(ECO2)/picture.log && test -f $(ECO2)/eco2.png && test -f $(ECO2)/eco2_spares.png
+	@echo "picture: $(ECO2)/eco2.png, $(ECO2)/eco2_spares.png"
 
 # Record of the start, from the sign-off report of release 2.0
 eco2-start-record:
