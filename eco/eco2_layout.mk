@@ -17,7 +17,7 @@ ECO2_HELD := M1 V7 M8 V8 M9
 ECO2_LEF = $(KIT_PLATFORM)/lef/asap7_tech_1x_201209.lef $(GRADE_LEF)
 ECO2_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 
-.PHONY: eco2-layout eco2-wires eco2-layout-picture eco2-start-record
+.PHONY: eco2-layout eco2-wires eco2-layout-picture eco2-clock-report eco2-timing eco2-start-record
 
 # Layout stage: the patch on release 2.0's layout, at the grade's pinned thread count
 # The start is checked, the patch is applied and routed in a scratch session, the changed
@@ -94,6 +94,23 @@ eco2-layout-picture: eco2-layout
 	@grep '^picture:' $(ECO2)/picture.log
 	@! grep -q '^picture: FAIL' $(ECO2)/picture.log && test -f $(ECO2)/eco2.png && test -f $(ECO2)/eco2_spares.png
 	@echo "picture: $(ECO2)/eco2.png, $(ECO2)/eco2_spares.png"
+
+# Port skew and macro clock lead of the ECO layout beside release 2.0's, with extracted wires
+eco2-clock-report: eco2-layout
+	$(GRADE_MAKE) clock-report-final
+	@for corner in SS FF; do \
+	  KIT_PLATFORM=$(KIT_PLATFORM) CLOCK_DB=$(ECO2_DB) VOQM_SDC=$(GRADE_SDC) CLOCK_CORNER=$$corner CLOCK_EXTRACT=1 \
+	    $(LAYOUT_RUN) scripts/report_clock.tcl > $(ECO2)/clock_$$corner.rpt 2>&1 || { tail -20 $(ECO2)/clock_$$corner.rpt; exit 1; }; \
+	  $(PYTHON) scripts/clock_beside.py --corner $$corner --labels "release 2.0" "ECO" \
+	    --before $(GRADE)/clock_final_$$corner.rpt --after $(ECO2)/clock_$$corner.rpt || exit 1; \
+	done
+
+# Setup and hold by clock on the ECO layout, with extracted wires
+eco2-timing: eco2-layout
+	KIT_PLATFORM=$(KIT_PLATFORM) TIMING_DB=$(ECO2_DB) TIMING_TREE=1 VOQM_SDC=$(GRADE_SDC) \
+	  TIMING_SPEF=$(abspath $(ECO2))/timing_eco2.spef \
+	  $(LAYOUT_RUN) flow/report_timing.tcl > $(ECO2)/timing_eco2.rpt 2>&1 || { tail -20 $(ECO2)/timing_eco2.rpt; exit 1; }
+	@grep '^timing:' $(ECO2)/timing_eco2.rpt
 
 # Record of the start, from the sign-off report of release 2.0
 eco2-start-record:
