@@ -17,7 +17,7 @@ ECO2_HELD := M1 V7 M8 V8 M9
 ECO2_LEF = $(KIT_PLATFORM)/lef/asap7_tech_1x_201209.lef $(GRADE_LEF)
 ECO2_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 
-.PHONY: eco2-layout eco2-wires eco2-layout-picture eco2-clock-report eco2-timing eco2-start-record
+.PHONY: eco2-layout eco2-wires eco2-layout-picture eco2-clock-report eco2-timing eco2-start-record eco2-test
 
 # Layout stage: the patch on release 2.0's layout, at the grade's pinned thread count
 # The start is checked, the patch is applied and routed in a scratch session, the changed
@@ -111,6 +111,11 @@ eco2-timing: eco2-layout
 	  TIMING_SPEF=$(abspath $(ECO2))/timing_eco2.spef \
 	  $(LAYOUT_RUN) flow/report_timing.tcl > $(ECO2)/timing_eco2.rpt 2>&1 || { tail -20 $(ECO2)/timing_eco2.rpt; exit 1; }
 	@grep '^timing:' $(ECO2)/timing_eco2.rpt
+
+# The stage on patches that it must refuse, on release 2.0's layout
+eco2-test: eco1-src
+	$(GRADE_MAKE) eco
+	LAYOUT_RUN="$(LAYOUT_RUN)" sh tests/eco2/test_patch_errors.sh $(ECO2_START)
 
 # Record of the start, from the sign-off report of release 2.0
 eco2-start-record:

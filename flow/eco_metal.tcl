@@ -196,7 +196,7 @@ while {[gets $patch line] >= 0} {
 }
 close $patch
 puts "eco_metal: patch [file tail $::env(ECO_PATCH)]: [dict get $counts use] use, [dict get $counts connect] connect,\
-  [dict get $counts disconnect] disconnect lines, [llength $edits] pin changes"
+  [dict get $counts disconnect] disconnect lines, [llength $edits] pins named"
 
 # Apply the changes
 # A spare flop keeps its clock and scan pins. An output that already has a net, such as a
@@ -305,8 +305,8 @@ puts "eco_metal: [dict size $changed] nets changed, $created of them new, [lleng
 
 # Hold every other net
 # Each unchanged net becomes special, with its wires and vias as special shapes, so that the
-# router routes around it. The router moves neighbouring wires of regular nets, whatever their
-# wire type or dont_touch says.
+# router routes around it. The router can move neighbouring wires of regular nets to make way,
+# whatever their wire type or dont_touch says.
 set shape [odb::dbShape]
 set shapes [odb::dbWireShapeItr]
 set held 0
