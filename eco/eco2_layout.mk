@@ -25,7 +25,7 @@ ECO2_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 # stream DEF is written beside the grade's own, because the KLayout technology finds its LEF
 # files relative to the DEF's folder.
 ECO2_INPUTS = $(ECO2_PATCH) $(ECO2_START) $(ECO2_START_RECORD) flow/eco_metal.tcl flow/eco_metal_write.tcl \
-              flow/splice_def.py tools/route_finish.tcl $(ECO2)/layout.settings
+              flow/splice_def.py tools/route_finish.tcl build/kit/kit.hash $(ECO2)/layout.settings
 
 eco2-layout: ORFS_WORK := $(abspath $(GRADE))/orfs
 eco2-layout: eco1-src
