@@ -137,3 +137,31 @@ eco2-handoff-views:
 # Load each view of release 2.1 once in a fresh session of the tool that reads it
 eco2-handoff-load: eco2-handoff
 	KIT_PLATFORM=$(KIT_PLATFORM) LAYOUT_RUN="$(LAYOUT_RUN)" bash scripts/load_views.sh $(ECO2_HANDOFF)
+include eco/eco2_layout.mk
+
+# Own checks on the ECO 2 layout
+# The routed result is held to the ECO's own global route of the touched nets, whose
+# congestion table the layout stage writes, and to its router marker count.
+.PHONY: checks-eco2 check-flow-eco2 scan-shift-eco2 four-state-eco2 equiv-eco2 vt-share-eco2
+
+check-flow-eco2: eco2-timing
+	$(PYTHON) scripts/check_flow.py --name voqm_1g25-eco2 $(ECO2)/timing_eco2.rpt $(ECO2)/eco2.log \
+	  $(ECO2)/global_route.txt signoff/pending
+
+scan-shift-eco2: eco2-layout
+	SCAN_OUT=$(ECO2)/scan $(CHECK_ENV) bash scripts/scan_shift.sh $(ECO2)/eco2.v
+
+four-state-eco2: eco2-layout
+	FOUR_STATE_OUT=$(ECO2)/four_state $(CHECK_ENV) bash scripts/four_state.sh --rtl $(ECO2_SRC)/rtl --netlist $(ECO2)/synth.v
+	FOUR_STATE_OUT=$(ECO2)/four_state_layout $(CHECK_ENV) bash scripts/four_state.sh --rtl $(ECO2_SRC)/rtl --netlist $(ECO2)/eco2.v
+
+equiv-eco2: eco2-layout
+	$(EQUIV_ENV) $(EQUIV_RUN) --design eco/design2.json --sdc $(GRADE_SDC) --like $(ECO2)/release/choices.txt \
+	  --netlist $(ECO2)/eco2.v --synth-netlist $(ECO2)/synth.v --work $(ECO2)/equiv --budget $(EQUIV_BUDGET)
+
+vt-share-eco2: eco2-layout
+	$(PYTHON) kit/check_withdrawn.py build/kit $(ECO2)/synth.v $(ECO2)/eco2.v
+	$(PYTHON) flow/vt_share.py $(ECO2)/eco2.v
+
+checks-eco2: check-flow-eco2 eco2-wires eco2-clock-report scan-shift-eco2 four-state-eco2 equiv-eco2 vt-share-eco2
+	$(PYTHON) scripts/count_hold_buffers.py $(ECO2)/eco2.def

@@ -28,7 +28,7 @@ ECO2_INPUTS = $(ECO2_PATCH) $(ECO2_START) $(ECO2_START_RECORD) flow/eco_metal.tc
               flow/splice_def.py tools/route_finish.tcl build/kit/kit.hash $(ECO2)/layout.settings
 
 eco2-layout: ORFS_WORK := $(abspath $(GRADE))/orfs
-eco2-layout: eco1-src
+eco2-layout: eco1-src eco2-map
 	$(GRADE_MAKE) eco
 	@mkdir -p $(ECO2)/layout
 	@echo "THREADS=$(GRADE_THREADS)" > $(ECO2)/layout.settings
@@ -63,7 +63,10 @@ eco2-layout: eco1-src
 	    > $(ECO2)/layout/gds.log 2>&1 || { tail -20 $(ECO2)/layout/gds.log; exit 1; }; \
 	  cp $(ECO2_RESULTS)/8_eco2.gds $(ECO2)/eco2.gds && \
 	  cp $(ECO2)/layout/changed_nets.txt $(ECO2)/layout/used_spares.txt $(ECO2)/ && \
-	  { grep -h -E '^(eco_metal|splice_def|route):' $(ECO2)/layout/route.log $(ECO2)/layout/splice.log \
+	  { grep '^global route:' $(ECO2)/layout/route.log; \
+	    awk '/^Layer +Resource/ {table = 1} table {print} /^Total/ {table = 0}' $(ECO2)/layout/route.log; \
+	  } > $(ECO2)/global_route.txt && \
+	  { grep -h -E '^(eco_metal|splice_def|route|global route):' $(ECO2)/layout/route.log $(ECO2)/layout/splice.log \
 	      $(ECO2)/layout/write.log; \
 	    echo "eco_metal: patch and route $$((routed - begin)) s, splice, checks and views $$((written - routed)) s," \
 	      "GDS merge $$((SECONDS - written)) s, $$((SECONDS - begin)) s in all at $(GRADE_THREADS) threads"; \

@@ -222,7 +222,11 @@ foreach edit $edits {
     error "eco_metal: line $line_number: $pin_name is changed twice"
   }
   dict set pins_done $pin_name 1
-  if {[string match SDF* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] in {CLK SI SE}} {
+  # A register's scan enable and scan input may carry a correction made through its scan
+  # mux, but a spare flop keeps both, so that the chains stay as they are
+  set pin_kind [[$iterm getMTerm] getName]
+  if {[string match SDF* [[$inst getMaster] getName]]
+      && ($pin_kind eq "CLK" || ($pin_kind in {SI SE} && [string match spare_* [$inst getName]]))} {
     error "eco_metal: line $line_number: $pin_name keeps its connection"
   }
   set old_net [$iterm getNet]
@@ -360,7 +364,30 @@ puts "eco_metal: [llength $to_route] nets to route"
 # Route the changed nets on M2 to M7
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
-global_route
+file delete -force $work/congestion.rpt
+global_route -congestion_report_file $work/congestion.rpt -verbose
+
+# Overflow of the ECO's own global route
+# The router writes a congestion report only where it leaves congestion, and the earlier
+# report was removed above, so a missing report means none. The routed-result check holds
+# that to the congestion table that the router prints.
+set markers 0
+set overflow 0
+set worst 0
+set note " (no congestion report written)"
+if {[file exists $work/congestion.rpt]} {
+  set note ""
+  set handle [open $work/congestion.rpt]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {capacity:(\d+) usage:(\d+) congestion:(\d+)} $line -> capacity usage excess]} {
+      incr markers
+      incr overflow $excess
+      set worst [expr {max($worst, $excess)}]
+    }
+  }
+  close $handle
+}
+puts "global route: ECO route of the touched nets $markers gcell edges over capacity, $overflow tracks of overflow, worst $worst$note"
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 64 -verbose 1
 if {[info exists ::env(ECO_AFTER_ROUTE)] && $::env(ECO_AFTER_ROUTE) ne ""} {
   source $::env(ECO_AFTER_ROUTE)

@@ -77,11 +77,14 @@ def main():
     # Read the overflow of the last global route
     with open(global_route_path) as handle:
         global_route = handle.read()
-    overflow = re.findall(r"^global route: after repair (\d+) gcell edges over capacity", global_route, re.M)
+    # A layout stage that routes only its touched nets reports its own global route instead
+    overflow = re.findall(r"^global route: (?:after repair|ECO route of the touched nets) (\d+) gcell edges over capacity",
+                          global_route, re.M)
 
     # The router writes no congestion report where it leaves none, so a count read without
     # a report must agree with the total of the first pass's congestion table
-    if overflow and re.search(r"^global route: after repair .*\(no congestion report written\)", global_route, re.M):
+    if overflow and re.search(r"^global route: (?:after repair|ECO route of the touched nets) .*\(no congestion report written\)",
+                              global_route, re.M):
         total = re.findall(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)", global_route, re.M)
         if not total:
             print(f"check_flow: FAIL: no congestion report and no congestion table in {global_route_path}")

@@ -20,6 +20,18 @@ CLOCK_GATE = re.compile(r"^ICG")
 # Cells that pass a scan bit on unchanged or inverted: buffers, hold delay cells, inverters
 PASS_CELL = re.compile(r"^(BUF|HB)")
 INVERT_CELL = re.compile(r"^INV")
+# Gates that a scan-mux correction puts on a scan input, with their functions: in shift the
+# scan enable or a tie holds their other inputs, so they pass the scan bit on
+GATE_FUNCTIONS = {
+    "AND2": lambda v: v["A"] & v["B"],
+    "OR2": lambda v: v["A"] | v["B"],
+    "NAND2": lambda v: 1 - (v["A"] & v["B"]),
+    "NOR2": lambda v: 1 - (v["A"] | v["B"]),
+    "AO22": lambda v: (v["A1"] & v["A2"]) | (v["B1"] & v["B2"]),
+    "AOI22": lambda v: 1 - ((v["A1"] & v["A2"]) | (v["B1"] & v["B2"])),
+    "AO32": lambda v: (v["A1"] & v["A2"] & v["A3"]) | (v["B1"] & v["B2"]),
+}
+GATE_KIND = re.compile(r"^(AND2|OR2|NAND2|NOR2|AO22|AOI22|AO32)x")
 
 
 def fail(text):
@@ -57,8 +69,44 @@ def trace(path):
     loads = {}
     for kind, name, pins in instances:
         for pin, net in pins.items():
-            if pin in ("A", "SI"):
+            if pin != "Y" and pin != "QN":
                 loads.setdefault(net, []).append((kind, name, pin, pins))
+
+    # Values that shift holds: the scan enable at 1 through buffers and inverters, ties at 0
+    held = {"scan_en": 1}
+    for kind, name, pins in instances:
+        if kind.startswith("TIELO") and "L" in pins:
+            held[pins["L"]] = 0
+        if kind.startswith("TIEHI") and "H" in pins:
+            held[pins["H"]] = 1
+    stack = ["scan_en"]
+    while stack:
+        net = stack.pop()
+        for kind, name, pin, pins in loads.get(net, []):
+            if pin == "A" and "Y" in pins and (PASS_CELL.match(kind) or INVERT_CELL.match(kind)) and pins["Y"] not in held:
+                held[pins["Y"]] = held[net] ^ bool(INVERT_CELL.match(kind))
+                stack.append(pins["Y"])
+
+    # Whether a correction gate passes a scan bit in shift, and whether it inverts it
+    def passes(kind, pin, pins):
+        function = GATE_FUNCTIONS[GATE_KIND.match(kind).group(1)]
+        values = {}
+        entering = [other for other, net in pins.items() if net == pins[pin] and other != "Y"]
+        for other, net in pins.items():
+            if other == "Y" or other in entering:
+                continue
+            if net not in held:
+                return None
+            values[other] = held[net]
+        outputs = []
+        for bit in (0, 1):
+            values.update({other: bit for other in entering})
+            outputs.append(function(values))
+        if outputs == [0, 1]:
+            return False
+        if outputs == [1, 0]:
+            return True
+        return None
     flops = [name for kind, name, pins in instances if FLOP.match(kind)]
     plain = [name for kind, name, pins in instances if FLOP.match(kind) and not SCAN_FLOP.match(kind)]
     gates = [name for kind, name, pins in instances if CLOCK_GATE.match(kind)]
@@ -76,6 +124,11 @@ def trace(path):
                     continue
                 seen.add(name)
                 found += reach(pins["Y"], inverted ^ bool(INVERT_CELL.match(kind)), seen)
+            elif GATE_KIND.match(kind) and "Y" in pins and name not in seen:
+                inverting = passes(kind, pin, pins)
+                if inverting is not None:
+                    seen.add(name)
+                    found += reach(pins["Y"], inverted ^ inverting, seen)
         return found
 
     chains = []

@@ -115,6 +115,20 @@ echo "test_check_flow: negative slack of the grade, listed for it"
 expect 0 "check_flow: PASS"
 LEVEL=""
 
+# An ECO stage's own global route of its touched nets, with a congestion report
+sed -i 's/WNS     -3.2 ps/WNS      3.2 ps/' "$scratch/timing.rpt"
+: > "$scratch/pending"
+echo "global route: ECO route of the touched nets 2 gcell edges over capacity, 2 tracks of overflow, worst 1" \
+  > "$scratch/global_route.txt"
+echo "test_check_flow: overflow of an ECO route, unlisted"
+LEVEL="--name voqm_1g25-eco2"
+expect 1 "global route overflow that the pending list does not name"
+echo "global route: ECO route of the touched nets 0 gcell edges over capacity, 0 tracks of overflow, worst 0" \
+  > "$scratch/global_route.txt"
+echo "test_check_flow: ECO route without overflow"
+expect 0 "0 gcell edges over capacity at the last global route"
+LEVEL=""
+
 if [ "$failures" -ne 0 ]; then
   echo "test_check_flow: $failures failed"
   exit 1

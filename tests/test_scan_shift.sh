@@ -85,6 +85,24 @@ echo "test_scan_shift: crossing chains 1 and 2 at $first and $second"
 edit "$netlist" "$scratch/crossed.v" "$first" SI "@$second" "$second" SI "@$first" \
   && expect 1 "1  tm_clk.*FAIL: trace: .*shift: pattern broken" "$scratch/crossed.v"
 
+# Put a gate on a scan input, as a correction through the scan mux does: with its other input
+# on the scan enable it passes the scan bit in shift, and on a function net it cuts the chain
+victim=$(flop 5 200)
+echo "test_scan_shift: an AND gate with the scan enable on the scan input of $victim"
+scan_in=$(python3 - "$netlist" "$victim" <<'PYTHON'
+import re, sys
+text = open(sys.argv[1]).read()
+start = text.find(" " + sys.argv[2] + " ")
+print(re.search(r"\.SI\(([^)]*)\)", text[start:text.index(";", start)]).group(1))
+PYTHON
+)
+edit "$netlist" "$scratch/gated.v" "$victim" SI scan_gated \
+  && sed -i "s/^endmodule/ AND2x2_ASAP7_75t_L scan_gate (.A($scan_in), .B(scan_en), .Y(scan_gated));\nendmodule/" "$scratch/gated.v" \
+  && expect 0 "PASS: 16 chains shift" "$scratch/gated.v"
+echo "test_scan_shift: the same gate with a function net in place of the scan enable"
+sed "s/ scan_gate (.A(\(.*\)), .B(scan_en)/ scan_gate (.A(\1), .B(desc_valid)/" "$scratch/gated.v" > "$scratch/cut_gate.v"
+expect 1 "chain  5 not traced" "$scratch/cut_gate.v"
+
 # Add a flop that no chain reaches
 echo "test_scan_shift: adding a flop off the chains"
 sed 's/^endmodule/ SDFHx1_ASAP7_75t_L stray_flop (.CLK(tm_clk), .D(1'"'"'b0), .SE(scan_en), .SI(1'"'"'b0), .QN());\nendmodule/' \
