@@ -76,27 +76,40 @@ planted_faults() {
   done
 }
 
-# Release 2.0, the 1.25 GHz grade, whose layout is pinned at 4 threads
+# Release 2.0, the 1.25 GHz grade, whose layout is pinned at 4 threads, and release 2.1, its
+# metal-only ECO
+# Release 2.0's RTL is release 1.1's, whose function the other lane checks, so this lane
+# checks release 2.1's function at 800 ps; make grade-release reproduces release 2.0's.
 grade_lane() {
-  step "function of the 1.25 GHz grade at 800 ps: lock, design, bench, coverage, mutants" \
-    signoff run signoff/voqm_1g25.toml --only lock,design,bench,coverage,mutants --out "$out/grade-function" -j 4 &&
+  step "function of release 2.1 at 800 ps: lock, design, bench, coverage, mutants" \
+    signoff run signoff/voqm_eco2.toml --only lock,design,bench,coverage,mutants --out "$out/eco2-function" -j 4 &&
   step "grade layout at full size through detailed routing and its timing ECO stage" \
     make grade-eco &&
   step "own checks on the grade's layout: routed result, targets, scan shift, four-state, equivalence, clocks, SLVT" \
     make grade-checks THREADS=4 &&
+  step "ECO 2: synthesis of the patched RTL, and its difference with release 2.0 mapped onto the spare cells" \
+    make eco2-map THREADS=4 &&
+  step "ECO 2 metal-only layout stage on release 2.0's layout" \
+    make eco2-layout &&
+  step "own checks on the ECO 2 layout: routed result, wires and masks, clocks, scan shift, four-state, equivalence, SLVT" \
+    make checks-eco2 THREADS=4 &&
+  step "ECO 2 layout stage on patches that it must refuse" \
+    make eco2-test &&
   step "constraints and taps on the grade's placed layout" \
     signoff run signoff/voqm_1g25.toml --early build/grade/place.def --out "$out/grade-early" -j 4
 }
 
 started=$SECONDS
-echo "ci: sign-off configurations of release 1.0, release 1.1 and the 1.25 GHz grade"
+echo "ci: sign-off configurations of releases 1.0, 1.1, 2.0 and 2.1"
 signoff validate signoff/voqm.toml
 signoff validate signoff/voqm_eco1.toml
 signoff validate signoff/voqm_1g25.toml
+signoff validate signoff/voqm_eco2.toml
 
-echo "ci: kit and the patched copy of the RTL and testbench, which both lanes read"
+echo "ci: kit and the patched copies of the RTL and testbench, which both lanes read"
 make kit
 make eco1-src
+make eco2-src
 
 # Run the two lanes side by side, each with its own log
 echo "ci: release lane in $out/release.log, grade lane in $out/grade.log"

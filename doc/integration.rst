@@ -443,3 +443,99 @@ data input tied low, so the chains hold 15,188 flops in all. A fix that needs
 a synchronous reset builds it from spare gates in front of the flop's data
 input, as the RTL's resets are built. A fix that uses a spare flop keeps the
 flop in its chain, so the chain lengths and the scan shift stay as they are.
+
+Release 2.1, ECO 2
+------------------
+
+Release 2.1 is release 2.0 with three fixes of the drain scanner and the
+state banks, made as a metal-only change of release 2.0's routed layout on its
+spare cells. Every cell of release 2.0 keeps its master, place and
+orientation, and the fill cells, the clock tree, the pins, the pin order and
+the outline are unchanged. Take its views from ``build/handoff-eco2/``:
+
+.. code-block:: sh
+
+   make eco2-handoff
+   make eco2-handoff-load
+
+What changes in function is given in the interface document (ECC errors, the
+``POISON_CLEAR`` register and the outcomes of meeting requests):
+
+* A ``POISON_CLEAR`` that reaches the scanner while it works on the previous
+  clear is never dropped. Before the previous clear's unbind is sent, it
+  replaces that clear.
+* Every single-bit error that a read corrects is reported once, a scanner
+  visit's included, and the word is written back. A visit reports it in the
+  dequeue command that it issues, if it releases credits, and always in the
+  ECC corrected counter.
+* A scanner visit that corrects an error goes on as any other visit, so a
+  drained queue whose word holds a single error is unbound as usual.
+
+Only signal masks change. Run 32 compares both GDS files layer by layer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Masks
+     - Release 2.1 against release 2.0
+   * - Changed
+     - M2 to M7, V1 to V6
+   * - Unchanged
+     - M1, V7, M8, V8, M9, and every base layer
+
+The chip's timing and power model of the block changes only within the
+figures of run 32. The boundary of release 2.0 holds: ports, pins, pin order
+and memory map are the same, and ``doc/pin_order.csv`` and
+``doc/memory_map.csv`` hold for releases 2.0 and 2.1.
+
+Reserve left
+~~~~~~~~~~~~
+
+The ECO takes 90 of the 1,160 spare cells: 82 gates and the 8 flops that hold
+each bank's new visit mark. ``doc/spare_cells_2.1.csv`` lists every spare with
+what release 2.1 makes of it, or ``free``. It is written from the ECO layout
+by ``scripts/spare_cells.py`` (``make eco2-handoff``), and sign-off checks that
+the committed file equals the built one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 52
+
+   * - Cluster
+     - Taken
+     - Free
+     - Kinds that the ECO used up there
+   * - ``state_01s``
+     - 13
+     - 72
+     - OR2
+   * - ``state_23n``
+     - 20
+     - 65
+     - AND2, OR2
+   * - ``state_45s``
+     - 17
+     - 68
+     - AND2
+   * - ``state_67n``
+     - 5
+     - 80
+     - OR2
+   * - ``state_w``
+     - 21
+     - 59
+     - AND2, OR2
+   * - ``regs``
+     - 14
+     - 66
+     - OR2
+   * - every other cluster
+     - 0
+     - all
+     - none
+
+The state row's clusters keep their flops (14 or 15 each) and inverters, but
+few two-input AND and OR gates. A later fix there can use the AND-OR and
+AND-OR-invert cells in their place, with a product left on its tie, as
+release 2.1 does for 14 gates.

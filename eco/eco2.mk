@@ -165,3 +165,16 @@ vt-share-eco2: eco2-layout
 
 checks-eco2: check-flow-eco2 eco2-wires eco2-clock-report scan-shift-eco2 four-state-eco2 equiv-eco2 vt-share-eco2
 	$(PYTHON) scripts/count_hold_buffers.py $(ECO2)/eco2.def
+
+# Whole sign-off of release 2.1 from its layout
+# The project's own checks run first and the sign-off command last, so that every failure
+# is seen in one pass.
+.PHONY: eco2-signoff eco2-release
+
+eco2-signoff: eco2-handoff
+	$(MAKE) --no-print-directory checks-eco2 kit-check
+	signoff run signoff/voqm_eco2.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/voqm_1g25-eco2
+
+# Release 2.1: the whole sign-off under the release bars, with nothing open
+eco2-release:
+	$(MAKE) --no-print-directory eco2-signoff SIGNOFF_FLAGS=--release
