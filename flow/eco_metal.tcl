@@ -315,6 +315,7 @@ set shape [odb::dbShape]
 set shapes [odb::dbWireShapeItr]
 set held 0
 set held_shapes 0
+set clock_halos 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [dict exists $changed [$net getName]]} {
     continue
@@ -335,6 +336,15 @@ foreach net [$block getNets] {
       odb::dbSBox_create $special $via $x $y NONE
     } else {
       odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      # Keep the new wires a track clear of the clock trunks and branches, whose delay a
+      # wire in the next track changes by coupling
+      set layer [$shape getTechLayer]
+      if {[dict exists $clock_nets [$net getName]] && [$layer getRoutingLevel] >= 4} {
+        set halo [$layer getPitch]
+        odb::dbObstruction_create $block $layer [expr {[$shape xMin] - $halo}] [expr {[$shape yMin] - $halo}] \
+          [expr {[$shape xMax] + $halo}] [expr {[$shape yMax] + $halo}]
+        incr clock_halos
+      }
     }
     incr held_shapes
   }
@@ -342,7 +352,7 @@ foreach net [$block getNets] {
   $net setSpecial
   incr held
 }
-puts "eco_metal: $held nets held, with $held_shapes wire and via shapes"
+puts "eco_metal: $held nets held, with $held_shapes wire and via shapes, and $clock_halos clock wires kept a track clear on M4 to M7"
 
 # Drop the wires of the changed nets
 set to_route {}
