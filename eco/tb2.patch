@@ -1,5 +1,5 @@
 diff --git a/tb/README.rst b/tb/README.rst
-index c7fe3cc..22fd771 100644
+index c7fe3cc..a0b17f9 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -125,7 +125,7 @@ Runs
@@ -65,7 +65,29 @@ index c7fe3cc..22fd771 100644
  Counter testbench
  -----------------
  
-@@ -372,10 +419,8 @@ Limits
+@@ -285,7 +332,7 @@ increment:
+      - 2: a grant's release and a scanner release
+      - scanner releases of queues holding balance and backlog while grants stream to other queues
+    * - 0x0B0 ECC corrected, 0x0B4 ECC poison
+-     - 2: an enqueue and a grant update in two banks (scanner visits are not counted)
++     - 2: an enqueue and a grant update in two banks, and for ECC corrected 3 with a scanner visit in a third
+      - damaged words in eight banks, read by four grants and four descriptors close together
+    * - 0x024 ``GRANT_LOST``
+      - 32,766: two grants of 16,383
+@@ -323,6 +370,12 @@ drew that binding's commands to the ended one (seen in ``race`` with
+ Limits
+ ------
+ 
++* In release 2.1 ``counter_top`` fails. The scanner visits correct the single
++  errors of the eight-bank attempts before the four grants and four
++  descriptors read them, so no attempt gives ECC corrected two events in one
++  cycle, and the check that the top is passed by an increment above one fails
++  (eight attempts, largest increment 1). The exact counts below the top and
++  the top reached by one pass.
+ * The event counters cannot reach the top through the ports within a run.
+   ``GRANT_LOST`` can, with about 262,200 discarded grants of 16,383 credits,
+   which is 328 us of ``fab_clk``. At the 14 us a second that Verilator gives in
+@@ -372,10 +425,8 @@ Limits
    200 cycles, so that the marking pass started by the write of ``CTRL`` ends
    within the 400 cycles before the clears. A clear that reached the scanner
    before the second was written would unbind the earlier queue, and the case
@@ -78,7 +100,7 @@ index c7fe3cc..22fd771 100644
  * Case S cannot see whether the last status was still in the status queue or
    marked unsent when the queue unbound, only that none followed the return.
  * Exact checks of commands, statuses and unbind balances assume that the
-@@ -397,9 +442,17 @@ Limits
+@@ -397,9 +448,17 @@ Limits
  * A single error can be overwritten by a later write of its queue before any
    operation reads it back, so the ``ecc`` cases in every bank and after
    ``POISON_CLEAR`` expect at most one correction, no drop, and no correction
@@ -389,8 +411,67 @@ index 7f4f2ed..e311cbb 100644
 +                           model.count_ecc_corrected - flags_before));
 +    model.count_ecc_corrected_visit++;
 +  endtask
+diff --git a/tb/voqm_tb_counters.svh b/tb/voqm_tb_counters.svh
+index e946e8e..097bb7e 100644
+--- a/tb/voqm_tb_counters.svh
++++ b/tb/voqm_tb_counters.svh
+@@ -154,7 +154,7 @@
+     counts[CNT_UNBINDS] = model.count_unbinds;
+     counts[CNT_RETURNS] = fabric.returns_seen;
+     counts[CNT_STATUS] = fabric.statuses_seen;
+-    counts[CNT_ECC_CORRECTED] = model.count_ecc_corrected;
++    counts[CNT_ECC_CORRECTED] = model.count_ecc_corrected + model.count_ecc_corrected_visit;
+     counts[CNT_ECC_POISON] = poison_expected;
+     counts[CNT_STALLS] = counter_probe.value[CNT_STALLS];
+   endfunction
+@@ -197,21 +197,22 @@
+     wait_descriptors(400);
+     wait_tm(30);
+ 
+-    // Single errors, each written by one descriptor and corrected for the next. A scanner write
+-    // can take the error and remove it unseen, so the injection is repeated until one is reported.
++    // Single errors, each written by one descriptor and corrected by the next or by a scanner
++    // visit in the 30 cycles before it. Either read counts it once, but a visit that issues no
++    // dequeue command carries no flag, so an error without one is taken as the visit's.
+     for (int k = 0; k < 2; k++) begin
+       int corrected_before = model.count_ecc_corrected;
+-      for (int attempt = 0; attempt < 4 && model.count_ecc_corrected == corrected_before; attempt++) begin
+-        reg_write(REG_ECC_INJECT, 32'(queue[k]));
+-        wait_tm(40);
+-        repeat (2) begin
+-          send_desc(pairs[k], 64);
+-          wait_descriptors(400);
+-          wait_tm(30);
+-        end
++      reg_write(REG_ECC_INJECT, 32'(queue[k]));
++      wait_tm(40);
++      repeat (2) begin
++        send_desc(pairs[k], 64);
++        wait_descriptors(400);
++        wait_tm(30);
+       end
+-      if (model.count_ecc_corrected == corrected_before)
+-        model.fail($sformatf("counter round: four single errors on queue %0d gave no ECC corrected flag", queue[k]));
++      if (model.count_ecc_corrected > corrected_before + 1)
++        model.fail($sformatf("counter round: one single error on queue %0d gave %0d ECC corrected flags", queue[k],
++                             model.count_ecc_corrected - corrected_before));
++      if (model.count_ecc_corrected == corrected_before) model.count_ecc_corrected_visit++;
+     end
+ 
+     // Double errors, each written by one descriptor and met by the next
+@@ -237,8 +238,8 @@
+     fabric.filter_enable = 0;
+ 
+     // A grant that releases every byte, a grant of type 0 and one of an old epoch
+-    // The grant takes the backlog from the model, because every injection that gave no corrected
+-    // flag left two more packets in the queue, and a smaller grant would keep it from unbinding.
++    // The grant takes the backlog from the model, since a smaller one would keep the queue from
++    // unbinding.
+     grant_pair(pairs[1], model.pair_backlog(pairs[1]));
+     fabric.explicit_q.push_back(make_grant(pairs[0], fabric.epoch[pairs[0]], 2, 1'b0));
+     fabric.explicit_q.push_back(make_grant(pairs[1], (fabric.epoch[pairs[1]] + 9) & 15, 2, 1'b1));
 diff --git a/tb/voqm_tb_tests.svh b/tb/voqm_tb_tests.svh
-index 8fe985d..68403e2 100644
+index 8fe985d..d3041ad 100644
 --- a/tb/voqm_tb_tests.svh
 +++ b/tb/voqm_tb_tests.svh
 @@ -597,7 +597,12 @@
@@ -513,3 +594,29 @@ index 8fe985d..68403e2 100644
    endtask
  
    // ---------------------------------------------------------------------
+@@ -1054,6 +1088,7 @@
+   // AHB registers and counters
+ 
+   task automatic test_ahb();
++    bit [31:0] status_mask;
+     int pairs[$];
+     bit [31:0] counters[16];
+     bit [31:0] value;
+@@ -1094,10 +1129,14 @@
+     reg_expect(REG_ID, 32'h564F514D, "ahb: ID after a write");
+     reg_write(REG_STATUS, 32'hFFFFFFFF);
+ 
+-    // Read STATUS without bit 2, since the copy of the threshold writes may still be in progress
+-    // when tm_clk is the slower clock
++    // Read STATUS whole when tm_clk is the faster clock. When it is the slower, the copy of the
++    // last threshold write, whose acknowledge crosses back on fab_clk after a few tm_clk edges,
++    // can outlast the two transfers since then, so bit 2 is masked.
+     reg_read(REG_STATUS, value);
+-    if ((value & ~32'h4) != 32'h1) model.fail($sformatf("ahb: STATUS after a write: register 0x020 reads 0x%08h, expected 0x00000001", value));
++    status_mask = (tm_period_ps < fab_period_ps) ? 32'hFFFFFFFF : ~32'h4;
++    $display("ahb: STATUS 0x%08h after a write, %s bit 2", value, (tm_period_ps < fab_period_ps) ? "with" : "without");
++    if ((value & status_mask) != 32'h1)
++      model.fail($sformatf("ahb: STATUS after a write: register 0x020 reads 0x%08h under mask 0x%08h, expected 0x00000001", value, status_mask));
+     reg_write(REG_GRANT_LOST, 32'hFFFFFFFF);
+     reg_expect(REG_GRANT_LOST, 32'h0, "ahb: GRANT_LOST after a write");
+     reg_write(REG_COUNTERS, 32'hFFFFFFFF);
