@@ -53,3 +53,21 @@ voqm_1g25,setup_slack_ns,0.012215
 voqm_1g25,synth_cells,70959
 voqm_1g25,timed_endpoints,64410
 voqm_1g25,wire_length_um,744090
+voqm_1g25-eco2,bench_cycles,8447
+voqm_1g25-eco2,bench_deq_latency,9
+voqm_1g25-eco2,bench_desc_per_kcycle,1000
+voqm_1g25-eco2,bench_enq_latency,7
+voqm_1g25-eco2,bench_grant_per_kcycle,1000
+voqm_1g25-eco2,cell_area_um2,12264.8
+voqm_1g25-eco2,core_area_um2,36553.8
+voqm_1g25-eco2,die_area_um2,49622.2
+voqm_1g25-eco2,excepted_endpoints,1656
+voqm_1g25-eco2,exceptions,9
+voqm_1g25-eco2,hold_slack_ns,0.005056
+voqm_1g25-eco2,max_delays_ns,12.78
+voqm_1g25-eco2,period_ns,0.8
+voqm_1g25-eco2,power_mw,266.225
+voqm_1g25-eco2,setup_slack_ns,0.012259
+voqm_1g25-eco2,synth_cells,71056
+voqm_1g25-eco2,timed_endpoints,64426
+voqm_1g25-eco2,wire_length_um,748245
