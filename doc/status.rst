@@ -219,3 +219,21 @@ Open in release 2.0
 * The sign-off figures of power and drop are estimates, as for the releases,
   with the macros at 4.35 mW and 5.44 mW each.
 
+Release 2.1
+-----------
+
+Release 2.1 mends D1, D2 and D3 as a metal-only ECO on release 2.0's
+layout (run 32) and gave SIGNOFF PASS under the release bars at commit
+c7cecbf (run 33). Open in release 2.1:
+
+* The counter testbench's ``counter_top`` run fails, since visits now correct
+  single errors before two reads can flag them in one cycle.
+* No test catches control mutant 109 at 800 ps.
+* The own equivalence run of the ECO netlist ends without an answer. The
+  sign-off command's equiv check passes.
+* The frozen check cannot hold M1 (a tool item). The mask comparison finds
+  M1, V7, M8, V8 and M9 unchanged.
+* The release run has not been repeated from a clean clone, and CI has not
+  run on the release commit.
+* The corrected counter is checked exactly only in the testbench's directed
+  cases, and case V never reached a forwarding offset of one cycle.

@@ -309,6 +309,24 @@ macros after synthesis, or the die area once placed.
      - 0
      - 0
      - SIGNOFF PASS under the release bars, 30 checks passed, layout byte for byte run 29's; release 1.1 SIGNOFF PASS again with its databases unchanged; CI passed in 25 min 40 s on ``v2.0`` (26 min 42 s on ff53908); 49,622 die
+   * - 32
+     - d5ceff0 to 6402971, working tree of ``main``
+     - ECO 2: RTL patch, mapping onto spares, patch timing, metal-only layout stage, sign-off without the bench
+     - +12.3 (sign-off)
+     - 0
+     - +5.1 (sign-off, FF)
+     - 0 (ECO's own route)
+     - 0
+     - 90 spares used, 0 cells added, removed, moved or resized, 232 nets rerouted, M1, V7, M8, V8, M9 unchanged; 49,622 die
+   * - 33
+     - c7cecbf, ``main``'s build folder, emptied on a new machine
+     - ``make grade-release`` (release 2.0 again), whole sign-off of release 2.1 with ``--record``, then ``--release``
+     - +12.3 (sign-off)
+     - 0
+     - +5.1 (sign-off, FF)
+     - 0
+     - 0
+     - release 2.0 SIGNOFF PASS again, 30 passed, layout byte for byte; release 2.1 SIGNOFF PASS under the release bars, 31 passed; ``counter_top`` fails, mutant 109 survives, own equivalence run inconclusive; no clean clone, no CI; 49,622 die
 
 ``signoff.csv`` holds the main figures that the sign-off command compares in
 its record check. The command itself writes it (``signoff run
@@ -330,7 +348,8 @@ Records: ``01-first-synthesis.rst``, ``02-first-placement.rst``,
 ``24-release.rst``, ``25-eco1.rst``, ``26-release.rst``,
 ``27-bench-clocks.rst``, ``28-speed-study.rst`` (with its layout picture
 ``28-speed-study.png``), ``29-speed-grade.rst`` (with the grade's layout
-picture ``layout-1g25.png``), ``30-release-2.0.rst``.
+picture ``layout-1g25.png``), ``30-release-2.0.rst``, ``32-eco2.rst`` (with ``layout-2.1.png``),
+``33-eco2-release.rst``. Run 31, the testbench of release 2.1, has no record of its own; its results are in run 33.
 The layout picture ``layout.png`` is drawn from the ECO 1 layout of run 26 by
 ``flow/picture.tcl`` (``make layout-picture-eco1``), with the macros, cells,
 notch and pins and without wires.

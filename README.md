@@ -98,6 +98,21 @@ the testbench at any clock pair with case P (run 27), the 800 ps study
 (run 28), and release 2.0, the 1.25 GHz grade, with its spare cells, zero
 global-route overflow and SIGNOFF PASS (runs 29 and 30).
 
+Release 2.1 is a metal-only ECO on release 2.0's routed layout (runs 32 and
+33): a later `POISON_CLEAR` at any cycle of the scanner's window replaces the
+earlier (D1), a descriptor or grant that takes a word forwarded from a
+correcting scanner visit gets its error reported (D2), and a visit that
+corrects a single error writes it back, counts it and ages the queue as any
+visit (D3). It takes 90 spare cells, adds, removes, moves and resizes no cell,
+reroutes 232 nets and changes masks M2 to M7 and V1 to V6. Its sign-off,
+`make eco2-signoff` (configuration `voqm_1g25-eco2`), gave SIGNOFF PASS under
+the release bars, 31 passed, at commit c7cecbf in an emptied build folder,
+with +12.3 ps setup at SS and +5.1 ps hold at FF (run 33); tag `v2.1`. Not
+yet done for it: the run from a clean clone, CI on that commit, a test for
+mutant 109, the counter testbench's `counter_top` (fails), and an answer
+from the own equivalence run (inconclusive), all listed in
+`signoff/pending`.
+
 Changed from release 1.0: the event counters (0x080 to 0x0B8) and
 `GRANT_LOST` stop at all ones until their own domain's reset; `BAL_LOST`,
 ports, addresses, reset values, the snapshot, the pin order and the memory map
