@@ -6,7 +6,7 @@ working concrete cases through it. Each row gives the failing case, its
 severity, the fix now in the specification and the run or check that covers
 it. Rows R1 to R12 come from the first review and S1 to S5 from a second
 review of the plan. Rows T1 to T5 come from a review of the floorplan change
-that moved the reverse map to the south-east corner (run 16). Bench runs are named by their ``+test`` argument.
+that moved the reverse map to the south-east corner (run 16). Rows D1 to D3 are departures of the RTL from the interface found after release 2.0 (run 27 and a reading of the state bank), mended in release 2.1 (runs 32 and 33). Bench runs are named by their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -127,3 +127,18 @@ that moved the reverse map to the south-east corner (run 16). Bench runs are nam
      - low (documents)
      - the specification's region table and the macro script's comments follow the change
      - this table
+   * - D1
+     - A second ``POISON_CLEAR`` that reaches the drain scanner in the cycles in which it reads, captures or works on the first is dropped
+     - medium
+     - the scanner returns to its row read when a clear arrives in its working window, so the later clear replaces the earlier
+     - ``ecc`` case Q (fails on release 2.0, run 33)
+   * - D2
+     - A descriptor or grant that takes its queue's word forwarded from a scanner visit that corrected a single error reports no error, and the error is never counted
+     - medium
+     - the visit keeps its own corrected mark, writes the corrected word back and reports the error itself
+     - ``ecc`` case V (fails on release 2.0, run 33)
+   * - D3
+     - A scanner visit that corrects a single error writes nothing and does not age the queue, so a drained queue whose word holds the error is never unbound and its balance never returned
+     - high
+     - as D2: the visit goes on as any other visit, and the error is flagged and counted once
+     - ``ecc`` case U (fails on release 2.0, run 33)
