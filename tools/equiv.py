@@ -153,6 +153,36 @@ def copy_netlist(source, target):
     open(target, "w").write(text)
 
 
+def spare_names(path):
+    """Read the spare flops that took a register's function, from the ECO's spare table."""
+    names = {}
+    try:
+        lines = [line for line in open(path) if not line.startswith("#")]
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+    header = lines[0].strip().split(",") if lines else []
+    if "instance" not in header or "kind" not in header or "function" not in header:
+        fail(f"{path} has no instance, kind and function columns")
+    for line in lines[1:]:
+        row = dict(zip(header, line.strip().split(",")))
+        if row.get("kind") == "flop":
+            names[row["instance"]] = row["function"]
+    return names
+
+
+def rename_spares(path, names):
+    """Give each spare flop that took a function the RTL register's name, so that pairing by name finds it."""
+    text = open(path).read()
+    for instance, register in sorted(names.items()):
+        if re.search(rf"\\{re.escape(register)} \(", text):
+            fail(f"{register} already stands in the netlist, so {instance} cannot take its name")
+        text, count = re.subn(rf"(\s){re.escape(instance)} \(", lambda match: f"{match.group(1)}\\{register} (", text)
+        if count != 1:
+            fail(f"spare flop {instance} stands {count} times in the netlist, not once")
+        say(f"spare flop {instance} named {register}")
+    open(path, "w").write(text)
+
+
 def quoted(text):
     return "'" + text + "'"
 
@@ -191,6 +221,7 @@ def main():
     parser.add_argument("--synth-netlist", default="build/voqm/synth.v")
     parser.add_argument("--design", default="design.json", help="design description that lists the RTL")
     parser.add_argument("--like", default="", help="operator choices that the netlist's synthesis followed")
+    parser.add_argument("--spares", default="", help="spare table of an ECO, whose flops took registers' functions")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--budget", type=int, default=3600, help="wall-clock budget of the proof in seconds")
     arguments = parser.parse_args()
@@ -221,6 +252,8 @@ def main():
         say("reference findings " + ", ".join(f"{kind} {count}" for kind, count in sorted(open_values.items()))
             + f" (see {inputs}/findings.txt)")
     copy_netlist(arguments.netlist, os.path.join(inputs, "net.v"))
+    if arguments.spares:
+        rename_spares(os.path.join(inputs, "net.v"), spare_names(arguments.spares))
     write_job(os.path.join(work, "job.yaml"), library_files, arguments)
 
     say(f"proving, budget {arguments.budget} s on {arguments.threads} threads")
