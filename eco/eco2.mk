@@ -155,9 +155,14 @@ four-state-eco2: eco2-layout
 	FOUR_STATE_OUT=$(ECO2)/four_state $(CHECK_ENV) bash scripts/four_state.sh --rtl $(ECO2_SRC)/rtl --netlist $(ECO2)/synth.v
 	FOUR_STATE_OUT=$(ECO2)/four_state_layout $(CHECK_ENV) bash scripts/four_state.sh --rtl $(ECO2_SRC)/rtl --netlist $(ECO2)/eco2.v
 
+# Each spare flop that took a register's function gets that register's name in the checker's
+# copy of the netlist. Without the names the search finds no relation between the registers
+# and ends without an answer. The proof still takes every register as free, so a name only
+# guides the search.
 equiv-eco2: eco2-layout
 	$(EQUIV_ENV) $(EQUIV_RUN) --design eco/design2.json --sdc $(GRADE_SDC) --like $(ECO2)/release/choices.txt \
-	  --netlist $(ECO2)/eco2.v --synth-netlist $(ECO2)/synth.v --work $(ECO2)/equiv --budget $(EQUIV_BUDGET)
+	  --netlist $(ECO2)/eco2.v --synth-netlist $(ECO2)/synth.v --spares $(ECO2)/spares_used.csv \
+	  --work $(ECO2)/equiv --budget $(EQUIV_BUDGET)
 
 vt-share-eco2: eco2-layout
 	$(PYTHON) kit/check_withdrawn.py build/kit $(ECO2)/synth.v $(ECO2)/eco2.v
