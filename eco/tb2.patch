@@ -1,17 +1,19 @@
-diff --git a/tb/README.rst b/tb/README.rst
-index c7fe3cc..a0b17f9 100644
+diff -ruN a/tb/README.rst b/tb/README.rst
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -125,7 +125,7 @@ Runs
+@@ -123,9 +123,9 @@
+    * - ``tm_reset``
+      - ``tm_rst_n`` alone in mid-traffic, a grant issued before the reset delivered after it, ``THRESHOLD3`` written before the reset applied after it
     * - ``fab_reset``
-      - ``fab_rst_n`` alone, idle and in mid-traffic
+-     - ``fab_rst_n`` alone, idle and in mid-traffic
++     - ``fab_rst_n`` alone, idle and in mid-traffic, then case K: resets with grants held in the grant FIFO
     * - ``ecc``
 -     - no same-bank stall with descriptors alone, single and double errors injected through AHB, a single error in every bank with and without a balance, poison and ``POISON_CLEAR`` (with reserved bit 16 set while a single error waits), a double error in every bank held through scanner visits, then case P: two ``POISON_CLEAR`` writes that meet
 +     - no same-bank stall with descriptors alone, single and double errors injected through AHB, a single error in every bank with and without a balance, poison and ``POISON_CLEAR`` (with reserved bit 16 set while a single error waits), a double error in every bank held through scanner visits, then case P: two ``POISON_CLEAR`` writes that meet. Then, each after a ``tm_clk`` reset, the cases of release 2.1: U, a single error written by the grant that drains its queue, Q, a second ``POISON_CLEAR`` in every cycle of the scanner's work on the first, and V, a scanner visit and a descriptor or grant of one queue across the forwarding distance
     * - ``exhaust``
       - free-queue exhaustion and reuse, then case T with no free queue, its last trial with a ``POISON_CLEAR``
     * - ``credits``
-@@ -236,6 +236,53 @@ of 16,382, which must be returned while the unbind returns the balance. The
+@@ -236,6 +236,79 @@
  ``ecc`` run ends with a double error that a grant meets first, whose credits
  must be returned.
  
@@ -62,10 +64,36 @@ index c7fe3cc..a0b17f9 100644
 +of them forwarded, and before it. No trial placed one exactly one cycle behind
 +the visit, where the word would come from the update stage.
 +
++Grants held through a fabric reset
++----------------------------------
++
++``fab_reset`` K holds the dequeue output low and sends 40 grants of one
++credit to four queues with large backlogs, so that the dequeue output, the
++grant stages before admission and the grant FIFO fill and the fabric runs out
++of grant-link credits. It then resets ``fab_clk`` alone and reads ``HOLDOFF``
++in the first cycle after the reset. Once the output is released, the grants
++that had left the FIFO may still issue commands, which are at most the eight
++of the dequeue output and three in the stages before admission. More than 11
++commands fail the case, and so does a grant-link credit returned for a
++discarded grant. Twenty new grants must then each issue one dequeue command,
++and the fabric must hold its 16 grant-link credits again when idle. The 14
++trials hold the reset for 8 to 14 ``fab_clk`` cycles and start it at different
++``fab_clk`` edges, so that the flush handshake of the grant FIFO meets
++``tm_clk`` at many phases. At 0.8 / 1.25 ns every trial takes 26 grants, and
++10 commands follow the reset.
++
++Case K fails on a design whose grant FIFO holds its flush request for one
++cycle only (``voqm_async_fifo.sv:140``, ``wr_flush_req`` stuck at 0 in its
++hold term), which the rest of ``fab_reset`` misses at 0.8 / 1.25 ns. In a
++scratch copy with that change, the four-state simulator saw 24 dequeue
++commands after the reset of trial 1, and the fabric's grant-link credits stayed
++at 0. The sign-off command's mutant check counts the mutant caught by
++``fab_reset``.
++
  Counter testbench
  -----------------
  
-@@ -285,7 +332,7 @@ increment:
+@@ -285,7 +358,7 @@
       - 2: a grant's release and a scanner release
       - scanner releases of queues holding balance and backlog while grants stream to other queues
     * - 0x0B0 ECC corrected, 0x0B4 ECC poison
@@ -74,7 +102,7 @@ index c7fe3cc..a0b17f9 100644
       - damaged words in eight banks, read by four grants and four descriptors close together
     * - 0x024 ``GRANT_LOST``
       - 32,766: two grants of 16,383
-@@ -323,6 +370,12 @@ drew that binding's commands to the ended one (seen in ``race`` with
+@@ -323,6 +396,12 @@
  Limits
  ------
  
@@ -87,7 +115,7 @@ index c7fe3cc..a0b17f9 100644
  * The event counters cannot reach the top through the ports within a run.
    ``GRANT_LOST`` can, with about 262,200 discarded grants of 16,383 credits,
    which is 328 us of ``fab_clk``. At the 14 us a second that Verilator gives in
-@@ -372,10 +425,8 @@ Limits
+@@ -372,10 +451,8 @@
    200 cycles, so that the marking pass started by the write of ``CTRL`` ends
    within the 400 cycles before the clears. A clear that reached the scanner
    before the second was written would unbind the earlier queue, and the case
@@ -100,7 +128,7 @@ index c7fe3cc..a0b17f9 100644
  * Case S cannot see whether the last status was still in the status queue or
    marked unsent when the queue unbound, only that none followed the return.
  * Exact checks of commands, statuses and unbind balances assume that the
-@@ -397,9 +448,17 @@ Limits
+@@ -397,9 +474,17 @@
  * A single error can be overwritten by a later write of its queue before any
    operation reads it back, so the ``ecc`` cases in every bank and after
    ``POISON_CLEAR`` expect at most one correction, no drop, and no correction
@@ -121,11 +149,10 @@ index c7fe3cc..a0b17f9 100644
  
  Mutant survivors
  ----------------
-diff --git a/tb/voqm_ref_model.sv b/tb/voqm_ref_model.sv
-index c31eeaf..2d49a5e 100644
+diff -ruN a/tb/voqm_ref_model.sv b/tb/voqm_ref_model.sv
 --- a/tb/voqm_ref_model.sv
 +++ b/tb/voqm_ref_model.sv
-@@ -173,6 +173,18 @@ package voqm_ref_model_pkg;
+@@ -173,6 +173,18 @@
      int unsigned count_ecc_corrected = 0;
      int unsigned count_ecc_corrected_enq = 0;
  
@@ -144,11 +171,10 @@ index c31eeaf..2d49a5e 100644
      // Queues given a double-bit error through ECC_INJECT since their last bind
      bit double_injected[int];
  
-diff --git a/tb/voqm_tb.sv b/tb/voqm_tb.sv
-index a3ee578..fb8aaeb 100644
+diff -ruN a/tb/voqm_tb.sv b/tb/voqm_tb.sv
 --- a/tb/voqm_tb.sv
 +++ b/tb/voqm_tb.sv
-@@ -329,6 +329,7 @@ module voqm_tb;
+@@ -329,6 +329,7 @@
      bit error;
      ahb_transfer(1, address, 3'd2, value, rdata, error);
      if (error) model.fail($sformatf("AHB write of 0x%03h ended with ERROR", address));
@@ -156,7 +182,7 @@ index a3ee578..fb8aaeb 100644
    endtask
  
    task automatic reg_read(input bit [11:0] address, output bit [31:0] value);
-@@ -375,6 +376,11 @@ module voqm_tb;
+@@ -375,6 +376,11 @@
      for (int i = 0; i < 16; i++) reg_read(REG_COUNTERS + 12'(4 * i), counters[i]);
    endtask
  
@@ -168,7 +194,7 @@ index a3ee578..fb8aaeb 100644
    // ---------------------------------------------------------------------
    // Run control
  
-@@ -596,12 +602,14 @@ module voqm_tb;
+@@ -596,12 +602,14 @@
    // ---------------------------------------------------------------------
    // Tests
  
@@ -184,8 +210,7 @@ index a3ee578..fb8aaeb 100644
    always @(posedge tm_clk) begin
      if (tm_edge > watchdog_cycles) begin
        model.fail($sformatf("watchdog: run %s passed %0d tm_clk cycles", test_name, watchdog_cycles));
-diff --git a/tb/voqm_tb_cases.svh b/tb/voqm_tb_cases.svh
-index 7f4f2ed..e311cbb 100644
+diff -ruN a/tb/voqm_tb_cases.svh b/tb/voqm_tb_cases.svh
 --- a/tb/voqm_tb_cases.svh
 +++ b/tb/voqm_tb_cases.svh
 @@ -949,3 +949,222 @@
@@ -411,8 +436,7 @@ index 7f4f2ed..e311cbb 100644
 +                           model.count_ecc_corrected - flags_before));
 +    model.count_ecc_corrected_visit++;
 +  endtask
-diff --git a/tb/voqm_tb_counters.svh b/tb/voqm_tb_counters.svh
-index e946e8e..097bb7e 100644
+diff -ruN a/tb/voqm_tb_counters.svh b/tb/voqm_tb_counters.svh
 --- a/tb/voqm_tb_counters.svh
 +++ b/tb/voqm_tb_counters.svh
 @@ -154,7 +154,7 @@
@@ -470,11 +494,106 @@ index e946e8e..097bb7e 100644
      grant_pair(pairs[1], model.pair_backlog(pairs[1]));
      fabric.explicit_q.push_back(make_grant(pairs[0], fabric.epoch[pairs[0]], 2, 1'b0));
      fabric.explicit_q.push_back(make_grant(pairs[1], (fabric.epoch[pairs[1]] + 9) & 15, 2, 1'b1));
-diff --git a/tb/voqm_tb_tests.svh b/tb/voqm_tb_tests.svh
-index 8fe985d..d3041ad 100644
+diff -ruN a/tb/voqm_tb_tests.svh b/tb/voqm_tb_tests.svh
 --- a/tb/voqm_tb_tests.svh
 +++ b/tb/voqm_tb_tests.svh
-@@ -597,7 +597,12 @@
+@@ -493,6 +493,83 @@
+   // ---------------------------------------------------------------------
+   // fab_clk reset alone
+ 
++  // Reset fab_clk alone while grants wait in the grant FIFO behind a held dequeue output. Only
++  // grants that had left the FIFO may still issue dequeue commands: the eight of the dequeue
++  // output and the three stages from the FIFO to admission. The reset varies in length and in
++  // its fab_clk edge, so that the flush handshake meets tm_clk at many phases.
++  task automatic fab_reset_held_grants(int pairs[$], int trials);
++    localparam int GRANTS = 40;
++    localparam int AFTER = 20;
++    bit [31:0] value;
++    bit error;
++    int deq_start;
++    int sent_start;
++    int accepted;
++    int drained;
++    int length;
++    longint start;
++
++    fabric.policy = 0;
++    foreach (pairs[k]) repeat (3) send_desc(pairs[k], 16320);
++    wait_descriptors(4000);
++    wait_quiet(60, 4000);
++    $display("[%0t] fab_reset K: %0d resets with grants held in the grant FIFO", $time, trials);
++    for (int trial = 0; trial < trials; trial++) begin
++      length = 8 + trial % 7;
++
++      // Fill the dequeue output, the grant stages and the grant FIFO
++      deq_start = packet_buffer.deq_commands;
++      sent_start = fabric.grants_sent;
++      packet_buffer.deq_low_until = tm_edge + 1000000;
++      for (int i = 0; i < GRANTS; i++) grant_pair(pairs[i % pairs.size()], 1);
++      start = tm_edge;
++      while ((fabric.grant_credits > 0 || fabric.fab_grant_valid) && tm_edge - start < 2000) @(posedge tm_clk);
++      wait_fab(20 + (3 * trial) % 16);
++      accepted = fabric.grants_sent - sent_start;
++      if (fabric.grant_credits != 0)
++        model.fail($sformatf("fab_reset K: trial %0d, fabric still holds %0d grant-link credits behind the held output", trial,
++                             fabric.grant_credits));
++
++      // Reset, and an access in the first cycle after it
++      #(0.23ns);
++      fab_rst_n = 0;
++      $display("[%0t] fab_reset K: trial %0d, %0d grants taken behind the held output, fab_rst_n asserted for %0d cycles", $time, trial,
++               accepted, length);
++      wait_fab(length);
++      model.fab_reset();
++      #(0.31ns);
++      fab_rst_n = 1;
++      ahb_transfer(0, REG_HOLDOFF, 3'd2, 0, value, error);
++      if (error || value != 32'h400)
++        model.fail($sformatf("fab_reset K: trial %0d, first HOLDOFF read after reset gave 0x%0h, error %0d", trial, value, error));
++      reg_expect(REG_GRANT_LOST, 32'h0, "fab_reset K: GRANT_LOST after a fab_clk reset");
++      config_write(REG_HOLDOFF, 32'hFFFFF);
++
++      // Only the grants that had left the FIFO issue commands
++      packet_buffer.deq_low_until = 0;
++      wait_quiet(100, 4000);
++      drained = packet_buffer.deq_commands - deq_start;
++      $display("[%0t] fab_reset K: trial %0d, %0d dequeue commands after the reset from %0d grants taken", $time, trial, drained, accepted);
++      if (drained > 11)
++        model.fail($sformatf("fab_reset K: trial %0d, %0d dequeue commands from grants taken before the reset, at most 11 had left the grant FIFO",
++                             trial, drained));
++      if (fabric.grant_credits != 16)
++        model.fail($sformatf("fab_reset K: trial %0d, fabric holds %0d grant-link credits after the reset, expected 16", trial,
++                             fabric.grant_credits));
++
++      // Link credits restart: every new grant issues its command and returns its credit
++      deq_start = packet_buffer.deq_commands;
++      for (int i = 0; i < AFTER; i++) grant_pair(pairs[i % pairs.size()], 1);
++      wait_quiet(100, 4000);
++      if (packet_buffer.deq_commands - deq_start != AFTER)
++        model.fail($sformatf("fab_reset K: trial %0d, %0d dequeue commands from %0d grants after the reset", trial,
++                             packet_buffer.deq_commands - deq_start, AFTER));
++      if (fabric.grant_credits != 16)
++        model.fail($sformatf("fab_reset K: trial %0d, fabric holds %0d grant-link credits when idle, expected 16", trial,
++                             fabric.grant_credits));
++    end
++  endtask
++
+   task automatic test_fab_reset();
+     int pairs[$];
+     int deq_before;
+@@ -579,6 +656,11 @@
+     wait_quiet(200, 10000);
+     if (fabric.grant_credits != 16) model.fail($sformatf("fab_reset: fabric holds %0d grant-link credits when idle, expected 16", fabric.grant_credits));
+ 
++    // Grants held in the grant FIFO through the reset
++    fab_reset_held_grants(pairs[0:3], 14);
++    fabric.policy = 1;
++    fabric.chunk = 8;
++
+     // Isolated operations for latency
+     measure_isolated(pairs, 8);
+     finish_traffic(1, 40000);
+@@ -597,7 +679,12 @@
      int banked[$];
      bit banks_hit[int];
      int enq_flags_before;
@@ -487,7 +606,7 @@ index 8fe985d..d3041ad 100644
      config_write(REG_CTRL, 32'h0);
      for (int i = 0; i < 4; i++) pairs.push_back(spread_pair(i + 1200));
      bind_pairs(pairs, 64);
-@@ -616,8 +621,10 @@
+@@ -616,8 +703,10 @@
      if (counters[CNT_STALLS] != 0) model.fail($sformatf("ecc: %0d same-bank stall cycles with descriptors only, expected 0", counters[CNT_STALLS]));
      if (counters[CNT_DESC] != model.count_desc) model.fail($sformatf("ecc: descriptor counter %0d, bench sent %0d", counters[CNT_DESC], model.count_desc));
  
@@ -499,7 +618,7 @@ index 8fe985d..d3041ad 100644
      reg_write(REG_ECC_INJECT, 32'(queue[0]));
      wait_tm(40);
      send_desc(pairs[0], 64);
-@@ -627,13 +634,19 @@
+@@ -627,13 +716,19 @@
      send_desc(pairs[0], 64);
      wait_descriptors(200);
      wait_tm(30);
@@ -522,7 +641,7 @@ index 8fe985d..d3041ad 100644
      $display("[%0t] ecc: single error on queue %0d seen by a grant", $time, queue[1]);
      reg_write(REG_ECC_INJECT, 32'(queue[1]));
      wait_tm(40);
-@@ -643,7 +656,10 @@
+@@ -643,7 +738,10 @@
      corrected_before = model.count_ecc_corrected;
      grant_pair(pairs[1], 1);
      wait_quiet(40, 2000);
@@ -534,7 +653,7 @@ index 8fe985d..d3041ad 100644
  
      // Double error: poison
      $display("[%0t] ecc: double error on queue %0d", $time, queue[2]);
-@@ -704,20 +720,31 @@
+@@ -704,20 +802,31 @@
        int drops_before = model.count_drop_ecc;
  
        // Inject with a balance held
@@ -569,7 +688,7 @@ index 8fe985d..d3041ad 100644
  
        // Inject with bytes only
        send_desc(banked[i], 64);
-@@ -850,8 +877,9 @@
+@@ -850,8 +959,9 @@
      end
  
      snapshot_counters(counters);
@@ -581,7 +700,7 @@ index 8fe985d..d3041ad 100644
      if (counters[CNT_DROP_ECC] != model.count_drop_ecc)
        model.fail($sformatf("ecc: uncorrectable drop counter %0d, bench saw %0d", counters[CNT_DROP_ECC], model.count_drop_ecc));
  
-@@ -859,6 +887,12 @@
+@@ -859,6 +969,12 @@
      pairs.delete(2);
      measure_isolated(pairs, 6);
      finish_traffic(1, 40000);
@@ -594,7 +713,7 @@ index 8fe985d..d3041ad 100644
    endtask
  
    // ---------------------------------------------------------------------
-@@ -1054,6 +1088,7 @@
+@@ -1054,6 +1170,7 @@
    // AHB registers and counters
  
    task automatic test_ahb();
@@ -602,7 +721,7 @@ index 8fe985d..d3041ad 100644
      int pairs[$];
      bit [31:0] counters[16];
      bit [31:0] value;
-@@ -1094,10 +1129,14 @@
+@@ -1094,10 +1211,14 @@
      reg_expect(REG_ID, 32'h564F514D, "ahb: ID after a write");
      reg_write(REG_STATUS, 32'hFFFFFFFF);
  
