@@ -93,29 +93,35 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  Counter testbench
  -----------------
  
-@@ -285,7 +358,7 @@
+@@ -285,8 +358,8 @@
       - 2: a grant's release and a scanner release
       - scanner releases of queues holding balance and backlog while grants stream to other queues
     * - 0x0B0 ECC corrected, 0x0B4 ECC poison
 -     - 2: an enqueue and a grant update in two banks (scanner visits are not counted)
+-     - damaged words in eight banks, read by four grants and four descriptors close together
 +     - 2: an enqueue and a grant update in two banks, and for ECC corrected 3 with a scanner visit in a third
-      - damaged words in eight banks, read by four grants and four descriptors close together
++     - ECC corrected: two damaged words in two banks while the scanner waits for a marking pass, read by a descriptor and a grant in one cycle. ECC poison: damaged words in eight banks, read by four grants and four descriptors close together
     * - 0x024 ``GRANT_LOST``
       - 32,766: two grants of 16,383
-@@ -323,6 +396,12 @@
+      - a ``tm_clk`` reset that flushes grants held in the grant FIFO behind a held dequeue output while new grants are discarded on arrival
+@@ -323,6 +396,16 @@
  Limits
  ------
  
-+* In release 2.1 ``counter_top`` fails. The scanner visits correct the single
-+  errors of the eight-bank attempts before the four grants and four
-+  descriptors read them, so no attempt gives ECC corrected two events in one
-+  cycle, and the check that the top is passed by an increment above one fails
-+  (eight attempts, largest increment 1). The exact counts below the top and
-+  the top reached by one pass.
++* In release 2.1 a scanner visit corrects a single error before a later
++  descriptor or grant reads it. ``counter_top`` therefore damages the two
++  words of each ECC corrected attempt while the scanner waits. It turns
++  unbinding on with ``HOLDOFF`` at 1,024, waits two passes (at most 24 cycles
++  a row of bound queues, which it fails above 600 cycles), damages both words
++  and reads them, and turns unbinding off within 1,000 cycles of the write,
++  before a second marking pass could unbind a queue. That the scanner then
++  waits until its next marking pass is taken from the design, not from the
++  interface. With the same attempts and unbinding left off, four of the first
++  five attempts lost an error to a visit (scratch run at 0.8 / 1.25 ns).
  * The event counters cannot reach the top through the ports within a run.
    ``GRANT_LOST`` can, with about 262,200 discarded grants of 16,383 credits,
    which is 328 us of ``fab_clk``. At the 14 us a second that Verilator gives in
-@@ -372,10 +451,8 @@
+@@ -372,10 +455,8 @@
    200 cycles, so that the marking pass started by the write of ``CTRL`` ends
    within the 400 cycles before the clears. A clear that reached the scanner
    before the second was written would unbind the earlier queue, and the case
@@ -128,7 +134,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  * Case S cannot see whether the last status was still in the status queue or
    marked unsent when the queue unbound, only that none followed the return.
  * Exact checks of commands, statuses and unbind balances assume that the
-@@ -397,9 +474,17 @@
+@@ -397,9 +478,17 @@
  * A single error can be overwritten by a later write of its queue before any
    operation reads it back, so the ``ecc`` cases in every bank and after
    ``POISON_CLEAR`` expect at most one correction, no drop, and no correction
@@ -494,6 +500,132 @@ diff -ruN a/tb/voqm_tb_counters.svh b/tb/voqm_tb_counters.svh
      grant_pair(pairs[1], model.pair_backlog(pairs[1]));
      fabric.explicit_q.push_back(make_grant(pairs[0], fabric.epoch[pairs[0]], 2, 1'b0));
      fabric.explicit_q.push_back(make_grant(pairs[1], (fabric.epoch[pairs[1]] + 9) & 15, 2, 1'b1));
+@@ -304,11 +305,76 @@
+     wait_quiet(100, 8000);
+   endtask
+ 
+-  // Damaged words in eight banks, read by four grants and four descriptors close together. The
++  // Single errors in two banks, one read by a descriptor and one by a grant in the same cycle
++  // Scanner visits correct single errors, so each attempt damages its two words while the scanner
++  // waits for a marking pass. With unbinding on and HOLDOFF at 1,024, the scanner finishes the
++  // pass under way, makes one marking pass and then waits 1,024 cycles. Unbinding goes off again
++  // before the next marking pass, which would unbind the queues that the first found idle.
++  task automatic corrected_together(int index);
++    int highest;
++    int scan_wait;
++    longint start;
++
++    // Cover the pass under way and the marking pass. Visits that may release credits go one at a
++    // time, about four cycles apart, so a pass takes at most 24 cycles a row of bound queues.
++    void'(model.queue_history.last(highest));
++    scan_wait = 48 * (highest / 4 + 1) + 100;
++    $display("[%0t] counter_top: single errors in the scanner's wait, queues up to %0d bound, %0d cycles for two passes", $time,
++             highest, scan_wait);
++    if (scan_wait > 600) model.fail($sformatf("counter_top: two scanner passes may take %0d cycles, too long for its wait", scan_wait));
++
++    for (int attempt = 0; attempt < 8 && counter_probe.armed[CNT_ECC_CORRECTED]; attempt++) begin
++      int pairs[$];
++      int queue[2];
++      int grants_before;
++      int flags_before;
++      for (int k = 0; k < 2; k++) pairs.push_back(spread_pair(index + 2 * attempt + k));
++      bind_pairs(pairs, 64);
++      foreach (queue[k]) queue[k] = model.pair_queue(pairs[k]);
++      if ((queue[0] & 3) == (queue[1] & 3))
++        model.fail($sformatf("counter_top: queues %0d and %0d of attempt %0d share a bank", queue[0], queue[1], attempt));
++
++      // Wait for the marking pass, then damage both words
++      config_write(REG_HOLDOFF, 32'h400);
++      config_write(REG_CTRL, 32'h1);
++      wait_tm(scan_wait);
++      start = tm_edge;
++      flags_before = model.count_ecc_corrected;
++      foreach (queue[k]) begin
++        reg_write(REG_ECC_INJECT, 32'(queue[k]));
++        wait_tm(40);
++        send_desc(pairs[k], 64);
++        wait_descriptors(400);
++        wait_tm(10);
++      end
++
++      // The grant's update falls two to three cycles after a descriptor's accepted with it, swept
++      // over the attempts
++      grants_before = fabric.grants_sent;
++      grant_pair(pairs[1], 1);
++      while (fabric.grants_sent == grants_before) @(posedge tm_clk);
++      wait_tm(attempt % 4);
++      send_desc(pairs[0], 64);
++      wait_descriptors(400);
++      wait_quiet(30, 4000);
++      config_write(REG_CTRL, 32'h0);
++      if (scan_wait + tm_edge - start > 1000)
++        model.fail($sformatf("counter_top: attempt %0d turned unbinding off %0d cycles after the write, past the scanner's wait", attempt,
++                             scan_wait + tm_edge - start));
++      config_write(REG_HOLDOFF, 32'hFFFFF);
++      $display("[%0t] counter_top: single errors attempt %0d, %0d flags in %0d cycles after the wait, %s", $time, attempt,
++               model.count_ecc_corrected - flags_before, tm_edge - start,
++               counter_probe.armed[CNT_ECC_CORRECTED] ? "no two in one cycle" : "two in one cycle");
++      if (model.count_ecc_corrected - flags_before > 2)
++        model.fail($sformatf("counter_top: two single errors gave %0d ECC corrected flags", model.count_ecc_corrected - flags_before));
++      model.count_ecc_corrected_visit += 2 - (model.count_ecc_corrected - flags_before);
++    end
++  endtask
++
++  // Double errors in eight banks, read by four grants and four descriptors close together. The
+   // descriptors start a few cycles after the first grant is sampled, swept over the attempts.
+-  task automatic errors_together(int index, bit double_error);
+-    int slot = double_error ? CNT_ECC_POISON : CNT_ECC_CORRECTED;
+-    for (int attempt = 0; attempt < 8 && counter_probe.armed[slot]; attempt++) begin
++  task automatic poison_together(int index);
++    for (int attempt = 0; attempt < 8 && counter_probe.armed[CNT_ECC_POISON]; attempt++) begin
+       int pairs[$];
+       int queue[8];
+       int grants_before;
+@@ -316,14 +382,13 @@
+       bind_pairs(pairs, 64);
+       foreach (queue[k]) begin
+         queue[k] = model.pair_queue(pairs[k]);
+-        if (double_error) inject_ecc(queue[k], 1);
+-        else reg_write(REG_ECC_INJECT, 32'(queue[k]));
++        inject_ecc(queue[k], 1);
+         wait_tm(40);
+         send_desc(pairs[k], 64);
+         wait_descriptors(400);
+         wait_tm(30);
+       end
+-      if (double_error) for (int k = 4; k < 8; k++) model.latest_binding(pairs[k]).poisoned = 1;
++      for (int k = 4; k < 8; k++) model.latest_binding(pairs[k]).poisoned = 1;
+       grants_before = fabric.grants_sent;
+       for (int k = 4; k < 8; k++) grant_pair(pairs[k], 1);
+       while (fabric.grants_sent == grants_before) @(posedge tm_clk);
+@@ -331,12 +396,10 @@
+       for (int k = 0; k < 4; k++) send_desc(pairs[k], 64);
+       wait_descriptors(400);
+       wait_quiet(60, 4000);
+-      if (double_error) begin
+-        poison_expected += 8;
+-        foreach (pairs[k]) clear_poison(pairs[k]);
+-      end
+-      $display("[%0t] counter_top: %s attempt %0d, %s", $time, double_error ? "double errors" : "single errors", attempt,
+-               counter_probe.armed[slot] ? "no two in one cycle" : "two in one cycle");
++      poison_expected += 8;
++      foreach (pairs[k]) clear_poison(pairs[k]);
++      $display("[%0t] counter_top: double errors attempt %0d, %s", $time, attempt,
++               counter_probe.armed[CNT_ECC_POISON] ? "no two in one cycle" : "two in one cycle");
+     end
+   endtask
+ 
+@@ -394,8 +457,8 @@
+     $display("[%0t] counter_top: returned grants, dequeue commands and ECC events two in a cycle", $time);
+     returns_together(5200);
+     dequeues_together(5300);
+-    errors_together(5400, 0);
+-    errors_together(5500, 1);
++    corrected_together(5400);
++    poison_together(5500);
+     expect_counters("counter_top past", expected, counters);
+     foreach (multiple[i])
+       if (counter_probe.past_top[multiple[i]] == 0)
 diff -ruN a/tb/voqm_tb_tests.svh b/tb/voqm_tb_tests.svh
 --- a/tb/voqm_tb_tests.svh
 +++ b/tb/voqm_tb_tests.svh
