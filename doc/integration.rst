@@ -471,7 +471,8 @@ What changes in function is given in the interface document (ECC errors, the
 * A scanner visit that corrects an error goes on as any other visit, so a
   drained queue whose word holds a single error is unbound as usual.
 
-Only signal masks change. Run 32 compares both GDS files layer by layer.
+Only signal masks change. Run 32 compares both GDS files layer by layer, and
+run 34 finds the same masks changed from a clean clone of tag ``v2.1``.
 
 .. list-table::
    :header-rows: 1
@@ -485,7 +486,7 @@ Only signal masks change. Run 32 compares both GDS files layer by layer.
      - M1, V7, M8, V8, M9, and every base layer
 
 The chip's timing and power model of the block changes only within the
-figures of run 32. The boundary of release 2.0 holds: ports, pins, pin order
+figures of runs 32 and 34, which are the same. The boundary of release 2.0 holds: ports, pins, pin order
 and memory map are the same, and ``doc/pin_order.csv`` and
 ``doc/memory_map.csv`` hold for releases 2.0 and 2.1.
 

@@ -202,7 +202,8 @@ Open in release 2.0
     (``u_fabric_link.u_grant_fifo.wr_flush_req`` stuck at 0 where the write
     side drops its flush request), which ``fab_reset`` catches at 870 ps. The
     grade's mutant check passes with 16 of 20 control mutants caught, where
-    release 1.1 has 17 (run 29).
+    release 1.1 has 17 (run 29). Release 2.1's testbench catches it with
+    ``fab_reset`` case K (run 34).
 
 * The update stage keeps +12.2 ps of setup at SS, on a cell path from the
   older-operation register through the forwarding mux and the byte add. No
@@ -223,17 +224,23 @@ Release 2.1
 -----------
 
 Release 2.1 mends D1, D2 and D3 as a metal-only ECO on release 2.0's
-layout (run 32) and gave SIGNOFF PASS under the release bars at commit
-c7cecbf (run 33). Open in release 2.1:
+layout (run 32). It gave SIGNOFF PASS under the release bars at commit
+c7cecbf (run 33) and again from a clean clone of commit 28702e6, tagged
+``v2.1``, with the project's own checks passing first (run 34). Run 34 also
+made the own equivalence run prove the ECO netlist, by naming the spare flops
+that took the visit marks after their registers, added ``fab_reset`` case K,
+which catches control mutant 109, and mended ``counter_top``. Open in
+release 2.1:
 
-* The counter testbench's ``counter_top`` run fails, since visits now correct
-  single errors before two reads can flag them in one cycle.
-* No test catches control mutant 109 at 800 ps.
-* The own equivalence run of the ECO netlist ends without an answer. The
-  sign-off command's equiv check passes.
 * The frozen check cannot hold M1 (a tool item). The mask comparison finds
   M1, V7, M8, V8 and M9 unchanged.
-* The release run has not been repeated from a clean clone, and CI has not
-  run on the release commit.
+* ``counter_top`` relies on the scanner waiting until its next marking pass,
+  which the design does and the interface does not promise. If that changes,
+  the case fails rather than passes.
+* Case V aims only descriptors at the offset of one cycle behind the visit.
+  Grants reach it only in the sweep (3 to 5 a clock pair).
+* The counter testbench of release 2.1 runs in ``make eco2-bench`` and not in
+  CI, where only release 1.1's counter testbench runs.
 * The corrected counter is checked exactly only in the testbench's directed
-  cases, and case V never reached a forwarding offset of one cycle.
+  cases. Over a whole run it is held between the flags seen and the errors
+  posted.

@@ -75,7 +75,9 @@ On release 2.1's RTL all twelve runs pass at 0.8 / 1.25 ns in Verilator and
 the four-state simulator. A scratch copy with a display in the scanner showed
 that the second clears of case Q land in each of the seven cycles of the
 window at 0.8 / 1.25 ns (4, 8, 3, 2, 7, 3 and 2 clears). Case V reached the
-word forwarded at offsets 2 to 5 but never at offset 1 in 240 trials.
+word forwarded at offsets 2 to 5 but never at offset 1 in 240 trials. (Run 34
+found this count wrong: the display watched only the read stage's choice of
+forwarded word, and offset 1 is taken at the update stage.)
 
 Not run or not met
 ------------------

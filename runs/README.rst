@@ -327,6 +327,15 @@ macros after synthesis, or the die area once placed.
      - 0
      - 0
      - release 2.0 SIGNOFF PASS again, 30 passed, layout byte for byte; release 2.1 SIGNOFF PASS under the release bars, 31 passed; ``counter_top`` fails, mutant 109 survives, own equivalence run inconclusive; no clean clone, no CI; 49,622 die
+   * - 34
+     - 2daf8ae (release 1.1), 28702e6 (release 2.1, tag ``v2.1``), clean clones
+     - own equivalence run of the ECO netlist, testbench patch with ``fab_reset`` K, ``counter_top`` and case V, ``make release``, ``make eco2-release``, ``make eco2-handoff-load``, CI
+     - +12.3 (sign-off)
+     - 0
+     - +5.1 (sign-off, FF)
+     - 0
+     - 0
+     - release 2.1 SIGNOFF PASS under the release bars from a clean clone, 31 passed, layout as run 33's; own equivalence proved in 48 s; mutants 27 of 30 and 17 of 20; release 1.1 SIGNOFF PASS again, 31 passed; 49,622 die
 
 ``signoff.csv`` holds the main figures that the sign-off command compares in
 its record check. The command itself writes it (``signoff run
@@ -349,7 +358,7 @@ Records: ``01-first-synthesis.rst``, ``02-first-placement.rst``,
 ``27-bench-clocks.rst``, ``28-speed-study.rst`` (with its layout picture
 ``28-speed-study.png``), ``29-speed-grade.rst`` (with the grade's layout
 picture ``layout-1g25.png``), ``30-release-2.0.rst``, ``32-eco2.rst`` (with ``layout-2.1.png``),
-``33-eco2-release.rst``. Run 31, the testbench of release 2.1, has no record of its own; its results are in run 33.
+``33-eco2-release.rst``, ``34-eco2-closure.rst``. Run 31, the testbench of release 2.1, has no record of its own; its results are in run 33.
 The layout picture ``layout.png`` is drawn from the ECO 1 layout of run 26 by
 ``flow/picture.tcl`` (``make layout-picture-eco1``), with the macros, cells,
 notch and pins and without wires.

@@ -5,7 +5,7 @@ traffic manager. It binds 1,024 physical queues on demand to 8,192 pairs of
 fabric destination and class, keeps each queue's byte, packet and credit state
 in SECDED-protected banks, turns packet descriptors into enqueue commands and
 fabric credit grants into dequeue commands, and unbinds queues that stay empty.
-It runs on `tm_clk` at 1.15 GHz (release 1.1) or 1.25 GHz (release 2.0), with
+It runs on `tm_clk` at 1.15 GHz (release 1.1) or 1.25 GHz (releases 2.0 and 2.1), with
 the fabric credit link and an AHB-Lite slave on the asynchronous `fab_clk` at
 800 MHz. The block is one flat level,
 `voqm`, on ASAP7 with 25 SRAM macros, in an L-shaped outline that leaves the
@@ -98,20 +98,35 @@ the testbench at any clock pair with case P (run 27), the 800 ps study
 (run 28), and release 2.0, the 1.25 GHz grade, with its spare cells, zero
 global-route overflow and SIGNOFF PASS (runs 29 and 30).
 
-Release 2.1 is a metal-only ECO on release 2.0's routed layout (runs 32 and
-33): a later `POISON_CLEAR` at any cycle of the scanner's window replaces the
+Release 2.1 is a metal-only ECO on release 2.0's routed layout (runs 32 to
+34): a later `POISON_CLEAR` at any cycle of the scanner's window replaces the
 earlier (D1), a descriptor or grant that takes a word forwarded from a
 correcting scanner visit gets its error reported (D2), and a visit that
 corrects a single error writes it back, counts it and ages the queue as any
 visit (D3). It takes 90 spare cells, adds, removes, moves and resizes no cell,
-reroutes 232 nets and changes masks M2 to M7 and V1 to V6. Its sign-off,
-`make eco2-signoff` (configuration `voqm_1g25-eco2`), gave SIGNOFF PASS under
-the release bars, 31 passed, at commit c7cecbf in an emptied build folder,
-with +12.3 ps setup at SS and +5.1 ps hold at FF (run 33); tag `v2.1`. Not
-yet done for it: the run from a clean clone, CI on that commit, a test for
-mutant 109, the counter testbench's `counter_top` (fails), and an answer
-from the own equivalence run (inconclusive), all listed in
-`signoff/pending`.
+reroutes 232 nets and changes masks M2 to M7 and V1 to V6. `make
+eco2-release` (configuration `voqm_1g25-eco2`) gives SIGNOFF PASS under the
+release bars, 31 passed, from a clean clone of commit 28702e6, tagged `v2.1`,
+with the project's own checks passing before it (run 34):
+
+| Target | Specification | Measured, run 34 at 28702e6 |
+|---|---|---|
+| Sign-off of release 2.1, whole command, release bars | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed, 3 with nothing to judge, frozen check clean |
+| Cells added, removed, moved, resized; nets rerouted | 0, 0, 0, 0; at most 250 | 0, 0, 0, 0; 232 |
+| tm_clk setup, func, SS / TT / FF | 800 ps, slack >= 0 | +12.3 / +147.2 / +205.1 ps |
+| Hold, func and shift, SS / TT / FF | >= 0 | +20.3 / +11.5 / +5.1 ps |
+| Port skew at SS, clock nets | 40 ps; unchanged from release 2.0 | 10.6 ps; all 610 clock nets the same |
+| Masks held | at least M1, M8, M9 | M1, V7, M8, V8, M9 (own mask comparison) |
+| Latencies, throughput | <= 8 and <= 11; 1,000 each | 7 and 9; 1,000 and 1,000 |
+| Coverage, mutants | 90%; 85% of 30, 70% of 20 | 99.3% and 98.7%; 27 of 30, 17 of 20 |
+| Power, static drop (estimates) | drop <= 3% | 266.2 mW, 1.800% |
+| Own equivalence of the ECO netlist with the patched RTL | proved | proved, 48 s |
+
+The new tests of D1, D2 and D3 fail on release 2.0's RTL and pass on release
+2.1's at 0.8 / 1.25, 0.87 / 1.25 and 1.25 / 0.87 ns in both simulators, and
+`fab_reset` now catches control mutant 109 (run 34). Open in release 2.1: the
+frozen check cannot hold M1, which the mask comparison shows unchanged (a tool
+item in `signoff/pending`).
 
 Changed from release 1.0: the event counters (0x080 to 0x0B8) and
 `GRANT_LOST` stop at all ones until their own domain's reset; `BAL_LOST`,
@@ -124,13 +139,14 @@ Release 2.0 changes nothing at the ports or registers from release 1.1. It
 differs in `tm_clk`'s period, its power (266.2 mW against 245.7 mW, estimates),
 its clock insertion and its spare cells, which `doc/integration.rst` gives.
 
-Open in both releases: a departure of the RTL from the interface when a second
+Open in releases 1.1 and 2.0, and mended in release 2.1: a departure of the RTL from the interface when a second
 `POISON_CLEAR` reaches the drain scanner in the few cycles in which it works
 on the first (found by a diagnostic run, run 27; software that waits for the
 unbinds counter, as the interface asks, never meets it; the RTL is left as
 released), a corrected single error that goes unreported when a descriptor
 or grant takes its word forwarded from a scanner visit a few cycles ahead
-(run 27), both kept in release 2.0 with spare cells sized for their fix,
+(run 27), both kept in release 2.0 with spare cells sized for their fix.
+Open besides:
 two gcell edges over capacity at the notch's inner corner in release 1.1's
 route (listed in `signoff/pending`; release 2.0 has none), five macros whose
 clock lead is under 45 ps in release 1.1 and three in release 2.0, the five
@@ -142,7 +158,8 @@ command's coverage and mutant checks do not see the stop at all ones), and
 what `doc/status.rst` lists besides. The locked testbench judges release 2.0
 as it judged release 1.1, so two of its weaknesses carry over: the `ahb` run
 ignores bit 2 of `STATUS` at every clock pair, and at 800 ps it no longer
-catches one control mutant that it catches at 870 ps (run 29).
+catches one control mutant that it catches at 870 ps (run 29). Release 2.1's
+testbench mends both (run 34).
 
 ## Using the repository
 
@@ -172,6 +189,11 @@ catches one control mutant that it catches at 870 ps (run 29).
 | `make grade-checks`, `grade-early` | the project's own checks on release 2.0's layout, and the sign-off command's early check on its placed layout |
 | `make grade-signoff` | release 2.0's layout through its timing ECO stage and views, the own checks, then the whole sign-off command on `signoff/voqm_1g25.toml` |
 | `make grade-release` | `make grade-signoff` with the release bars: reproduces release 2.0's sign-off from a clean checkout |
+| `make eco2-src`, `eco2-synth`, `eco2-map`, `eco2-patch-timing`, `eco2-layout` | release 2.1: the patched copy of RTL and testbench, its synthesis, the patch mapped onto the spare cells, its timing before routing, and the metal-only layout stage on release 2.0's database, into `build/eco2/` |
+| `make eco2-bench` | release 2.1's testbench with the counter testbench, in both simulators |
+| `make checks-eco2` | the project's own checks on the release 2.1 layout |
+| `make eco2-handoff`, `eco2-handoff-load` | every hand-off view of release 2.1 into `build/handoff-eco2/`, with the spare listing, and each view loaded once |
+| `make eco2-signoff`, `eco2-release` | release 2.0's layout, ECO 2 and its views, the own checks, then the whole sign-off command on `signoff/voqm_eco2.toml`, with the release bars for `eco2-release` |
 | `.ci/run` | what CI runs, through `make ci` |
 
 The test command is `make ci`. It runs two lanes side by side. The releases'
