@@ -241,6 +241,9 @@ release 2.1:
   Grants reach it only in the sweep (3 to 5 a clock pair).
 * The counter testbench of release 2.1 runs in ``make eco2-bench`` and not in
   CI, where only release 1.1's counter testbench runs.
+* CI took 42 min 7 s on ``v2.1``, against an aim of about 30 minutes. Its two
+  lanes take about as long as each other, so only shorter steps would help
+  (run 34).
 * The corrected counter is checked exactly only in the testbench's directed
   cases. Over a whole run it is held between the flags seen and the errors
   posted.

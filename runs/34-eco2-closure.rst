@@ -207,10 +207,40 @@ and the mask comparison finds it unchanged.
 CI
 --
 
-``.ci/run`` with an empty ``HOME`` in a clean clone of commit 2daf8ae (the
-equivalence fix, before the testbench changes) passed in 3,025 s, with the
-testbench of release 2.1 building beside it at four jobs. The grade's lane
-set the time: release 2.1's function checks 882 s, release 2.0's layout
-527 s, its own checks 306 s, the ECO's synthesis and mapping 185 s, its layout
-stage 115 s, its own checks 522 s, the refusal tests 59 s and the early check
-422 s. CI on 28702e6 alone on the machine was started after this record.
+``.ci/run`` with an empty ``HOME`` in a clean clone of commit 28702e6, alone
+on the machine, passed in 2,527 s (42 min 10 s with the package step)::
+
+    ci: release lane passed, grade lane passed, 2527 s in all
+    ci: all checks passed
+
+The grade's lane sets the time. Its steps took:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Seconds
+   * - Release 2.1's function checks at 800 ps (lock, design, bench, coverage, mutants)
+     - 843
+   * - Release 2.0's layout through its timing ECO stage
+     - 428
+   * - Own checks on release 2.0's layout
+     - 234
+   * - ECO 2 synthesis and mapping onto the spares
+     - 137
+   * - ECO 2 layout stage
+     - 102
+   * - Own checks on the ECO 2 layout
+     - 396
+   * - ECO 2 layout stage on patches that it must refuse
+     - 49
+   * - Early check on release 2.0's placed layout
+     - 332
+
+The releases' lane took 2,520 s, within a few seconds of the grade's, so
+moving a step from one lane to the other would not shorten CI. The ECO's own
+steps take 684 s of the grade's lane, and CI is 12 minutes over its aim of 30
+on this machine. The function checks (843 and 523 s), the counter testbench
+(453 s) and the two early checks (332 and 244 s) are the largest steps. No
+change was tried in this run. An earlier run at commit 2daf8ae passed in
+3,025 s with the release 2.1 testbench building beside it.

@@ -335,7 +335,7 @@ macros after synthesis, or the die area once placed.
      - +5.1 (sign-off, FF)
      - 0
      - 0
-     - release 2.1 SIGNOFF PASS under the release bars from a clean clone, 31 passed, layout as run 33's; own equivalence proved in 48 s; mutants 27 of 30 and 17 of 20; release 1.1 SIGNOFF PASS again, 31 passed; 49,622 die
+     - release 2.1 SIGNOFF PASS under the release bars from a clean clone, 31 passed, layout as run 33's; own equivalence proved in 48 s; mutants 27 of 30 and 17 of 20; release 1.1 SIGNOFF PASS again, 31 passed; CI passed on 28702e6 in 42 min 7 s; 49,622 die
 
 ``signoff.csv`` holds the main figures that the sign-off command compares in
 its record check. The command itself writes it (``signoff run

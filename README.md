@@ -126,7 +126,8 @@ The new tests of D1, D2 and D3 fail on release 2.0's RTL and pass on release
 2.1's at 0.8 / 1.25, 0.87 / 1.25 and 1.25 / 0.87 ns in both simulators, and
 `fab_reset` now catches control mutant 109 (run 34). Open in release 2.1: the
 frozen check cannot hold M1, which the mask comparison shows unchanged (a tool
-item in `signoff/pending`).
+item in `signoff/pending`), and CI takes 42 minutes against an aim of 30
+(run 34).
 
 Changed from release 1.0: the event counters (0x080 to 0x0B8) and
 `GRANT_LOST` stop at all ones until their own domain's reset; `BAL_LOST`,
@@ -200,9 +201,11 @@ The test command is `make ci`. It runs two lanes side by side. The releases'
 lane runs release 1.1's function checks and its counter testbench, release
 1.0's layout flow with its checks, the patched synthesis, the ECO 1 layout
 stage with its own checks, and the hand-off views from the ECO 1 layout. The
-grade's lane runs release 2.0's function checks at 800 ps, its layout flow
-through detailed routing and the timing ECO stage, its own checks and the
-early check. CI passed on `v2.0` in 25 min 40 s (run 30).
+grade's lane runs release 2.1's function checks at 800 ps, release 2.0's
+layout flow through detailed routing and the timing ECO stage with its own
+checks, ECO 2's mapping, layout stage and own checks, and the early check.
+CI passed on `v2.1` (28702e6) in 42 min 7 s on this machine, 12 minutes over
+its aim of 30 (run 34).
 
 `make signoff` signs off release 1.1 only: release 1.0's database is the
 ECO's start, which the frozen check compares, and its own verdict is on
