@@ -11,14 +11,12 @@ Equivalence of the ECO netlist
 ------------------------------
 
 On this machine ``make equiv-eco2 THREADS=4`` at commit abe5f29 ended as in
-CI, after 1,127 s::
+CI, after 1,127 s, with no answer: the checker found no partner in the netlist for 134 registers
+of the RTL and left 5,772 registers of the RTL unknown. The
+checker's own lines are in ``tools/README.rst``, section "Equivalence of the
+ECO 2 netlist".
 
-    Found difference: NOT VERIFIED (INCONCLUSIVE: no-proof)
-    diagnosis: registers without partner (none found): golden _51555_[0], golden _51661_[0], ... and 130 more
-    diagnosis: no trace: runs made paired registers differ, but no port showed it; 5772 registers of the golden stayed unknown
-    Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found; name the reset, ...
-
-The first registers without a partner are the eight ``c_visit_clean``
+The first RTL registers without a partner are the eight ``c_visit_clean``
 registers, one in each bank, which the patch places on spare flops named
 ``spare_state_*_flop_*``. With no register of the RTL paired to them, the
 search found no relation that held from one cycle to the next. The points
@@ -31,13 +29,13 @@ checker's copy of the netlist. The registers stay free in the proof, so a
 name only guides the search. At commit 2daf8ae the run proves the netlist::
 
     equiv: spare flop spare_state_w_flop_5 named g_bank[0].u_bank.c_visit_clean$_DFF_P_
-    equiv: eqcheck --config ended with exit 0 after 48 s
     equiv: PASS: build/eco2/eco2.v is equivalent to the RTL with scan_en held at 0
 
 A table that names a spare flop missing from the netlist stops the job
 (``spare flop spare_state_w_flop_99 stands 0 times in the netlist, not once``,
-a planted bad table). Naming the reset instead, as the verdict suggests, was
-started and stopped once the names had given the proof, so it was not judged.
+a planted bad table). The proof took 48 s. Naming the reset instead, as the
+checker suggested, was started and stopped once the names had given the
+proof, so it was not judged.
 
 Mutant 109 and the counter testbench
 ------------------------------------
