@@ -26,7 +26,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "tm_clk", "period_ns": 0.87, "target_ns": 0.87},
+    {"port": "tm_clk", "period_ns": 0.8, "target_ns": 0.8},
     {"port": "fab_clk", "period_ns": 1.25, "target_ns": 1.25}
   ],
   "reset": {"port": "tm_rst_n", "active": "low", "sync": false},
@@ -46,7 +46,7 @@
   "model": "tb/voqm_ref_model.sv",
   "macros": ["fakeram_256x64", "fakeregfile_128x64"],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/voqm_func.sdc"]},
+  "flow": {"config": "grade/config.mk", "sdc": ["grade/voqm_func.sdc"]},
   "goal": {"figure": null, "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -1,6 +1,6 @@
-# Release 2.0: the 1.25 GHz speed grade, in build/grade
-# Release 1.1's RTL goes through the release's flow stages with the grade's constraints,
-# layout settings and spare cells, given on the flow's command line.
+# Release 2.2: the 1.25 GHz grade, in build/grade
+# The RTL goes through the flow stages with the grade's constraints, layout settings and
+# spare cells, given on the flow's command line.
 
 GRADE := build/grade
 GRADE_SDC := grade/voqm_func.sdc
@@ -12,7 +12,7 @@ GRADE_HANDOFF := build/handoff-grade
 GRADE_THREADS := 4
 GRADE_MAKE = $(MAKE) --no-print-directory THREADS=$(GRADE_THREADS) BUILD=$(GRADE) FLOW_CONFIG=grade/config.mk SDC=$(GRADE_SDC) \
              SDC_SHIFT=$(GRADE_SDC_SHIFT) SDC_FILES="$(SDC_FILES) $(GRADE_SDC)" LAYOUT_HOOKS="grade/spares.tcl grade/global_route_setup.tcl" \
-             HANDOFF=$(GRADE_HANDOFF) RTL_SOURCES="$(sort $(wildcard $(ECO1_SRC)/rtl/*.sv))"
+             HANDOFF=$(GRADE_HANDOFF)
 GRADE_LEF = $(addprefix $(KIT_PLATFORM)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
             fakeram_256x64.lef fakeregfile_128x64.lef)
 
@@ -27,27 +27,27 @@ GRADE_UTILIZATION := 0.62 0.66
         grade-handoff grade-handoff-load grade-checks grade-early grade-signoff grade-release
 
 # Synthesis of release 1.1's RTL for 800 ps
-grade-synth: eco1-src
+grade-synth:
 	$(GRADE_MAKE) synth
 
 # Placement, with the slack by clock and by path class
-grade-place: eco1-src
+grade-place:
 	$(GRADE_MAKE) place timing-place grade-classes-place
 
 # Clock tree, with skew, insertion delay and hold buffers
-grade-cts: eco1-src
+grade-cts:
 	$(GRADE_MAKE) cts clock-report grade-classes-cts
 
 # Global route only, with its congestion
-grade-global-route: eco1-src
+grade-global-route:
 	$(GRADE_MAKE) global-route grade-classes-global-route
 
 # Detailed routing and the final layout, with setup by class at SS and hold by class at FF
-grade-route: eco1-src
+grade-route:
 	$(GRADE_MAKE) final grade-classes-final
 
 # Timing ECO stage on the routed database, which sign-off reads
-grade-eco: eco1-src
+grade-eco:
 	$(GRADE_MAKE) eco timing-eco
 
 # Slack by path class at each stage
@@ -107,8 +107,8 @@ grade-checks: grade-eco
 	$(PYTHON) scripts/check_targets.py --floorplan $(GRADE)/floorplan.def --placed $(GRADE)/place.def \
 	  --chains $(GRADE)/eco.def --config grade/config.mk --utilization $(GRADE_UTILIZATION) --lef $(GRADE_LEF)
 	SCAN_OUT=$(GRADE)/scan $(CHECK_ENV) bash scripts/scan_shift.sh $(GRADE)/eco.v
-	FOUR_STATE_OUT=$(GRADE)/four_state $(CHECK_ENV) bash scripts/four_state.sh --rtl $(ECO1_SRC)/rtl --netlist $(GRADE)/synth.v
-	FOUR_STATE_OUT=$(GRADE)/four_state_layout $(CHECK_ENV) bash scripts/four_state.sh --rtl $(ECO1_SRC)/rtl --netlist $(GRADE)/eco.v
+	FOUR_STATE_OUT=$(GRADE)/four_state $(CHECK_ENV) bash scripts/four_state.sh --rtl rtl --netlist $(GRADE)/synth.v
+	FOUR_STATE_OUT=$(GRADE)/four_state_layout $(CHECK_ENV) bash scripts/four_state.sh --rtl rtl --netlist $(GRADE)/eco.v
 	$(EQUIV_ENV) $(EQUIV_RUN) --design grade/design.json --sdc $(GRADE_SDC) --netlist $(GRADE)/eco.v \
 	  --synth-netlist $(GRADE)/synth.v --work $(GRADE)/equiv --budget $(EQUIV_BUDGET)
 	$(GRADE_MAKE) clock-report-final

@@ -54,6 +54,20 @@ module voqm_counters (
   assign increment[13] = ev_ecc_uncorrectable;
   assign increment[14] = ev_stall;
 
+  // Stop each count at all ones
+  // An increment of at most 15 passes the top only from a count whose bits 31 to 4 are all
+  // ones, so the test takes those bits and the low nibble's carry beside the add, and not
+  // the add's own carry out, which would lengthen the counter's path.
+  logic [EVENTS-1:0] count_full;
+  logic [4:0]        count_low [EVENTS];
+
+  always_comb begin
+    for (int i = 0; i < EVENTS; i++) begin
+      count_low[i] = 5'(count[i][3:0]) + 5'(increment[i]);
+      count_full[i] = (&count[i][31:4]) && count_low[i][4];
+    end
+  end
+
   always_ff @(posedge tm_clk) begin
     if (!tm_rst_n) begin
       for (int i = 0; i < 16; i++) begin
@@ -61,7 +75,7 @@ module voqm_counters (
       end
     end else begin
       for (int i = 0; i < EVENTS; i++) begin
-        count[i] <= count[i] + 32'(increment[i]);
+        count[i] <= count_full[i] ? '1 : count[i] + 32'(increment[i]);
       end
       if (bal_lost_valid) begin
         count[15] <= bal_lost;

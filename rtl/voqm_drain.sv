@@ -301,6 +301,15 @@ module voqm_drain (
   assign read_now = prefetch && !blocked;
   assign row_done = phase == PHASE_ISSUE && !poison_mode && (!has_current || ((issue || skip) && !more_after));
 
+  // A clear that reaches the scanner in the cycle that it reads a waiting clear's row, or
+  // while it works on that clear, restarts the work with the later queue. The earlier
+  // queue's unbind, once sent to its bank, still completes.
+  logic poison_restart;
+
+  assign poison_restart = poison_clear_valid
+                       && ((phase == PHASE_READ && poison_pending)
+                           || (poison_mode && (phase == PHASE_CAPTURE || phase == PHASE_ISSUE || phase == PHASE_RESULT)));
+
   // Scanner sequence: passes run back to back, and a pass marks idle queues only
   // when HOLDOFF cycles have passed since the last marking pass ended
   always_ff @(posedge clk) begin
@@ -389,6 +398,11 @@ module voqm_drain (
           end
         end
       endcase
+      // A clear that arrives while the scanner works on the previous one, up to that
+      // one's unbind, replaces it, so the scanner reads the row again for the later queue
+      if (poison_restart) begin
+        phase <= PHASE_READ;
+      end
     end
   end
 

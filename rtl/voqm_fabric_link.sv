@@ -100,18 +100,25 @@ module voqm_fabric_link (
     end
   end
 
-  // Count the credits of discarded grants
+  // Count the credits of discarded grants, stopping at all ones
+  // The two terms add up to less than 2^15, so the count passes the top only from a value
+  // whose bits 31 to 15 are all ones. The test takes those bits and the low part's carry,
+  // beside the add.
   logic [31:0] lost_from_fifo;
   logic [31:0] lost_on_arrival;
+  logic [15:0] grant_lost_low;
+  logic        grant_lost_full;
 
   assign lost_from_fifo = (grant_release && grant_release_discard) ? 32'(grant_release_data[13:0]) : 32'd0;
   assign lost_on_arrival = arrival_discard ? 32'(arrival_credits) : 32'd0;
+  assign grant_lost_low = 16'(grant_lost[14:0]) + 16'(lost_from_fifo[13:0]) + 16'(lost_on_arrival[13:0]);
+  assign grant_lost_full = (&grant_lost[31:15]) && grant_lost_low[15];
 
   always_ff @(posedge fab_clk) begin
     if (!fab_rst_n) begin
       grant_lost <= '0;
     end else begin
-      grant_lost <= grant_lost + lost_from_fifo + lost_on_arrival;
+      grant_lost <= grant_lost_full ? '1 : grant_lost + lost_from_fifo + lost_on_arrival;
     end
   end
 

@@ -308,6 +308,7 @@ module voqm_state_bank #(
   logic                  c_uncorrectable;
   queue_state_t          c_read_state;
   logic                  c_read_corrected;
+  logic                  c_visit_clean;
   logic                  c_read_uncorrectable;
   logic                  c_older;
   queue_state_t          c_older_state;
@@ -556,7 +557,8 @@ module voqm_state_bank #(
     c_mark <= b_mark;
     c_may_release <= b_may_release;
     c_read_state <= decoded_state;
-    c_read_corrected <= decoded_corrected;
+    c_read_corrected <= decoded_corrected && b_kind != KIND_VISIT;
+    c_visit_clean <= !(decoded_corrected && b_kind == KIND_VISIT && !older);
     c_read_uncorrectable <= decoded_uncorrectable;
     c_older <= older;
     c_older_state <= older_state;
@@ -567,6 +569,16 @@ module voqm_state_bank #(
 
   assign c_state = c_older ? c_older_state : c_read_state;
   assign c_corrected = !c_older && c_read_corrected;
+
+  // A visit reports the single error that its own read corrected, unless it takes its word
+  // forwarded, so that the update treats it as any other visit and the status stage writes
+  // the word back. Visits leave c_read_corrected clear. The forwarding tests are taken from
+  // the flags' copy of the one-ahead select and from the older select before its register,
+  // both off the byte-count path. The mark is held inverted, as c_visit_clean, because the
+  // scan flop's only output is inverted and the mark is then read without a gate.
+  logic visit_corrected;
+
+  assign visit_corrected = !c_visit_clean && !c_from_u[3];
   assign c_uncorrectable = c_older ? c_older_uncorrectable : c_read_uncorrectable;
 
   // Initialization adds up the balances of the bound words it clears, unless the words are
@@ -786,7 +798,9 @@ module voqm_state_bank #(
         next_poison = 1'b1;
         next_return = 1'b1;
       end else if (c_visit && base_corrected) begin
-        // Leave a corrected word to the next stream operation, which reports it
+        // Release 2.0 left a corrected word here for the next stream operation. Visits no
+        // longer set c_read_corrected, so this arm stays only because release 2.1 is a
+        // metal-only change of release 2.0's layout, which still holds its gates.
         next_write = 1'b0;
       end else if (base_uncorrectable || base.poison || !base.bound) begin
         // Leave the word alone, so a double error stays visible to later operations
@@ -880,7 +894,7 @@ module voqm_state_bank #(
     u_drop <= next_drop;
     u_reason <= next_reason;
     u_first <= next_first;
-    u_corrected <= base_corrected && !c_visit;
+    u_corrected <= (base_corrected && !c_visit) || visit_corrected;
     u_deq <= next_deq;
     u_release <= next_release;
     u_packets <= (base.packets > 11'd31) ? 5'd31 : base.packets[4:0];
@@ -988,7 +1002,7 @@ module voqm_state_bank #(
     s_index <= u_index;
     s_state <= final_state;
     s_uncorrectable <= u_uncorrectable;
-    s_write <= u_write || (status_active && !u_hold && (final_state.unsent != unsent_before || final_state.reported != reported_before));
+    s_write <= u_write || u_corrected || (status_active && !u_hold && (final_state.unsent != unsent_before || final_state.reported != reported_before));
     w1_write <= s_write;
     w1_index <= s_index;
     w1_state <= s_state;

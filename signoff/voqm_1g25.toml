@@ -1,7 +1,7 @@
-# Release 2.0: the 1.25 GHz speed grade, laid out anew from release 1.1's RTL
+# Release 2.2: the 1.25 GHz grade, laid out anew from its own RTL
 include = ["signoff/voqm_1g25.limits.toml", "signoff/voqm_common.toml"]
 name = "voqm_1g25"
-design = "grade/design.json"
+design = "design.json"
 patience = 3
 
 [[mode]]

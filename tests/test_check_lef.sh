@@ -3,8 +3,8 @@
 
 set -u
 cd "$(dirname "$0")/.."
-lef=${1:-build/handoff/voqm.lef}
-layout=${2:-build/voqm/eco.def}
+lef=${1:-build/handoff-grade/voqm.lef}
+layout=${2:-build/grade/eco.def}
 tech=build/kit/asap7/lef/asap7_tech_1x_201209.lef
 scratch=$(mktemp -d)
 trap 'rm -rf "$scratch"' EXIT
@@ -12,7 +12,7 @@ failures=0
 
 for path in "$lef" "$layout" "$tech"; do
   if [ ! -s "$path" ]; then
-    echo "test_check_lef: FAILED: $path is missing, run make handoff first"
+    echo "test_check_lef: FAILED: $path is missing, run make grade-handoff first"
     exit 1
   fi
 done

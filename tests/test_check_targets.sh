@@ -6,14 +6,15 @@ cd "$(dirname "$0")/.."
 scratch=$(mktemp -d)
 trap 'rm -rf "$scratch"' EXIT
 failures=0
-floorplan=build/voqm/floorplan.def
-placed=build/voqm/place.def
+layout=${1:-build/grade}
+floorplan=$layout/floorplan.def
+placed=$layout/place.def
 lef=build/kit/asap7/lef
 lefs="$lef/asap7sc7p5t_28_L_1x_220121a.lef $lef/asap7sc7p5t_28_SL_1x_220121a.lef $lef/fakeram_256x64.lef $lef/fakeregfile_128x64.lef"
 
 for file in $floorplan $placed; do
   if [ ! -f "$file" ]; then
-    echo "test_check_targets: FAILED: $file is missing, run make place first"
+    echo "test_check_targets: FAILED: $file is missing, run make grade-place first"
     exit 1
   fi
 done
@@ -82,12 +83,12 @@ grep -v '^export L_CORE_MARGIN' flow/config.mk > "$scratch/no_margin.mk"
 check 1 "FAIL: utilization over the L core not measured: L_CORE_MARGIN not set" $floorplan $placed "$scratch/no_margin.mk"
 
 # Bound the utilization above and below the measured figure, then around it
-check 1 "FAIL: utilization over the L core [0-9.]*% (bound 63% to 70%)" $floorplan $placed flow/config.mk \
-  --utilization 0.63 0.70
-check 1 "FAIL: utilization over the L core [0-9.]*% (bound 60% to 62%)" $floorplan $placed flow/config.mk \
-  --utilization 0.60 0.62
-check 0 "PASS: utilization over the L core [0-9.]*% (bound 61.5% to 62.5%)" $floorplan $placed flow/config.mk \
-  --utilization 0.615 0.625
+check 1 "FAIL: utilization over the L core [0-9.]*% (bound 67% to 70%)" $floorplan $placed flow/config.mk \
+  --utilization 0.67 0.70
+check 1 "FAIL: utilization over the L core [0-9.]*% (bound 58% to 60%)" $floorplan $placed flow/config.mk \
+  --utilization 0.58 0.60
+check 0 "PASS: utilization over the L core [0-9.]*% (bound 62% to 66%)" $floorplan $placed flow/config.mk \
+  --utilization 0.62 0.66
 check 2 "is not a bound" $floorplan $placed flow/config.mk --utilization 0.63 0.61
 
 # A missing DEF is a failure, not a pass

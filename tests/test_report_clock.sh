@@ -7,7 +7,7 @@ scratch=$(mktemp -d)
 trap 'rm -rf "$scratch"' EXIT
 failures=0
 kit=$PWD/build/kit/asap7
-tree=build/voqm/orfs/results/asap7/voqm/base/4_cts.odb
+tree=${1:-build/grade}/orfs/results/asap7/voqm/base/4_cts.odb
 run=$(printf 'include tools/tools.mk\nprint:\n\t@echo $(LAYOUT_RUN)\n' | make -s -f - print)
 
 expect() {
@@ -40,7 +40,7 @@ if [ -f "$tree" ]; then
   printf 'create_clock -name fab_clk -period 1250 [get_ports fab_clk]\n' > "$scratch/fab_only.sdc"
   expect 1 "has no clock pin or no feeding register" "$tree" "$scratch/fab_only.sdc" SS
 else
-  echo "test_report_clock: FAILED: $tree is missing, run make cts first"
+  echo "test_report_clock: FAILED: $tree is missing, run make grade-cts first"
   failures=$((failures + 1))
 fi
 

@@ -3,13 +3,13 @@
 
 set -u
 cd "$(dirname "$0")/.."
-netlist=${1:-build/voqm/final.v}
+netlist=${1:-build/grade/final.v}
 scratch=$(mktemp -d)
 trap 'rm -rf "$scratch"' EXIT
 failures=0
 
 if [ ! -s "$netlist" ]; then
-  echo "test_scan_shift: FAILED: $netlist is missing, run make final first"
+  echo "test_scan_shift: FAILED: $netlist is missing, run make grade-route first"
   exit 1
 fi
 
