@@ -98,4 +98,78 @@ module voqm_counter_tb;
     if (write) bench.dut.u_fabric_link.grant_lost = start;
   end
 
+  // Held buses of the crossings
+  // Zero-delay simulation loads a bus whole even when it changes next to the loading edge, so the
+  // checks watch the handshake. The configuration and command buses may change on a fab_clk edge
+  // only while request and acknowledge are low on both sides, and the snapshot registers on a
+  // tm_clk edge only while fab_clk cannot read them (ready flag seen low, or a snapshot under way).
+  logic [104:0] config_bus;
+  logic [11:0]  command_bus;
+  logic [31:0]  snapshot_words [16];
+  bit           config_rest;
+  bit           command_rest;
+  bit           snapshot_readable;
+  string        config_handshake;
+  string        command_handshake;
+
+  always @(posedge bench.fab_clk) begin
+    config_bus = bench.dut.u_regs.copy_bus;
+    command_bus = {bench.dut.u_regs.command_poison, bench.dut.u_regs.command_queue, bench.dut.u_regs.command_double};
+    config_rest = !bench.dut.u_regs.copy_req && !bench.dut.u_regs.copy_ack_seen && !bench.dut.u_regs.copy_req_seen &&
+                  !bench.dut.u_regs.copy_ack;
+    command_rest = !bench.dut.u_regs.command_req && !bench.dut.u_regs.command_ack_seen && !bench.dut.u_regs.command_req_seen &&
+                   !bench.dut.u_regs.command_ack;
+    config_handshake = $sformatf("request %b, acknowledge seen %b, request seen in tm_clk %b, acknowledge %b", bench.dut.u_regs.copy_req,
+                                 bench.dut.u_regs.copy_ack_seen, bench.dut.u_regs.copy_req_seen, bench.dut.u_regs.copy_ack);
+    command_handshake = $sformatf("request %b, acknowledge seen %b, request seen in tm_clk %b, acknowledge %b",
+                                  bench.dut.u_regs.command_req, bench.dut.u_regs.command_ack_seen, bench.dut.u_regs.command_req_seen,
+                                  bench.dut.u_regs.command_ack);
+  end
+
+  always @(negedge bench.fab_clk) begin
+    if (probe.tracking) begin
+      if (bench.dut.u_regs.copy_bus !== config_bus) begin
+        probe.bus_changes[0]++;
+        if (!config_rest) begin
+          probe.bus_changes_open[0]++;
+          bench.model.fail($sformatf("configuration bus changed while tm_clk may load it (%s)", config_handshake));
+        end
+      end
+      if ({bench.dut.u_regs.command_poison, bench.dut.u_regs.command_queue, bench.dut.u_regs.command_double} !== command_bus) begin
+        probe.bus_changes[1]++;
+        if (!command_rest) begin
+          probe.bus_changes_open[1]++;
+          bench.model.fail($sformatf("command bus changed while tm_clk may load it (%s)", command_handshake));
+        end
+      end
+    end
+  end
+
+  always @(posedge bench.tm_clk) begin
+    for (int i = 0; i < 16; i++) snapshot_words[i] = bench.dut.u_counters.snapshot[i];
+    snapshot_readable = bench.dut.u_regs.tm_ready_seen && !bench.dut.u_counters.snapshot_busy;
+  end
+
+  always @(negedge bench.tm_clk) begin
+    if (probe.tracking) begin
+      bit changed;
+      int first;
+      changed = 0;
+      first = -1;
+      for (int i = 0; i < 16; i++)
+        if (bench.dut.u_counters.snapshot[i] !== snapshot_words[i]) begin
+          changed = 1;
+          if (first < 0) first = i;
+        end
+      if (changed) begin
+        probe.bus_changes[2]++;
+        if (snapshot_readable) begin
+          probe.bus_changes_open[2]++;
+          bench.model.fail($sformatf("snapshot register 0x%03h changed from 0x%08h to 0x%08h while fab_clk could read it (ready flag seen, no snapshot under way)",
+                                     12'h080 + 4 * first, snapshot_words[first], bench.dut.u_counters.snapshot[first]));
+        end
+      end
+    end
+  end
+
 endmodule

@@ -95,6 +95,75 @@
   endtask
 
   // ---------------------------------------------------------------------
+  // Cases J and I: resets that meet a crossing
+
+  // J: a CREDIT_UNIT write followed by fab_rst_n, so that the synchronized reset acts from just
+  // before the write to a few cycles after its copy starts. The counter testbench fails a change of
+  // the held bus while tm_clk may still load it, which zero-delay simulation cannot show as a mixed
+  // load. Each trial moves the reset by one fab_clk cycle.
+  task automatic config_write_then_reset(int trials);
+    bit [31:0] value;
+    bit error;
+    for (int trial = 0; trial < trials; trial++) begin
+      $display("[%0t] counter_top J: trial %0d, CREDIT_UNIT 8 written, fab_rst_n asserted %0d cycles after its address phase", $time,
+               trial, trial);
+      fork
+        ahb_transfer(1, REG_CREDIT_UNIT, 3'd2, 32'd8, value, error);
+        begin
+          @(negedge fab_clk);
+          repeat (trial) @(negedge fab_clk);
+          #(0.17ns);
+          fab_rst_n = 0;
+          wait_fab(10);
+          model.fab_reset();
+          #(0.29ns);
+          fab_rst_n = 1;
+        end
+      join
+      reg_expect(REG_CREDIT_UNIT, 32'h6, "counter_top J: CREDIT_UNIT after the fab_clk reset");
+      wait_quiet(100, 20000);
+    end
+  endtask
+
+  // I: counter reads offered back to back while tm_rst_n is asserted. A read answered OKAY must
+  // return the old snapshot or zero, and the reads turn to ERROR once fab_clk sees the ready flag
+  // fall. The counter testbench fails a change of the snapshot registers while fab_clk can still
+  // read them. The reset is left asserted.
+  task automatic counter_reads_across_reset(bit [31:0] old_value);
+    bit [31:0] value;
+    bit error;
+    int okay = 0;
+    int refused = 0;
+    fabric.policy = 0;
+    wait_quiet(60, 4000);
+    fork
+      begin
+        wait_fab(12);
+        #(0.13ns);
+        tm_rst_n = 0;
+        packet_buffer.discard_window = 1;
+        $display("[%0t] counter_top I: tm_rst_n asserted among counter reads", $time);
+        wait_tm(6);
+        model.tm_reset();
+        model.void_grants = 1;
+      end
+      while (refused < 3) begin
+        ahb_transfer(0, REG_COUNTERS, 3'd2, 0, value, error);
+        if (error) begin
+          refused++;
+        end else begin
+          okay++;
+          if (refused > 0) model.fail("counter_top I: counter read answered OKAY after one was refused in the tm_clk reset");
+          if (value != old_value && value != 0)
+            model.fail($sformatf("counter_top I: counter read across a tm_clk reset returned 0x%08h with OKAY, expected 0x%08h or zero",
+                                 value, old_value));
+        end
+      end
+    join
+    $display("[%0t] counter_top I: %0d counter reads answered OKAY, then %0d refused", $time, okay, refused);
+  endtask
+
+  // ---------------------------------------------------------------------
   // Counter registers reached through the counter testbench
 
   function automatic bit have_probe(string run);
@@ -113,6 +182,9 @@
                counter_probe.past_top[i], counter_probe.held[i]);
     $display("counters: GRANT_LOST added both sources on %0d edges, %0d of them past the top", counter_probe.sums,
              counter_probe.sums_past_top);
+    $display("crossings: held bus changes of configuration %0d, commands %0d, snapshot %0d; %0d, %0d and %0d of them while the other side could load or read",
+             counter_probe.bus_changes[0], counter_probe.bus_changes[1], counter_probe.bus_changes[2], counter_probe.bus_changes_open[0],
+             counter_probe.bus_changes_open[1], counter_probe.bus_changes_open[2]);
   endfunction
 
   function automatic void clear_probe();
@@ -254,7 +326,6 @@
     start = tm_edge;
     while ((model.pair_bound(pairs[0]) || model.pair_bound(pairs[1])) && tm_edge - start < 8000) @(posedge tm_clk);
     config_write(REG_CTRL, 32'h0);
-    config_write(REG_HOLDOFF, 32'hFFFFF);
     wait_quiet(100, 4000);
     foreach (pairs[k]) if (model.pair_bound(pairs[k])) model.fail($sformatf("counter round: pair %0d still bound", pairs[k]));
   endtask
@@ -361,7 +432,7 @@
       if (scan_wait + tm_edge - start > 1000)
         model.fail($sformatf("counter_top: attempt %0d turned unbinding off %0d cycles after the write, past the scanner's wait", attempt,
                              scan_wait + tm_edge - start));
-      config_write(REG_HOLDOFF, 32'hFFFFF);
+      config_write(REG_HOLDOFF, 32'd32);
       $display("[%0t] counter_top: single errors attempt %0d, %0d flags in %0d cycles after the wait, %s", $time, attempt,
                model.count_ecc_corrected - flags_before, tm_edge - start,
                counter_probe.armed[CNT_ECC_CORRECTED] ? "no two in one cycle" : "two in one cycle");
@@ -417,9 +488,11 @@
     int drops;
     int needed;
 
+    // With unbinding off the scanner does not look at HOLDOFF, which stays low because a tm_clk
+    // reset waits 16 periods of the largest HOLDOFF in force since the last ready cycle
     if (!have_probe("counter_top")) return;
     for (int i = 0; i < 15; i++) all.push_back(i);
-    config_write(REG_HOLDOFF, 32'hFFFFF);
+    config_write(REG_HOLDOFF, 32'd32);
     config_write(REG_CTRL, 32'h0);
     config_write(REG_THRESHOLD0 + 12'd4, 32'd100);
 
@@ -485,14 +558,9 @@
     expected[CNT_DROP_NOQUEUE] = COUNT_TOP;
     expect_counters("counter_top all", expected, counters);
 
-    // A fab_clk reset leaves the counters and the snapshot at the top
-    $display("[%0t] counter_top: fab_rst_n alone", $time);
-    #(0.17ns);
-    fab_rst_n = 0;
-    wait_fab(10);
-    model.fab_reset();
-    #(0.29ns);
-    fab_rst_n = 1;
+    // A fab_clk reset leaves the counters and the snapshot at the top. The resets of case J come
+    // right after a write of CREDIT_UNIT.
+    config_write_then_reset(5);
     for (int i = 0; i < 15; i++) reg_expect(REG_COUNTERS + 12'(4 * i), COUNT_TOP, "counter_top: snapshot after a fab_clk reset");
     wait_quiet(100, 20000);
     expect_counters("counter_top after fab_clk reset", expected, counters);
@@ -500,8 +568,9 @@
     // A tm_clk reset clears them, and BAL_LOST still takes the lost balances
     foreach (model.bindings[i]) if (model.bindings[i].open) bal_expected += int'(model.residual(model.bindings[i]));
     $display("[%0t] counter_top: tm_rst_n alone, %0d credits of balance held", $time, bal_expected);
-    hold_tm_reset();
+    counter_reads_across_reset(COUNT_TOP);
     release_tm_reset();
+    reg_expect(REG_COUNTERS, 32'h0, "counter_top I: counter read after the tm_clk reset, before a SNAPSHOT");
     foreach (expected[i]) expected[i] = 0;
     expect_counters("counter_top after tm_clk reset", expected, counters);
     if (counters[CNT_BAL_LOST] != bal_expected)
@@ -553,7 +622,8 @@
 
     // Both sources in one cycle: grants left in the grant FIFO behind a held dequeue output are
     // flushed by a tm_clk reset while new grants are discarded on arrival
-    config_write(REG_HOLDOFF, 32'hFFFFF);
+    config_write(REG_CTRL, 32'h0);
+    config_write(REG_HOLDOFF, 32'd32);
     for (int k = 0; k < 4; k++) pairs.push_back(spread_pair(5600 + k));
     foreach (pairs[k]) repeat (2) send_desc(pairs[k], 16320);
     wait_descriptors(2000);
