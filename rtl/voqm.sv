@@ -104,11 +104,14 @@ module voqm #(
   logic        sum_adding;
   logic [23:0] sum_term;
   logic        sum_done;
+  logic        answers_done;
+  logic        init_done;
 
   assign init_busy = enq_map_busy || grant_map_busy || drain_busy || bank_busy != '0;
   assign sum_taken = sum_count == (BANK_COUNT_BITS+1)'(NUM_BANKS);
   assign sum_done = sum_taken && !sum_adding && !lost_low[16];
   assign bal_lost = {lost_high, lost_low[15:0]};
+  assign init_done = init_started && !init_start && !init_busy && sum_done && answers_done && !tm_ready;
 
   // Add the banks' lost balances one a cycle once they are done, while the maps finish
   // Each bank's sum is picked a cycle before it is added, to keep the pick out of the adder.
@@ -126,8 +129,8 @@ module voqm #(
     end else begin
       init_start <= !init_started;
       init_started <= 1'b1;
-      bal_lost_valid <= init_started && !init_start && !init_busy && sum_done && !tm_ready;
-      if (init_started && !init_start && !init_busy && sum_done) begin
+      bal_lost_valid <= init_done;
+      if (init_done) begin
         tm_ready <= 1'b1;
       end
       sum_adding <= init_started && !init_start && bank_busy == '0 && !sum_taken;
@@ -165,6 +168,32 @@ module voqm #(
 
   always_ff @(posedge tm_clk) begin
     epochs_clear <= !fab_running_seen || (epochs_clear && !tm_ready);
+  end
+
+  // Wait for the answers to requests sent before a tm_clk reset
+  // The fabric answers a request within 16 hold-off periods, and a tm_clk reset alone advances
+  // the epochs without a hold-off, so resets and binds could bring a pair's epoch round to one
+  // that a late grant still carries. Initialization therefore also waits until every request
+  // sent while the domain was ready is past its answer window, with 64 cycles for requests
+  // still on their way to the link. The count holds the largest window left, so a lower
+  // HOLDOFF does not shorten the wait for requests sent under a higher one, and resets during
+  // the wait do not restart it. It has no reset, because it must outlive the tm_clk reset. A
+  // fab_clk reset also resets the fabric's end, so the flag that clears the epochs clears the
+  // count, which also gives it a known value at power-up.
+  logic [24:0] answer_wait;
+  logic [24:0] answer_window;
+
+  assign answer_window = tm_ready ? 25'({cfg_holdoff, 4'd0}) + 25'd64 : 25'd0;
+  assign answers_done = answer_wait == 25'd0;
+
+  always_ff @(posedge tm_clk) begin
+    if (epochs_clear) begin
+      answer_wait <= '0;
+    end else if (answer_wait > answer_window) begin
+      answer_wait <= answer_wait - 25'd1;
+    end else begin
+      answer_wait <= answer_window;
+    end
   end
 
   // ECC injection waits for the next write of its queue
@@ -958,6 +987,7 @@ module voqm #(
     .ev_ecc_uncorrectable(events_q[13]),
     .ev_stall(events_q[14]),
     .bal_lost_valid(bal_lost_valid),
+    .init_done(init_done),
     .bal_lost(bal_lost),
     .fab_clk(fab_clk),
     .fab_rst_n(fab_reset_n),

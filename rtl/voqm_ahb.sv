@@ -42,12 +42,10 @@ module voqm_ahb (
   assign address_phase = ahb_hsel && ahb_htrans[1] && ahb_hready;
 
   // Register the address phase as it arrives
+  // These flops have no reset, so that an address phase taken in the cycles after fab_rst_n
+  // rises, while the synchronized reset still holds the logic, is kept for its data phase.
   always_ff @(posedge fab_clk) begin
-    if (!fab_rst_n) begin
-      bus_write <= 1'b0;
-      bus_addr <= '0;
-      bus_size <= '0;
-    end else if (ahb_hready) begin
+    if (ahb_hready) begin
       bus_write <= ahb_hwrite;
       bus_addr <= ahb_haddr;
       bus_size <= ahb_hsize;
@@ -66,9 +64,11 @@ module voqm_ahb (
   assign bus_valid = (state == ACCESS);
 
   // Step the transfer
+  // The master is in reset while fab_rst_n is low and drives IDLE, so an address phase seen
+  // in reset comes after the port's release. It waits in DATA until the logic leaves reset.
   always_ff @(posedge fab_clk) begin
     if (!fab_rst_n) begin
-      state <= IDLE;
+      state <= (address_phase || state == DATA) ? DATA : IDLE;
       ahb_hresp <= 1'b0;
       ahb_hrdata <= '0;
     end else begin
@@ -103,10 +103,10 @@ module voqm_ahb (
     end
   end
 
-  // Drive hreadyout from a flop, low through the reset and each wait state
+  // Drive hreadyout from a flop, high through the reset and low in each wait state
   always_ff @(posedge fab_clk) begin
     if (!fab_rst_early_n || !fab_rst_n) begin
-      ahb_hreadyout <= 1'b0;
+      ahb_hreadyout <= !(address_phase || state == DATA);
     end else begin
       case (state)
         IDLE, RESPOND, ERROR_LAST: ahb_hreadyout <= !address_phase;

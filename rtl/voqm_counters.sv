@@ -22,6 +22,7 @@ module voqm_counters (
   input  logic [3:0]  ev_stall,
   input  logic        bal_lost_valid,
   input  logic [31:0] bal_lost,
+  input  logic        init_done,
 
   input  logic        fab_clk,
   input  logic        fab_rst_n,
@@ -92,9 +93,11 @@ module voqm_counters (
   logic snapshot_copy;
   logic snapshot_clk;
 
+  // A fab_clk reset keeps a request that tm_clk has not acknowledged, and a tm_clk reset
+  // holds the acknowledge high, which ends any request without a copy
   always_ff @(posedge fab_clk) begin
     if (!fab_rst_n) begin
-      snapshot_req <= 1'b0;
+      snapshot_req <= snapshot_req && !snapshot_ack_seen;
     end else if (snapshot_start) begin
       snapshot_req <= 1'b1;
     end else if (snapshot_req && snapshot_ack_seen) begin
@@ -122,7 +125,7 @@ module voqm_counters (
 
   always_ff @(posedge tm_clk) begin
     if (!tm_rst_n) begin
-      snapshot_ack <= 1'b0;
+      snapshot_ack <= 1'b1;
     end else if (snapshot_copy) begin
       snapshot_ack <= 1'b1;
     end else if (!snapshot_req_seen && snapshot_ack) begin
@@ -130,20 +133,22 @@ module voqm_counters (
     end
   end
 
-  // Hold the snapshot in gated registers, cleared by the tm_clk reset so that
-  // a read before the first snapshot returns zero
+  // Hold the snapshot in gated registers, cleared when initialization ends so that a read
+  // before the first snapshot returns zero
+  // The clear waits for the end of initialization, and not the reset, because fab_clk reads
+  // these registers until it sees the ready flag fall. It sees the flag rise after the clear.
   logic [31:0] snapshot [16];
 
   voqm_clock_gate u_snapshot_gate (
     .clk(tm_clk),
-    .enable(snapshot_copy || !tm_rst_n),
+    .enable(snapshot_copy || init_done),
     .test_enable(scan_en),
     .gated_clk(snapshot_clk)
   );
 
   always_ff @(posedge snapshot_clk) begin
     for (int i = 0; i < 16; i++) begin
-      if (!tm_rst_n) begin
+      if (init_done) begin
         snapshot[i] <= '0;
       end else begin
         snapshot[i] <= count[i];

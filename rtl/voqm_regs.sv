@@ -134,6 +134,10 @@ module voqm_regs (
   // Copy the configuration to tm_clk on a held bus. A write during a copy
   // marks it dirty, so the copy repeats; a tm_clk reset, seen as tm_ready
   // falling, does the same because it returns the tm_clk copy to reset values.
+  // A fab_clk reset keeps a request that tm_clk has not acknowledged, because
+  // tm_clk may still be loading the bus, and the bus reloads only once that
+  // acknowledge has come and gone. A tm_clk reset holds the acknowledge high,
+  // which ends any request without a load and gives it a known value at power-up.
   logic         copy_dirty;
   logic         copy_req;
   logic         copy_ack_seen;
@@ -153,7 +157,7 @@ module voqm_regs (
   always_ff @(posedge fab_clk) begin
     if (!fab_rst_n) begin
       copy_dirty <= 1'b1;
-      copy_req <= 1'b0;
+      copy_req <= copy_req && !copy_ack_seen;
     end else begin
       if (!copy_req && !copy_ack_seen && copy_dirty) begin
         copy_req <= 1'b1;
@@ -198,7 +202,7 @@ module voqm_regs (
 
   always_ff @(posedge tm_clk) begin
     if (!tm_rst_n) begin
-      copy_ack <= 1'b0;
+      copy_ack <= 1'b1;
       cfg_scan_enable <= 1'b1;
       cfg_credit_unit <= CREDIT_UNIT_RESET;
       cfg_holdoff <= HOLDOFF_RESET;
@@ -236,9 +240,10 @@ module voqm_regs (
 
   assign command_busy = command_req || command_ack_seen;
 
+  // The command crossing keeps the same rules across resets as the configuration copy
   always_ff @(posedge fab_clk) begin
     if (!fab_rst_n) begin
-      command_req <= 1'b0;
+      command_req <= command_req && !command_ack_seen;
     end else if (do_write && is_command) begin
       command_req <= 1'b1;
     end else if (command_req && command_ack_seen) begin
@@ -272,7 +277,7 @@ module voqm_regs (
   // not ready is acknowledged without effect
   always_ff @(posedge tm_clk) begin
     if (!tm_rst_n) begin
-      command_ack <= 1'b0;
+      command_ack <= 1'b1;
       cmd_ecc_inject_valid <= 1'b0;
       cmd_poison_clear_valid <= 1'b0;
     end else begin

@@ -312,7 +312,6 @@ module voqm_state_bank #(
   logic                  c_read_uncorrectable;
   logic                  c_older;
   queue_state_t          c_older_state;
-  logic                  c_older_uncorrectable;
   logic [3:0]            c_from_u;
   logic                  c_flags_from_s;
 
@@ -322,9 +321,7 @@ module voqm_state_bank #(
   logic [2:0]            u_from;
   logic [INDEX_BITS-1:0] u_index;
   queue_state_t          u_state;
-  logic                  u_uncorrectable;
   logic                  u_write;
-  logic                  u_hold;
   logic                  u_keep_flags;
   logic                  u_resend;
   logic [17:0]           u_new_excess;
@@ -347,7 +344,6 @@ module voqm_state_bank #(
   logic                  s_valid;
   logic [INDEX_BITS-1:0] s_index;
   queue_state_t          s_state;
-  logic                  s_uncorrectable;
   logic                  s_write;
 
   // Stage W1: encoded word being written
@@ -355,14 +351,12 @@ module voqm_state_bank #(
   logic                  w1_write;
   logic [INDEX_BITS-1:0] w1_index;
   queue_state_t          w1_state;
-  logic                  w1_uncorrectable;
   logic [63:0]           w1_word;
 
   // Stage W2: word written, still ahead of a read in flight
   logic                  w2_valid;
   logic [INDEX_BITS-1:0] w2_index;
   queue_state_t          w2_state;
-  logic                  w2_uncorrectable;
 
   // Drive the macros
   // The word is encoded a cycle before its write, so the macro inputs come straight from registers.
@@ -498,7 +492,6 @@ module voqm_state_bank #(
   // read and correct cycle holds no forwarding choice and the update only adds the one-ahead one.
   queue_state_t older_state;
   logic         older;
-  logic         older_uncorrectable;
   logic         older_from_u;
   queue_state_t final_state;
 
@@ -509,21 +502,16 @@ module voqm_state_bank #(
     older_from_u = 1'b0;
     if (u_valid && u_index == b_index) begin
       older_state = u_state;
-      older_uncorrectable = u_uncorrectable;
       older_from_u = 1'b1;
     end else if (s_valid && s_index == b_index) begin
       older_state = s_state;
-      older_uncorrectable = s_uncorrectable;
     end else if (w1_valid && w1_index == b_index) begin
       older_state = w1_state;
-      older_uncorrectable = w1_uncorrectable;
     end else if (w2_valid && w2_index == b_index) begin
       older_state = w2_state;
-      older_uncorrectable = w2_uncorrectable;
     end else begin
       older = 1'b0;
       older_state = w2_state;
-      older_uncorrectable = w2_uncorrectable;
     end
   end
 
@@ -562,7 +550,6 @@ module voqm_state_bank #(
     c_read_uncorrectable <= decoded_uncorrectable;
     c_older <= older;
     c_older_state <= older_state;
-    c_older_uncorrectable <= older_uncorrectable;
     c_flags_from_s <= older_from_u;
     c_from_u <= {4{c_valid && !c_init && c_index == b_index}};
   end
@@ -579,7 +566,7 @@ module voqm_state_bank #(
   logic visit_corrected;
 
   assign visit_corrected = !c_visit_clean && !c_from_u[3];
-  assign c_uncorrectable = c_older ? c_older_uncorrectable : c_read_uncorrectable;
+  assign c_uncorrectable = !c_older && c_read_uncorrectable;
 
   // Initialization adds up the balances of the bound words it clears, unless the words are
   // left from power-up or the fabric's end was reset as well
@@ -628,7 +615,7 @@ module voqm_state_bank #(
     base.bound = c_from_u[3] ? u_state.bound : c_state.bound;
     base.reported = c_from_u[3] ? u_state.reported : (c_flags_from_s ? s_state.reported : c_state.reported);
     base.age = c_from_u[3] ? u_state.age : c_state.age;
-    base_uncorrectable = c_from_u[3] ? u_uncorrectable : c_uncorrectable;
+    base_uncorrectable = !c_from_u[3] && c_uncorrectable;
     base_corrected = !c_from_u[3] && c_corrected;
   end
 
@@ -638,7 +625,6 @@ module voqm_state_bank #(
                    || (resolve_valid && resolve_queue == queue_of(c_index));
 
   queue_state_t next_state;
-  logic         next_uncorrectable;
   logic         next_write;
   logic         next_keep_flags;
   logic         next_drop;
@@ -728,7 +714,6 @@ module voqm_state_bank #(
 
   always_comb begin
     next_state = base;
-    next_uncorrectable = 1'b0;
     next_write = 1'b1;
     next_keep_flags = 1'b1;
     next_drop = 1'b0;
@@ -789,22 +774,16 @@ module voqm_state_bank #(
         next_state.age = 2'd0;
       end
     end else if (c_grant || c_visit) begin
-      if (base_uncorrectable && c_grant) begin
+      // A visit has no epoch of its own, so its mark keeps the epoch as read
+      if (base_uncorrectable) begin
         next_state = '0;
         next_state.bound = 1'b1;
         next_state.poison = 1'b1;
-        next_state.epoch = c_epoch;
+        next_state.epoch = c_grant ? c_epoch : base.epoch;
         next_keep_flags = 1'b0;
         next_poison = 1'b1;
-        next_return = 1'b1;
-      end else if (c_visit && base_corrected) begin
-        // Release 2.0 left a corrected word here for the next stream operation. Visits no
-        // longer set c_read_corrected, so this arm stays only because release 2.1 is a
-        // metal-only change of release 2.0's layout, which still holds its gates.
-        next_write = 1'b0;
-      end else if (base_uncorrectable || base.poison || !base.bound) begin
-        // Leave the word alone, so a double error stays visible to later operations
-        next_uncorrectable = base_uncorrectable;
+        next_return = c_grant;
+      end else if (base.poison || !base.bound) begin
         next_write = 1'b0;
         next_return = c_grant;
       end else if (balance_sum > 17'd16383) begin
@@ -848,11 +827,20 @@ module voqm_state_bank #(
         end
       end
     end else begin
-      // Forced unbind of a poisoned queue
-      if (base.bound && base.poison && !base_uncorrectable) begin
+      // Forced unbind of a poisoned queue, or of one whose word has an uncorrectable error,
+      // which is poisoned first and returns no credit
+      if (base_uncorrectable || (base.bound && base.poison)) begin
+        next_poison = base_uncorrectable;
         if (enq_behind) begin
           next_abort = 1'b1;
-          next_write = 1'b0;
+          next_write = base_uncorrectable;
+          if (base_uncorrectable) begin
+            next_state = '0;
+            next_state.bound = 1'b1;
+            next_state.poison = 1'b1;
+            next_state.epoch = base.epoch;
+            next_keep_flags = 1'b0;
+          end
         end else begin
           next_state = '0;
           next_keep_flags = 1'b0;
@@ -860,13 +848,12 @@ module voqm_state_bank #(
           next_return = 1'b1;
         end
       end else begin
-        next_uncorrectable = base_uncorrectable;
         next_write = 1'b0;
       end
     end
 
     // A visit writes only what it changes, so an injected error waits for the next stream operation
-    if (c_visit && !next_unbind && !visit_changes) begin
+    if (c_visit && !next_unbind && !next_poison && !visit_changes) begin
       next_write = 1'b0;
     end
   end
@@ -884,9 +871,7 @@ module voqm_state_bank #(
     u_from <= {c_valid && !c_init && !c_enq && !c_grant, c_valid && !c_init && c_grant, c_valid && !c_init && c_enq};
     u_index <= c_index;
     u_state <= next_state;
-    u_uncorrectable <= next_uncorrectable;
     u_write <= next_write;
-    u_hold <= c_visit && base_corrected;
     u_keep_flags <= next_keep_flags && c_from_u[3];
     u_resend <= c_resend;
     u_new_excess <= next_excess;
@@ -946,7 +931,7 @@ module voqm_state_bank #(
   // The state forwarded from U lacks the flags that its own status stage set
   assign unsent_before = u_keep_flags ? s_state.unsent : u_state.unsent;
   assign reported_before = u_keep_flags ? s_state.reported : u_state.reported;
-  assign status_active = u_valid && u_state.bound && !u_state.poison && !u_uncorrectable && !u_unbind;
+  assign status_active = u_valid && u_state.bound && !u_state.poison && !u_unbind;
 
   always_comb begin
     status_want = 1'b0;
@@ -1001,15 +986,12 @@ module voqm_state_bank #(
   always_ff @(posedge clk) begin
     s_index <= u_index;
     s_state <= final_state;
-    s_uncorrectable <= u_uncorrectable;
-    s_write <= u_write || u_corrected || (status_active && !u_hold && (final_state.unsent != unsent_before || final_state.reported != reported_before));
+    s_write <= u_write || u_corrected || (status_active && (final_state.unsent != unsent_before || final_state.reported != reported_before));
     w1_write <= s_write;
     w1_index <= s_index;
     w1_state <= s_state;
-    w1_uncorrectable <= s_uncorrectable;
     w2_index <= w1_index;
     w2_state <= w1_state;
-    w2_uncorrectable <= w1_uncorrectable;
   end
 
 `ifndef SYNTHESIS
@@ -1041,7 +1023,7 @@ module voqm_state_bank #(
 
   // The status figures computed beside the update match the state they describe
   property status_excess_matches;
-    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) status_active |-> u_new_excess == excess_of(u_state.bytes, u_state.balance, unit_hot[UNIT_LOW]);
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) status_active |-> u_new_excess == excess_of(u_state.bytes, u_state.balance, $past(unit_hot[UNIT_LOW]));
   endproperty
   assert property (status_excess_matches);
 
