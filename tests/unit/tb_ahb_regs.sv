@@ -80,6 +80,7 @@ module tb_ahb_regs;
 
   logic [3:0]  events [15];
   logic        bal_lost_valid = 1'b0;
+  logic        init_done = 1'b0;
   logic [31:0] bal_lost = '0;
 
   voqm_ahb u_ahb (
@@ -160,6 +161,7 @@ module tb_ahb_regs;
     .ev_stall(events[14]),
     .bal_lost_valid(bal_lost_valid),
     .bal_lost(bal_lost),
+    .init_done(init_done),
     .fab_clk(fab_clk),
     .fab_rst_n(fab_rst_n),
     .snapshot_start(snapshot_start),
@@ -193,14 +195,22 @@ module tb_ahb_regs;
     if (!tm_rst_n) begin
       tm_cycles = 0;
       tm_ready <= 1'b0;
+      init_done <= 1'b0;
       for (int i = 0; i < 16; i++) begin
         model[i] = 0;
-        snapshot_model[i] = 0;
       end
     end else begin
       tm_cycles++;
+      init_done <= tm_cycles == 511;
       if (tm_cycles == 512) begin
         tm_ready <= 1'b1;
+      end
+
+      // The snapshot keeps its words through the reset and is cleared as initialization ends
+      if (init_done) begin
+        for (int i = 0; i < 16; i++) begin
+          snapshot_model[i] = 0;
+        end
       end
       if (u_counters.snapshot_copy) begin
         for (int i = 0; i < 16; i++) begin
@@ -428,8 +438,8 @@ module tb_ahb_regs;
 
     $display("ahb_regs: power-up");
     #(20.0);
-    if (hreadyout !== 1'b0) begin
-      fail("hreadyout not low in reset");
+    if (hreadyout !== 1'b1) begin
+      fail("hreadyout not high in reset");
     end
     tm_port_rst_n = 1'b1;
     fab_port_rst_n = 1'b1;
@@ -604,8 +614,8 @@ module tb_ahb_regs;
     hsel = 1'b0;
     htrans = 2'b00;
     repeat (4) @(posedge fab_clk);
-    if (hreadyout !== 1'b0) begin
-      fail("hreadyout not low in the fab_clk reset");
+    if (hreadyout !== 1'b1) begin
+      fail("hreadyout not high in the fab_clk reset");
     end
     repeat (6) @(posedge fab_clk);
     #0.1;
