@@ -316,8 +316,13 @@ epoch, and its type is 1. Any other grant is returned: a credit return with the
 grant's pair, epoch and credits goes to the fabric, and nothing else changes.
 The epoch of a pair grows by one, modulo 16, at each bind and at each
 ``tm_clk`` reset. The fabric must echo the epoch of the latest request of the
-pair and must answer every request within 16 hold-off periods, so that the
-epoch cannot wrap while a grant of an earlier binding is in flight.
+pair and must answer every request within 16 hold-off periods. Within one
+ready period each bind after the first needs an unbind, and each unbind a
+hold-off, so the epoch cannot wrap while a grant of an earlier binding is in
+flight. A ``tm_clk`` reset alone ends every binding without a hold-off, and
+initialization then waits until every request sent before the reset is past
+its answer window (Resets), so no grant of a binding that the reset ended
+arrives once the domain is ready.
 
 ECC errors
 ~~~~~~~~~~
@@ -331,26 +336,15 @@ releases credits. The ECC corrected counter (0x0B0) counts every corrected
 error once, a visit's included. An operation that follows within the few
 cycles before the write-back takes the corrected word and reports nothing. A
 visit that corrects an error otherwise acts as any other visit: it releases
-credits, counts the queue idle, and unbinds it. A word with an uncorrectable
-error is not changed, and the queue is poisoned as described under
-``ECC_INJECT`` and ``POISON_CLEAR``.
+credits, counts the queue idle, and unbinds it.
 
-.. list-table:: ECC reports and poison clears by release
-   :header-rows: 1
-   :widths: 30 35 35
-
-   * - Case
-     - Releases 1.0, 1.1 and 2.0
-     - Release 2.1
-   * - A scanner visit reads a word with a single-bit error
-     - The visit reports nothing, does nothing else, and leaves the word for the next descriptor or grant of the queue to report. An operation that takes its word from such a visit within the forwarding window reports nothing either, and the error is never counted. A drained queue whose word holds the error is not unbound while no descriptor or grant reads it
-     - The visit reports and writes back the word, and acts as any other visit
-   * - A grant reads a single-bit error in a word that it does not change (a poisoned or unbound queue, or a grant that is returned in full)
-     - Reported, and reported again by every later read
-     - Reported once, and the word is written back
-   * - A ``POISON_CLEAR`` reaches the scanner while it works on the previous clear
-     - The later clear, and in some cycles the earlier one too, can be dropped. A clear that arrives as the scanner reads the earlier queue's row is applied to the queue of that row in the later queue's slot, which is left alone unless it is poisoned
-     - The later clear is always done. The earlier queue stays poisoned unless its unbind had already been sent
+An operation that reads a word with an uncorrectable error poisons the queue:
+it writes a poison mark in place of the word and counts the event in the
+uncorrectable counter (0x0B4). A descriptor is dropped with reason 3 and a
+grant is returned in full. A scanner visit keeps the epoch as read from the
+damaged word in the mark, since it has no epoch of its own. A poisoned queue
+takes no descriptor or grant and is not unbound by the scanner until
+``POISON_CLEAR`` unbinds it.
 
 Outcomes of meeting requests
 ----------------------------
@@ -377,9 +371,9 @@ Outcomes of meeting requests
      - ERROR response, no effect
    * - A counter read while a snapshot is in progress
      - The transfer waits (``hreadyout`` low) until the snapshot is complete
-   * - Two ``POISON_CLEAR`` writes, the later reaching the scanner while it works on the earlier (release 2.1)
+   * - Two ``POISON_CLEAR`` writes, the later reaching the scanner while it works on the earlier
      - The later queue is unbound. The earlier queue is also unbound if the scanner had sent its unbind before or in the cycle that the later clear arrived and that unbind did not abort, and stays poisoned otherwise. The unbinds counter counts each unbind
-   * - A scanner visit and a descriptor or grant of one queue whose word holds a single-bit error (release 2.1)
+   * - A scanner visit and a descriptor or grant of one queue whose word holds a single-bit error
      - Whichever reads the word first reports the error, and the counter counts it once
    * - An ECC injection and an update of the same queue
      - The injection applies to the next state write of that queue after the command reaches ``tm_clk``. A later write of the same word replaces the damaged one, so an injected single error may be removed before any read reports it
@@ -394,9 +388,9 @@ Resets
    * - Reset
      - Effect
    * - ``tm_rst_n`` alone
-     - All ``tm_clk`` logic resets. The maps, reverse map and queue state are initialized in 512 cycles after release: every map entry is cleared with its epoch advanced by one, every reverse-map and state word is cleared. ``desc_ready`` is low from one edge before the reset takes effect until initialization ends. Grants in the grant FIFO and grants that arrive until initialization ends are discarded, and their link credits are returned on ``fab_grant_credit``. Their credits are added to ``GRANT_LOST``. Balances held in the queue state are lost and counted in the ``BAL_LOST`` counter. Enqueue and dequeue commands not yet taken at the ports are lost. ``fab_clk`` logic keeps running
+     - All ``tm_clk`` logic resets. The maps, reverse map and queue state are initialized in 512 cycles after release: every map entry is cleared with its epoch advanced by one, every reverse-map and state word is cleared. Initialization also lasts until 16 hold-off periods and 64 cycles have passed since the domain was last ready, each request counted with the ``HOLDOFF`` in force when it was sent, so every grant that answers a request sent before the reset arrives while grants are discarded. Resets in that time do not restart it. At the reset value of ``HOLDOFF`` it takes 16,448 cycles. ``desc_ready`` is low from one edge before the reset takes effect until initialization ends. Grants in the grant FIFO and grants that arrive until initialization ends are discarded, and their link credits are returned on ``fab_grant_credit``. Their credits are added to ``GRANT_LOST``. Balances held in the queue state are lost and counted in the ``BAL_LOST`` counter. Enqueue and dequeue commands not yet taken at the ports are lost. ``fab_clk`` logic keeps running
    * - ``fab_rst_n`` alone
-     - All ``fab_clk`` logic, and the fabric's end of the link, reset. Requests in the request FIFO are discarded, the request-link credits go to zero and the grant-link credits held by the fabric return to 16. Grants in the grant FIFO are discarded. After the reset the ``tm_clk`` side marks every bound queue's status unsent, and the scanner sends each again. Configuration registers return to their reset values. ``ahb_hreadyout`` is low while the ``fab_clk`` logic is in reset
+     - All ``fab_clk`` logic, and the fabric's end of the link, reset. Requests in the request FIFO are discarded, the request-link credits go to zero and the grant-link credits held by the fabric return to 16. Grants in the grant FIFO are discarded. After the reset the ``tm_clk`` side marks every bound queue's status unsent, and the scanner sends each again. Configuration registers return to their reset values. ``ahb_hreadyout`` is high while the ``fab_clk`` logic is in reset. The AHB-Lite master is in reset too while ``fab_rst_n`` is low and must drive IDLE. A transfer that starts after ``fab_rst_n`` rises waits (``hreadyout`` low) until the ``fab_clk`` logic has left reset, and then completes
    * - Both
      - As both rows, except that initialization clears every epoch to zero instead of advancing it. The fabric's end has reset too and holds no grant of an earlier binding. This is always the case at power-up, when the memories hold no known epoch
 
@@ -427,7 +421,8 @@ Other effects of a reset that a user can see:
   the reset, about 3 ``tm_clk`` cycles, are still delivered.
 * ``GRANT_LOST`` counts bits 13:0 of every discarded grant, whatever its type.
   It stops at 0xFFFFFFFF, and a ``fab_clk`` reset clears it (see Counting).
-* The snapshot registers are cleared by a ``tm_clk`` reset. After a
+* The snapshot registers keep their contents through a ``tm_clk`` reset and
+  are cleared when initialization ends. After a
   ``tm_clk`` reset the ``tm_clk`` side works with the reset values of the
   configuration until the copy lands, which is well inside initialization.
 
@@ -487,7 +482,7 @@ that reaches ``tm_clk`` while that domain is not ready is dropped.
      - ``STATUS``
      - RO
      - 0x0
-     - bit 0: ``tm_clk`` domain ready (out of reset and initialized); bit 1: snapshot in progress; bit 2: configuration copy in progress
+     - bit 0: ``tm_clk`` domain ready (out of reset and initialized); bit 1: snapshot in progress; bit 2: configuration copy in progress. Bits 1 and 2 read 1 while the ``tm_clk`` domain is in reset
    * - 0x024
      - ``GRANT_LOST``
      - RO
@@ -502,7 +497,7 @@ that reaches ``tm_clk`` while that domain is not ready is dropped.
      - ``POISON_CLEAR``
      - WO, tm_clk
      -
-     - bits 9:0 queue. Unbinds a poisoned queue: its map entry is cleared, a credit return of zero is sent for its pair and epoch, and the queue returns to the free map. The drain scanner holds one clear at a time. A clear that arrives before the scanner has sent the previous clear's unbind to the queue's bank replaces it, and the earlier queue stays poisoned. A clear that arrives in the cycle that unbind is sent, or later, is done next, so both queues are unbound, unless the earlier unbind aborts on a descriptor behind it, which leaves the earlier queue poisoned without a retry. The later clear is always done. Write the next clear once the unbinds counter (0x0A4) has counted the previous one. Releases 2.0 and earlier differ (ECC errors)
+     - bits 9:0 queue. Unbinds a poisoned queue, or a bound queue whose word has an uncorrectable error, which is poisoned and counted first: its map entry is cleared, a credit return of zero is sent for its pair and the epoch of its mark, and the queue returns to the free map. The drain scanner holds one clear at a time. A clear that arrives before the scanner has sent the previous clear's unbind to the queue's bank replaces it, and the earlier queue stays poisoned. A clear that arrives in the cycle that unbind is sent, or later, is done next, so both queues are unbound, unless the earlier unbind aborts on a descriptor behind it, which leaves the earlier queue poisoned without a retry. The later clear is always done. Write the next clear once the unbinds counter (0x0A4) has counted the previous one.
    * - 0x048
      - ``SNAPSHOT``
      - WO, tm_clk
@@ -568,22 +563,3 @@ so software can tell an overflow from a small count.
 does not accumulate. The sum covers at most 1,024 balances of 16 bits, so it
 stays below 67,107,841 and cannot reach all ones.
 
-.. list-table:: Counting by release
-   :header-rows: 1
-
-   * - Register
-     - Release 1.0
-     - Release 1.1
-   * - Event counters, 0x080 to 0x0B8
-     - wrap at 2^32
-     - stop at 0xFFFFFFFF until a ``tm_clk`` reset
-   * - ``GRANT_LOST``, 0x024
-     - wraps at 2^32
-     - stops at 0xFFFFFFFF until a ``fab_clk`` reset
-   * - ``BAL_LOST``, 0x0BC
-     - loaded at each initialization
-     - unchanged
-
-At full rate the descriptor, grant and stall counters of release 1.0 wrap
-every 3.7 s, so a snapshot read less often than that can return a small count
-after an overflow.

@@ -279,10 +279,13 @@ the credit-return queue. An admitted operation therefore always completes, and
 no returned credit waits for room. Each command output is an 8-entry queue:
 six entries cover admission to port, two more the round trip of ready.
 
-A state word with an uncorrectable error is not updated. The operation's
-credits are returned, a descriptor is dropped with reason 3, and a poison mark
-is written, which forwarding carries. A poisoned queue is held out of
-unbinding until ``POISON_CLEAR`` unbinds it.
+A state word with an uncorrectable error is not updated. Every operation that
+reads one writes a poison mark in its place, which forwarding carries, and
+counts the event: a grant's credits are returned, a descriptor is dropped with
+reason 3, and a scanner visit keeps the epoch as read, since it carries none
+of its own. A poisoned queue is held out of unbinding until ``POISON_CLEAR``
+unbinds it. The forced unbind of that clear also poisons and unbinds a queue
+whose word it finds uncorrectable, with no credit.
 
 Binding and unbinding
 ---------------------
@@ -322,9 +325,18 @@ A queue that holds both balance and backlog gets a release operation from the
 scanner, which behaves as a grant of zero credits.
 
 The per-pair epoch grows by one at each bind and at each initialization.
-Since each bind needs an unbind, and each unbind a hold-off, the epoch cannot
-wrap while an earlier grant is in flight as long as the fabric answers within
-16 hold-off periods.
+While the ``tm_clk`` domain stays ready, each bind needs an unbind, and each
+unbind a hold-off, so the epoch cannot wrap while an earlier grant is in flight
+as long as the fabric answers within 16 hold-off periods. A ``tm_clk`` reset
+alone ends every binding with no hold-off, and resets and binds could then
+bring an epoch round in a few thousand cycles. Initialization after such a
+reset therefore ends only when every request sent while the domain was ready
+is past its answer window: a counter that outlives the reset holds the largest
+window left, 16 times the ``HOLDOFF`` in force plus 64 cycles for requests
+still on their way to the link, and counts down while the domain is not ready.
+Every grant of a binding that the reset ended then arrives while grants are
+discarded. A ``fab_clk`` reset clears the counter, because the fabric's end
+resets with it and holds no earlier grant.
 
 Clocks, resets and crossings
 ----------------------------
@@ -366,9 +378,19 @@ domain by three flops and applied synchronously. The reset must be held for at
 least 8 cycles of its own clock while both clocks run. Ready and credit flops
 take their reset from the second flop, so they clear one edge before the rest
 of the domain enters reset, and they rise only when the logic behind them is
-ready. A reset of either domain empties both crossing FIFOs through a
-handshake, so that no pointer is seen changing from an unrelated value and no
-entry is replayed.
+ready. ``ahb_hreadyout`` is the exception that AHB-Lite makes: it is high in
+reset, and an address phase taken after ``fab_rst_n`` rises, while the
+synchronized reset still holds the logic, waits in its data phase. A reset of
+either domain empties both crossing FIFOs through a handshake, so that no
+pointer is seen changing from an unrelated value and no entry is replayed.
+
+The held buses keep their handshakes through resets. A ``fab_clk`` reset
+keeps a request that ``tm_clk`` has not acknowledged, so the configuration and
+command words cannot reload while ``tm_clk`` may still load them, and a
+``tm_clk`` reset holds each acknowledge high, which ends a request without a
+load. The snapshot is cleared when initialization ends rather than at the
+``tm_clk`` reset, because ``fab_clk`` may read it until it sees the ready flag
+fall, and sees the flag rise only after the clear.
 
 Crossings are bounded with ``set_max_delay -ignore_clock_latency``. Gray
 pointers are bounded at 800 ps, below the shorter of the two periods less the

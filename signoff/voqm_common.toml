@@ -36,19 +36,19 @@ reason = "each side of a FIFO, and the tm_clk logic, learn through two flops tha
 scheme = "qualified"
 from = ["u_regs.copy_bus"]
 to = ["u_regs.cfg_credit_unit", "u_regs.cfg_holdoff", "u_regs.cfg_scan_enable", "u_regs.cfg_threshold*"]
-reason = "configuration copy, held until the synchronized acknowledge returns; loaded on the synchronized request"
+reason = "configuration copy, held from the request until the synchronized acknowledge returns and falls, also across a fab_clk reset, which keeps an unacknowledged request; loaded on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.command_poison", "u_regs.command_queue", "u_regs.command_double"]
 to = ["u_regs.cmd_ecc_inject_valid", "u_regs.cmd_poison_clear_valid", "u_regs.cmd_ecc_inject_queue", "u_regs.cmd_poison_clear_queue", "u_regs.cmd_ecc_inject_double"]
-reason = "software command, held until the synchronized acknowledge returns; taken on the synchronized request"
+reason = "software command, held from the request until the synchronized acknowledge returns and falls, also across a fab_clk reset, which keeps an unacknowledged request; taken on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_counters.snapshot"]
 to = ["u_ahb.ahb_hrdata"]
-reason = "counter snapshot, held until the next synchronized request; read over AHB after the synchronized acknowledge"
+reason = "counter snapshot, changed only by a copy on the synchronized request, which AHB reads wait out until the acknowledge, and by the clear at the end of initialization, before fab_clk sees the tm_clk ready flag rise; a tm_clk reset leaves it unchanged"
 
 [[crossing]]
 scheme = "qualified"
