@@ -198,7 +198,7 @@ Grant (``fab_grant_data``)
    * - 26:14
      - pair
    * - 30:27
-     - epoch, as sent in the pair's latest request
+     - epoch, as sent in the pair's latest status request
    * - 31
      - type: 1 credit grant, 0 null grant (no operation; any credits in it are returned)
 
@@ -261,7 +261,10 @@ where dp is its drop precedence. The threshold is sampled two cycles after
 the descriptor is accepted, so a write to a threshold register takes effect
 for descriptors accepted a few cycles after the copy lands. Otherwise the byte count grows by the length
 and the packet count by one. The packet count clears whenever the byte count
-reaches zero. A descriptor of length zero is enqueued and counted as a packet.
+reaches zero. A queue is empty when its byte count is zero. A packet of length
+zero that reaches an empty queue leaves it empty: the packet count stays 0,
+the next descriptor is flagged as first packet, no dequeue command releases
+the packet, and the queue may be unbound with it.
 
 Credits
 ~~~~~~~
@@ -304,6 +307,15 @@ drops any status of the binding that has not been sent, and returns the queue
 to the free map after every grant that resolved before the clear has passed its
 update.
 
+A scanner pass takes about 4 cycles for each bound queue (5 in a marking
+pass), and at least 2 cycles for each four queues up to the highest one bound
+since the last ``tm_clk`` reset, so about 5,100 cycles with the pool full. A
+marking pass starts ``HOLDOFF`` cycles after the last one ended, so an empty
+queue is unbound one to two marking periods after it empties. While ``CTRL``
+bit 0 is 1, no other pass starts in the last 1,024 cycles before a marking pass
+is due, so a release, an unsent status or a ``POISON_CLEAR`` can wait for a
+pass plus the lesser of ``HOLDOFF`` and 1,024 cycles.
+
 The fabric must not take a credit return as the end of a binding. A returned
 grant and an unbind's return look alike on the link, and the binding's end is
 known only from a later request with another epoch.
@@ -315,8 +327,9 @@ A grant is applied when its pair is bound, its epoch equals the binding's
 epoch, and its type is 1. Any other grant is returned: a credit return with the
 grant's pair, epoch and credits goes to the fabric, and nothing else changes.
 The epoch of a pair grows by one, modulo 16, at each bind and at each
-``tm_clk`` reset. The fabric must echo the epoch of the latest request of the
-pair and must answer every request within 16 hold-off periods. Within one
+``tm_clk`` reset. The fabric must echo the epoch of the pair's latest status
+request. A grant must reach the block within 16 hold-off periods of the
+request that it answers. A request may go unanswered. Within one
 ready period each bind after the first needs an unbind, and each unbind a
 hold-off, so the epoch cannot wrap while a grant of an earlier binding is in
 flight. A ``tm_clk`` reset alone ends every binding without a hold-off, and
@@ -376,7 +389,7 @@ Outcomes of meeting requests
    * - A scanner visit and a descriptor or grant of one queue whose word holds a single-bit error
      - Whichever reads the word first reports the error, and the counter counts it once
    * - An ECC injection and an update of the same queue
-     - The injection applies to the next state write of that queue after the command reaches ``tm_clk``. A later write of the same word replaces the damaged one, so an injected single error may be removed before any read reports it
+     - The injection applies to the next state write of that queue after the command reaches ``tm_clk``. A later write of the same word replaces the damaged one, so an injected error may be removed before any read reports it. A queue that the scanner visits within five cycles of its last update keeps its word forwarded, so an injection into it can be overwritten unread. A lone bound queue can be visited this often while the scanner runs its passes back to back
 
 Resets
 ------
@@ -396,11 +409,9 @@ Resets
 
 Each reset must be held low for at least 8 cycles of its own clock while both
 clocks run. At power-up both resets must be asserted together and overlap for
-at least 8 cycles of the slower clock. The fabric sends no grant and no
+at least 8 cycles of the slower clock. The fabric must send no grant and no
 request-link credit before the 6th rising edge of ``fab_clk`` after
-``fab_rst_n`` is released. A grant that arrives earlier is discarded, its link
-credit is returned and its credits are added to ``GRANT_LOST``. A request-link
-credit that arrives earlier is lost. The fabric may hold back at most 16
+``fab_rst_n`` is released. The outcome of one sent earlier is undefined. The fabric may hold back at most 16
 request-link credits at a time.
 
 Each crossing FIFO keeps its pointers through a reset, and only a handshake
@@ -417,6 +428,9 @@ Other effects of a reset that a user can see:
 
 * At a ``tm_clk`` reset, status requests and credit returns still in the
   request FIFO are discarded and counted nowhere.
+* Grants read from the grant FIFO before a ``tm_clk`` reset takes effect, and
+  not yet applied, are lost and counted nowhere. Their link credits are
+  returned.
 * At a ``fab_clk`` reset, grants that the ``tm_clk`` side reads before it sees
   the reset, about 3 ``tm_clk`` cycles, are still delivered.
 * ``GRANT_LOST`` counts bits 13:0 of every discarded grant, whatever its type.
@@ -462,7 +476,7 @@ that reaches ``tm_clk`` while that domain is not ready is dropped.
      - ``CTRL``
      - RW
      - 0x1
-     - bit 0: unbind enable. With 0 the drain scanner still issues zero-credit releases and sends unsent statuses, but unbinds no queue
+     - bit 0: unbind enable. With 0 the drain scanner still issues zero-credit releases and sends unsent statuses, but unbinds no queue. ``POISON_CLEAR`` is done whatever this bit
    * - 0x008
      - ``CREDIT_UNIT``
      - RW
@@ -492,12 +506,12 @@ that reaches ``tm_clk`` while that domain is not ready is dropped.
      - ``ECC_INJECT``
      - WO, tm_clk
      -
-     - bits 9:0 queue; bit 16: 0 single-bit, 1 double-bit error. The next state write of that queue flips bit 0, or bits 0 and 1, of the stored word
+     - bits 9:0 queue; bit 16: 0 single-bit, 1 double-bit error. The next state write of that queue flips bit 0, or bits 0 and 1, of the stored word. One injection waits at a time. A later ``ECC_INJECT`` replaces one that has not yet met its write
    * - 0x044
      - ``POISON_CLEAR``
      - WO, tm_clk
      -
-     - bits 9:0 queue. Unbinds a poisoned queue, or a bound queue whose word has an uncorrectable error, which is poisoned and counted first: its map entry is cleared, a credit return of zero is sent for its pair and the epoch of its mark, and the queue returns to the free map. The drain scanner holds one clear at a time. A clear that arrives before the scanner has sent the previous clear's unbind to the queue's bank replaces it, and the earlier queue stays poisoned. A clear that arrives in the cycle that unbind is sent, or later, is done next, so both queues are unbound, unless the earlier unbind aborts on a descriptor behind it, which leaves the earlier queue poisoned without a retry. The later clear is always done. Write the next clear once the unbinds counter (0x0A4) has counted the previous one.
+     - bits 9:0 queue. Unbinds a poisoned queue, or a bound queue whose word has an uncorrectable error, which is poisoned and counted first: its map entry is cleared, a credit return of zero is sent for its pair and the epoch of its mark, and the queue returns to the free map. A clear whose unbind aborts on a descriptor of the queue is tried again, so it waits while the pair's descriptors come within four cycles of each other. The drain scanner holds one clear at a time. A clear that arrives before the scanner has sent the previous clear's unbind to the queue's bank replaces it, and the earlier queue stays poisoned. A clear that arrives in the cycle that unbind is sent, or later, is done next, so both queues are unbound, unless the earlier unbind aborts on a descriptor behind it, which leaves the earlier queue poisoned without a retry. The later clear is always done. Write the next clear once the unbinds counter (0x0A4) has counted the previous one.
    * - 0x048
      - ``SNAPSHOT``
      - WO, tm_clk
