@@ -66,8 +66,14 @@ module voqm_ahb (
   // Step the transfer
   // The master is in reset while fab_rst_n is low and drives IDLE, so an address phase seen
   // in reset comes after the port's release. It waits in DATA until the logic leaves reset.
+  // While the early reset is low the state depends on the bus alone, which gives it a known
+  // value at power-up, and only the last edge of the reset keeps a waiting DATA.
   always_ff @(posedge fab_clk) begin
-    if (!fab_rst_n) begin
+    if (!fab_rst_early_n) begin
+      state <= address_phase ? DATA : IDLE;
+      ahb_hresp <= 1'b0;
+      ahb_hrdata <= '0;
+    end else if (!fab_rst_n) begin
       state <= (address_phase || state == DATA) ? DATA : IDLE;
       ahb_hresp <= 1'b0;
       ahb_hrdata <= '0;
@@ -105,7 +111,9 @@ module voqm_ahb (
 
   // Drive hreadyout from a flop, high through the reset and low in each wait state
   always_ff @(posedge fab_clk) begin
-    if (!fab_rst_early_n || !fab_rst_n) begin
+    if (!fab_rst_early_n) begin
+      ahb_hreadyout <= !address_phase;
+    end else if (!fab_rst_n) begin
       ahb_hreadyout <= !(address_phase || state == DATA);
     end else begin
       case (state)

@@ -132,8 +132,9 @@ module voqm_regs (
   end
 
   // Copy the configuration to tm_clk on a held bus. A write during a copy
-  // marks it dirty, so the copy repeats; a tm_clk reset, seen as tm_ready
-  // falling, does the same because it returns the tm_clk copy to reset values.
+  // marks it dirty, so the copy repeats. A tm_clk reset returns the tm_clk copy
+  // to reset values and clears its loaded flag, and the copy repeats until
+  // fab_clk sees the flag set again, also when that reset ends a request.
   // A fab_clk reset keeps a request that tm_clk has not acknowledged, because
   // tm_clk may still be loading the bus, and the bus reloads only once that
   // acknowledge has come and gone. A tm_clk reset holds the acknowledge high,
@@ -143,30 +144,28 @@ module voqm_regs (
   logic         copy_ack_seen;
   logic         copy_ack;
   logic         copy_req_seen;
-  logic         tm_ready_before;
+  logic         copy_loaded;
+  logic         copy_loaded_seen;
   logic [104:0] copy_bus;
 
-  always_ff @(posedge fab_clk) begin
-    if (!fab_rst_n) begin
-      tm_ready_before <= 1'b0;
-    end else begin
-      tm_ready_before <= tm_ready_seen;
-    end
-  end
+  voqm_sync u_sync_copy_loaded (
+    .clk(fab_clk),
+    .rst_n(fab_rst_n),
+    .d(copy_loaded),
+    .q(copy_loaded_seen)
+  );
 
   always_ff @(posedge fab_clk) begin
     if (!fab_rst_n) begin
       copy_dirty <= 1'b1;
       copy_req <= copy_req && !copy_ack_seen;
     end else begin
-      if (!copy_req && !copy_ack_seen && copy_dirty) begin
+      if (!copy_req && !copy_ack_seen && (copy_dirty || !copy_loaded_seen)) begin
         copy_req <= 1'b1;
       end else if (copy_req && copy_ack_seen) begin
         copy_req <= 1'b0;
       end
       if (do_write && (is_ctrl || is_credit_unit || is_holdoff || is_threshold)) begin
-        copy_dirty <= 1'b1;
-      end else if (tm_ready_before && !tm_ready_seen) begin
         copy_dirty <= 1'b1;
       end else if (!copy_req && !copy_ack_seen) begin
         copy_dirty <= 1'b0;
@@ -175,7 +174,7 @@ module voqm_regs (
   end
 
   always_ff @(posedge fab_clk) begin
-    if (!copy_req && !copy_ack_seen && copy_dirty) begin
+    if (!copy_req && !copy_ack_seen && (copy_dirty || !copy_loaded_seen)) begin
       copy_bus <= {ctrl_scan, credit_unit, holdoff, threshold[0], threshold[1], threshold[2],
                    threshold[3]};
     end
@@ -203,6 +202,7 @@ module voqm_regs (
   always_ff @(posedge tm_clk) begin
     if (!tm_rst_n) begin
       copy_ack <= 1'b1;
+      copy_loaded <= 1'b0;
       cfg_scan_enable <= 1'b1;
       cfg_credit_unit <= CREDIT_UNIT_RESET;
       cfg_holdoff <= HOLDOFF_RESET;
@@ -212,6 +212,7 @@ module voqm_regs (
       cfg_threshold3 <= THRESHOLD_RESET;
     end else if (copy_req_seen && !copy_ack) begin
       copy_ack <= 1'b1;
+      copy_loaded <= 1'b1;
       cfg_scan_enable <= copy_bus[104];
       if (copied_unit >= 4'd6 && copied_unit <= 4'd10) begin
         cfg_credit_unit <= copied_unit;
@@ -323,7 +324,7 @@ module voqm_regs (
     end else if (is_threshold) begin
       bus_rdata[19:0] = threshold[word[1:0]];
     end else if (is_status) begin
-      bus_rdata[2:0] = {copy_dirty || copy_req || copy_ack_seen, snapshot_busy, tm_ready_seen};
+      bus_rdata[2:0] = {copy_dirty || copy_req || copy_ack_seen || !copy_loaded_seen, snapshot_busy, tm_ready_seen};
     end else if (is_grant_lost) begin
       bus_rdata = grant_lost;
     end else if (is_counter) begin
