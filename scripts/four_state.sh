@@ -42,8 +42,16 @@ run() {
   local log=$out/$name.log
   local started=$SECONDS
   echo "four_state: simulating the $name"
-  $SIMULATE -f "$list" > "$log" 2>&1
+
+  # Stop a run that hangs, since a bench left waiting on an unknown handshake never ends
+  timeout "${FOUR_STATE_SECONDS:-1200}" $SIMULATE -f "$list" > "$log" 2>&1
   local status=$?
+  if [ "$status" -eq 124 ]; then
+    echo "four_state: $name: FAIL: no end within ${FOUR_STATE_SECONDS:-1200} s"
+    failures=$((failures + 1))
+    echo "four_state: $name took $((SECONDS - started)) s"
+    return
+  fi
   grep '^four_state:' "$log" | sed "s/^four_state:/four_state: $name:/"
   grep '^FOUR_STATE X' "$log" | head -n 10 | sed "s/^/four_state: $name: /"
   local result
