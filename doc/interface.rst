@@ -329,7 +329,8 @@ grant's pair, epoch and credits goes to the fabric, and nothing else changes.
 The epoch of a pair grows by one, modulo 16, at each bind and at each
 ``tm_clk`` reset. The fabric must echo the epoch of the pair's latest status
 request. A grant must reach the block within 16 hold-off periods of the
-request that it answers. A request may go unanswered. Within one
+request that it answers, each period at the lowest ``HOLDOFF`` in force since
+that request. A request may go unanswered. Within one
 ready period each bind after the first needs an unbind, and each unbind a
 hold-off, so the epoch cannot wrap while a grant of an earlier binding is in
 flight. A ``tm_clk`` reset alone ends every binding without a hold-off, and
@@ -355,7 +356,9 @@ An operation that reads a word with an uncorrectable error poisons the queue:
 it writes a poison mark in place of the word and counts the event in the
 uncorrectable counter (0x0B4). A descriptor is dropped with reason 3 and a
 grant is returned in full. A scanner visit keeps the epoch as read from the
-damaged word in the mark, since it has no epoch of its own. A poisoned queue
+damaged word in the mark, since it has no epoch of its own. When the error
+lies in the epoch bits, the mark, and with it the clear's credit return and
+the epoch that the pair's next bind advances from, can carry another epoch. A poisoned queue
 takes no descriptor or grant and is not unbound by the scanner until
 ``POISON_CLEAR`` unbinds it.
 
@@ -403,7 +406,7 @@ Resets
    * - ``tm_rst_n`` alone
      - All ``tm_clk`` logic resets. The maps, reverse map and queue state are initialized in 512 cycles after release: every map entry is cleared with its epoch advanced by one, every reverse-map and state word is cleared. Initialization also lasts until 16 hold-off periods and 64 cycles have passed since the domain was last ready, each request counted with the ``HOLDOFF`` in force when it was sent, so every grant that answers a request sent before the reset arrives while grants are discarded. Resets in that time do not restart it. At the reset value of ``HOLDOFF`` it takes 16,448 cycles. ``desc_ready`` is low from one edge before the reset takes effect until initialization ends. Grants in the grant FIFO and grants that arrive until initialization ends are discarded, and their link credits are returned on ``fab_grant_credit``. Their credits are added to ``GRANT_LOST``. Balances held in the queue state are lost and counted in the ``BAL_LOST`` counter. Enqueue and dequeue commands not yet taken at the ports are lost. ``fab_clk`` logic keeps running
    * - ``fab_rst_n`` alone
-     - All ``fab_clk`` logic, and the fabric's end of the link, reset. Requests in the request FIFO are discarded, the request-link credits go to zero and the grant-link credits held by the fabric return to 16. Grants in the grant FIFO are discarded. After the reset the ``tm_clk`` side marks every bound queue's status unsent, and the scanner sends each again. Configuration registers return to their reset values. ``ahb_hreadyout`` is high while the ``fab_clk`` logic is in reset. The AHB-Lite master is in reset too while ``fab_rst_n`` is low and must drive IDLE. A transfer that starts after ``fab_rst_n`` rises waits (``hreadyout`` low) until the ``fab_clk`` logic has left reset, and then completes
+     - All ``fab_clk`` logic, and the fabric's end of the link, reset. Requests in the request FIFO are discarded, the request-link credits go to zero and the grant-link credits held by the fabric return to 16. Grants in the grant FIFO are discarded. After the reset the ``tm_clk`` side marks every bound queue's status unsent, and the scanner sends each again. Configuration registers return to their reset values. ``ahb_hreadyout`` is high while the ``fab_clk`` logic is in reset. The AHB-Lite master is in reset too while ``fab_rst_n`` is low and must drive IDLE. As AHB-Lite has the reset rise just after a rising edge of the clock, the master's first address phase comes at the 2nd rising edge of ``fab_clk`` after ``fab_rst_n`` rises or later. A transfer that starts while the ``fab_clk`` logic is still in reset waits (``hreadyout`` low) until that logic has left reset, and then completes
    * - Both
      - As both rows, except that initialization clears every epoch to zero instead of advancing it. The fabric's end has reset too and holds no grant of an earlier binding. This is always the case at power-up, when the memories hold no known epoch
 
@@ -481,7 +484,7 @@ that reaches ``tm_clk`` while that domain is not ready is dropped.
      - ``CREDIT_UNIT``
      - RW
      - 0x6
-     - bits 3:0: credit unit as a power of two in bytes, 6 to 10. Other values read back as written and are taken as 6. Change it only while no descriptor or grant is offered, since an update in flight may use the old unit
+     - bits 3:0: credit unit as a power of two in bytes, 6 to 10. Other values read back as written and are taken as 6. Change it only while no descriptor or grant is offered, from the write until bit 2 of ``STATUS`` reads 0, since an update in flight may use the old unit
    * - 0x00C
      - ``HOLDOFF``
      - RW

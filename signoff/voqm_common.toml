@@ -22,8 +22,8 @@ reason = "AHB-Lite: the slave treats NONSEQ and SEQ alike, so HTRANS[0] is not n
 # Two-flop synchronizers
 [[crossing]]
 scheme = "synchroniser"
-from = ["tm_ready", "u_counters.snapshot_ack", "u_counters.snapshot_req", "u_fabric_link.u_grant_fifo.rd_flush_ack", "u_fabric_link.u_grant_fifo.rd_flush_req", "u_fabric_link.u_grant_fifo.rd_gray", "u_fabric_link.u_grant_fifo.wr_flush_ack", "u_fabric_link.u_grant_fifo.wr_flush_req", "u_fabric_link.u_grant_fifo.wr_gray", "u_fabric_link.u_req_fifo.rd_flush_ack", "u_fabric_link.u_req_fifo.rd_flush_req", "u_fabric_link.u_req_fifo.rd_gray", "u_fabric_link.u_req_fifo.wr_flush_ack", "u_fabric_link.u_req_fifo.wr_flush_req", "u_fabric_link.u_req_fifo.wr_gray", "u_regs.command_ack", "u_regs.command_req", "u_regs.copy_ack", "u_regs.copy_req"]
-reason = "Gray pointers of both FIFOs, their flush handshakes, the request and acknowledge of the configuration, command and snapshot buses, and the tm_clk ready status"
+from = ["tm_ready", "u_counters.snapshot_ack", "u_counters.snapshot_req", "u_fabric_link.u_grant_fifo.rd_flush_ack", "u_fabric_link.u_grant_fifo.rd_flush_req", "u_fabric_link.u_grant_fifo.rd_gray", "u_fabric_link.u_grant_fifo.wr_flush_ack", "u_fabric_link.u_grant_fifo.wr_flush_req", "u_fabric_link.u_grant_fifo.wr_gray", "u_fabric_link.u_req_fifo.rd_flush_ack", "u_fabric_link.u_req_fifo.rd_flush_req", "u_fabric_link.u_req_fifo.rd_gray", "u_fabric_link.u_req_fifo.wr_flush_ack", "u_fabric_link.u_req_fifo.wr_flush_req", "u_fabric_link.u_req_fifo.wr_gray", "u_regs.command_ack", "u_regs.command_req", "u_regs.copy_ack", "u_regs.copy_loaded", "u_regs.copy_req"]
+reason = "Gray pointers of both FIFOs, their flush handshakes, the request and acknowledge of the configuration, command and snapshot buses, the configuration's loaded flag, and the tm_clk ready status"
 
 # Reset state of the other domain
 [[crossing]]
