@@ -8,7 +8,7 @@ GRADE_SDC_SHIFT := grade/voqm_shift.sdc
 GRADE_CONFIG := signoff/voqm_1g25.toml
 GRADE_HANDOFF := build/handoff-grade
 # The layout repeats exactly only at one thread count, so the grade's is pinned, at one that
-# leaves room for the release's runs at 8 beside it.
+# leaves room for the function checks at 8 beside it.
 GRADE_THREADS := 4
 GRADE_MAKE = $(MAKE) --no-print-directory THREADS=$(GRADE_THREADS) BUILD=$(GRADE) FLOW_CONFIG=grade/config.mk SDC=$(GRADE_SDC) \
              SDC_SHIFT=$(GRADE_SDC_SHIFT) SDC_FILES="$(SDC_FILES) $(GRADE_SDC)" LAYOUT_HOOKS="grade/spares.tcl grade/global_route_setup.tcl" \
@@ -26,7 +26,7 @@ GRADE_UTILIZATION := 0.62 0.66
         grade-classes-cts grade-classes-global-route grade-classes-final grade-picture grade-layout-picture grade-spares \
         grade-handoff grade-handoff-load grade-checks grade-early grade-signoff grade-release
 
-# Synthesis of release 1.1's RTL for 800 ps
+# Synthesis for 800 ps
 grade-synth:
 	$(GRADE_MAKE) synth
 
@@ -82,8 +82,8 @@ grade-picture: grade-eco
 
 # The same picture for the README, scaled to 700 pixels wide
 grade-layout-picture: grade-picture
-	convert $(GRADE)/eco.png -resize 700x -colors 256 runs/layout-1g25.png
-	@echo "picture: runs/layout-1g25.png"
+	convert $(GRADE)/eco.png -resize 700x -colors 256 runs/layout-2.2.png
+	@echo "picture: runs/layout-2.2.png"
 
 # Listing of the spare cells, kind and place, from the grade's layout
 grade-spares: grade-eco
@@ -109,7 +109,7 @@ grade-checks: grade-eco
 	SCAN_OUT=$(GRADE)/scan $(CHECK_ENV) bash scripts/scan_shift.sh $(GRADE)/eco.v
 	FOUR_STATE_OUT=$(GRADE)/four_state $(CHECK_ENV) bash scripts/four_state.sh --rtl rtl --netlist $(GRADE)/synth.v
 	FOUR_STATE_OUT=$(GRADE)/four_state_layout $(CHECK_ENV) bash scripts/four_state.sh --rtl rtl --netlist $(GRADE)/eco.v
-	$(EQUIV_ENV) $(EQUIV_RUN) --design grade/design.json --sdc $(GRADE_SDC) --netlist $(GRADE)/eco.v \
+	$(EQUIV_ENV) $(EQUIV_RUN) --design design.json --sdc $(GRADE_SDC) --netlist $(GRADE)/eco.v \
 	  --synth-netlist $(GRADE)/synth.v --work $(GRADE)/equiv --budget $(EQUIV_BUDGET)
 	$(GRADE_MAKE) clock-report-final
 	$(PYTHON) kit/check_withdrawn.py build/kit $(GRADE)/synth.v $(GRADE)/eco.v
@@ -119,13 +119,13 @@ grade-checks: grade-eco
 grade-early: grade-place
 	signoff run $(GRADE_CONFIG) --early $(GRADE)/place.def -j $(THREADS) --out $(SIGNOFF_OUT)/voqm_1g25-early
 
-# Whole sign-off of release 2.0 from its layout
+# Whole sign-off of the release from its layout
 # The project's own checks run first and the sign-off command last, so that every failure
 # is seen in one pass.
 grade-signoff: grade-handoff
 	$(MAKE) --no-print-directory grade-checks kit-check
 	signoff run $(GRADE_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/voqm_1g25
 
-# Release 2.0: the whole sign-off under the release bars, with nothing open
+# The whole sign-off under the release bars, with nothing open
 grade-release:
 	$(MAKE) --no-print-directory grade-signoff SIGNOFF_FLAGS=--release
