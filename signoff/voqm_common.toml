@@ -22,8 +22,8 @@ reason = "AHB-Lite: the slave treats NONSEQ and SEQ alike, so HTRANS[0] is not n
 # Two-flop synchronizers
 [[crossing]]
 scheme = "synchroniser"
-from = ["tm_ready", "u_counters.snapshot_ack", "u_counters.snapshot_req", "u_fabric_link.u_grant_fifo.rd_flush_ack", "u_fabric_link.u_grant_fifo.rd_flush_req", "u_fabric_link.u_grant_fifo.rd_gray", "u_fabric_link.u_grant_fifo.wr_flush_ack", "u_fabric_link.u_grant_fifo.wr_flush_req", "u_fabric_link.u_grant_fifo.wr_gray", "u_fabric_link.u_req_fifo.rd_flush_ack", "u_fabric_link.u_req_fifo.rd_flush_req", "u_fabric_link.u_req_fifo.rd_gray", "u_fabric_link.u_req_fifo.wr_flush_ack", "u_fabric_link.u_req_fifo.wr_flush_req", "u_fabric_link.u_req_fifo.wr_gray", "u_regs.command_ack", "u_regs.command_req", "u_regs.copy_ack", "u_regs.copy_req"]
-reason = "Gray pointers of both FIFOs, their flush handshakes, the request and acknowledge of the configuration, command and snapshot buses, and the tm_clk ready status"
+from = ["tm_ready", "u_counters.snapshot_ack", "u_counters.snapshot_req", "u_fabric_link.u_grant_fifo.rd_flush_ack", "u_fabric_link.u_grant_fifo.rd_flush_req", "u_fabric_link.u_grant_fifo.rd_gray", "u_fabric_link.u_grant_fifo.wr_flush_ack", "u_fabric_link.u_grant_fifo.wr_flush_req", "u_fabric_link.u_grant_fifo.wr_gray", "u_fabric_link.u_req_fifo.rd_flush_ack", "u_fabric_link.u_req_fifo.rd_flush_req", "u_fabric_link.u_req_fifo.rd_gray", "u_fabric_link.u_req_fifo.wr_flush_ack", "u_fabric_link.u_req_fifo.wr_flush_req", "u_fabric_link.u_req_fifo.wr_gray", "u_regs.command_ack", "u_regs.command_req", "u_regs.copy_ack", "u_regs.copy_loaded", "u_regs.copy_req"]
+reason = "Gray pointers of both FIFOs, their flush handshakes, the request and acknowledge of the configuration, command and snapshot buses, the configuration's loaded flag, and the tm_clk ready status"
 
 # Reset state of the other domain
 [[crossing]]
@@ -36,19 +36,19 @@ reason = "each side of a FIFO, and the tm_clk logic, learn through two flops tha
 scheme = "qualified"
 from = ["u_regs.copy_bus"]
 to = ["u_regs.cfg_credit_unit", "u_regs.cfg_holdoff", "u_regs.cfg_scan_enable", "u_regs.cfg_threshold*"]
-reason = "configuration copy, held until the synchronized acknowledge returns; loaded on the synchronized request"
+reason = "configuration copy, held from the request until the synchronized acknowledge returns and falls, also across a fab_clk reset, which keeps an unacknowledged request; loaded on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.command_poison", "u_regs.command_queue", "u_regs.command_double"]
 to = ["u_regs.cmd_ecc_inject_valid", "u_regs.cmd_poison_clear_valid", "u_regs.cmd_ecc_inject_queue", "u_regs.cmd_poison_clear_queue", "u_regs.cmd_ecc_inject_double"]
-reason = "software command, held until the synchronized acknowledge returns; taken on the synchronized request"
+reason = "software command, held from the request until the synchronized acknowledge returns and falls, also across a fab_clk reset, which keeps an unacknowledged request; taken on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_counters.snapshot"]
 to = ["u_ahb.ahb_hrdata"]
-reason = "counter snapshot, held until the next synchronized request; read over AHB after the synchronized acknowledge"
+reason = "counter snapshot, changed only by a copy on the synchronized request, which AHB reads wait out until the acknowledge, and by the clear at the end of initialization, before fab_clk sees the tm_clk ready flag rise; a tm_clk reset leaves it unchanged"
 
 [[crossing]]
 scheme = "qualified"
