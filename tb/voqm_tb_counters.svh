@@ -442,34 +442,52 @@
     end
   endtask
 
-  // Double errors in eight banks, read by four grants and four descriptors close together. The
-  // descriptors start a few cycles after the first grant is sampled, swept over the attempts.
+  // Double errors in four banks, read by two grants and two descriptors close together. The
+  // descriptors start a few cycles after the first grant is sampled, swept over the attempts. A
+  // scanner visit that reads an uncorrectable word poisons the queue as well, so, as for the
+  // single errors, the words are damaged and read while the scanner waits for a marking pass.
   task automatic poison_together(int index);
     for (int attempt = 0; attempt < 8 && counter_probe.armed[CNT_ECC_POISON]; attempt++) begin
       int pairs[$];
-      int queue[8];
+      int queue[4];
+      int highest;
+      int scan_wait;
       int grants_before;
-      for (int k = 0; k < 8; k++) pairs.push_back(spread_pair(index + 8 * attempt + k));
+      longint start;
+      for (int k = 0; k < 4; k++) pairs.push_back(spread_pair(index + 4 * attempt + k));
       bind_pairs(pairs, 64);
+      foreach (queue[k]) queue[k] = model.pair_queue(pairs[k]);
+      void'(model.queue_history.last(highest));
+      scan_wait = 48 * (highest / 4 + 1) + 100;
+
+      // Wait for the marking pass, then damage the four words and read them
+      config_write(REG_HOLDOFF, 32'h400);
+      config_write(REG_CTRL, 32'h1);
+      wait_tm(scan_wait);
+      start = tm_edge;
       foreach (queue[k]) begin
-        queue[k] = model.pair_queue(pairs[k]);
         inject_ecc(queue[k], 1);
-        wait_tm(40);
+        wait_tm(20);
         send_desc(pairs[k], 64);
         wait_descriptors(400);
-        wait_tm(30);
+        wait_tm(10);
       end
-      for (int k = 4; k < 8; k++) model.latest_binding(pairs[k]).poisoned = 1;
+      for (int k = 2; k < 4; k++) model.latest_binding(pairs[k]).poisoned = 1;
       grants_before = fabric.grants_sent;
-      for (int k = 4; k < 8; k++) grant_pair(pairs[k], 1);
+      for (int k = 2; k < 4; k++) grant_pair(pairs[k], 1);
       while (fabric.grants_sent == grants_before) @(posedge tm_clk);
       wait_tm(attempt % 4);
-      for (int k = 0; k < 4; k++) send_desc(pairs[k], 64);
+      for (int k = 0; k < 2; k++) send_desc(pairs[k], 64);
       wait_descriptors(400);
-      wait_quiet(60, 4000);
-      poison_expected += 8;
+      wait_quiet(30, 4000);
+      config_write(REG_CTRL, 32'h0);
+      if (scan_wait + tm_edge - start > 1000)
+        model.fail($sformatf("counter_top: double errors attempt %0d turned unbinding off %0d cycles after the write, past the scanner's wait",
+                             attempt, scan_wait + tm_edge - start));
+      config_write(REG_HOLDOFF, 32'd32);
+      poison_expected += 4;
       foreach (pairs[k]) clear_poison(pairs[k]);
-      $display("[%0t] counter_top: double errors attempt %0d, %s", $time, attempt,
+      $display("[%0t] counter_top: double errors attempt %0d, %0d cycles after the wait, %s", $time, attempt, tm_edge - start,
                counter_probe.armed[CNT_ECC_POISON] ? "no two in one cycle" : "two in one cycle");
     end
   endtask
