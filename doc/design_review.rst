@@ -6,7 +6,7 @@ working concrete cases through it. Each row gives the failing case, its
 severity, the fix now in the specification and the run or check that covers
 it. Rows R1 to R12 come from the first review and S1 to S5 from a second
 review of the plan. Rows T1 to T5 come from a review of the floorplan change
-that moved the reverse map to the south-east corner (run 16). Rows D1 to D3 are departures of the RTL from the interface found after release 2.0 (run 27 and a reading of the state bank), mended in release 2.1 (runs 32 and 33). Bench runs are named by their ``+test`` argument.
+that moved the reverse map to the south-east corner (run 16). Rows D1 to D3 are departures of the RTL from the interface found after release 2.0 (run 27 and a reading of the state bank), mended in release 2.1 (runs 32 and 33). Rows P1 to P6 are departures of release 2.1, mended in release 2.2, and rows M1 to M5 come from a review of those mends that worked cases through the RTL and simulated them (run 35). Bench runs are named by their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -142,3 +142,58 @@ that moved the reverse map to the south-east corner (run 16). Rows D1 to D3 are 
      - high
      - as D2: the visit goes on as any other visit, and the error is flagged and counted once
      - ``ecc`` case U (fails on release 2.0, run 33)
+   * - P1
+     - ``ahb_hreadyout`` comes from a flop that its reset loads with 0, so it is low on the edges at which ``fab_rst_n`` is low, against AHB-Lite
+     - high
+     - the flop loads 1 in reset, and an address phase taken after the release waits in its data phase until the logic leaves reset
+     - every run, ``fab_reset`` case M (fail on release 2.1, run 35)
+   * - P2
+     - Fifteen ``tm_clk`` resets alone and one bind bring a pair's epoch round in about 7,900 cycles, inside the fabric's answer window, and a legal late grant of the ended binding is applied to the new one
+     - high
+     - initialization after a ``tm_clk`` reset alone waits until every request sent while the domain was ready is past its answer window
+     - ``tm_reset`` case X (run 35)
+   * - P3
+     - ``status_excess_matches`` compares a figure made with one credit unit against the next cycle's unit, and fires on a legal unit change while scanner visits run
+     - low
+     - the assertion takes the unit of the update's own cycle
+     - ``review`` case N, assertions on, at 8 and 4 banks (run 35)
+   * - P4
+     - A scanner visit, or the forced unbind of ``POISON_CLEAR``, that reads an uncorrectable word leaves it alone, so the queue is not poisoned or counted, and the clear does nothing
+     - high
+     - every operation that reads such a word writes a poison mark and counts it; the forced unbind then unbinds the queue with no credit
+     - ``ecc`` case Y (run 35)
+   * - P5
+     - A ``fab_clk`` reset one cycle after a configuration write drops the copy's request and reloads the held bus while ``tm_clk`` may still load it
+     - medium
+     - a ``fab_clk`` reset keeps a request that ``tm_clk`` has not acknowledged, on the configuration, command and snapshot crossings, and a ``tm_clk`` reset holds the acknowledge high
+     - ``counter_top`` case J and the bus checks of the counter testbench (run 35)
+   * - P6
+     - A ``tm_clk`` reset clears the counter snapshot while ``fab_clk`` can still answer a read of it with OKAY
+     - medium
+     - the snapshot is cleared when initialization ends, before ``fab_clk`` can see the domain ready
+     - ``counter_top`` case I and the snapshot check of the counter testbench (run 35)
+   * - M1
+     - With P1's first mend, a power-up state of ``DATA`` is held through the whole reset with ``ahb_hreadyout`` low, and the gate-level four-state run sees it unknown throughout
+     - high
+     - while the early reset is low the state and ``ahb_hreadyout`` follow the bus alone; the interface states that the master's first address phase comes at the 2nd edge after the release or later
+     - four-state runs of the RTL and both netlists, ``fab_reset`` case M (run 35)
+   * - M2
+     - A ``tm_clk`` reset during initialization returns the configuration to reset values with no copy to follow (so in release 2.1 too), and P5's acknowledge ends such a request without a load; P2's longer initialization widens the window
+     - high
+     - ``tm_clk`` keeps a loaded flag that its reset clears, and ``fab_clk`` requests copies until it sees the flag set
+     - ``ahb`` run's configuration checks after ``tm_clk`` resets; the review's scratch simulation (run 35)
+   * - M3
+     - A visit's poison mark takes the epoch as read from the damaged word, and the clear writes it into the map, so a double error in the epoch bits gives the pair's next binding an epoch that a late grant may carry
+     - medium
+     - none: the map writes whole 16-bit entries, and keeping the stored epoch needs a field mask in both map copies' buffers, on the map lookup's critical path. The interface states the case
+     - none; listed in the status page (run 35)
+   * - M4
+     - An operation whose stage B and stage C straddle a credit-unit change mixes two units in its status figure, so the assertion fires
+     - low
+     - the interface holds unit changes until the copy has landed, which keeps stream operations off the change; the assertion stays as the check of that rule
+     - ``review`` case N (run 35)
+   * - M5
+     - Lowering ``HOLDOFF`` lets binds and unbinds bring an epoch round inside 16 periods of the old value
+     - low
+     - the interface's answer bound counts each period at the lowest ``HOLDOFF`` in force since the request
+     - the interface, Grants and epochs

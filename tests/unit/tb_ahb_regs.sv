@@ -599,6 +599,31 @@ module tb_ahb_regs;
     write_reg(12'h048, 32'h0);
     check_snapshot("after tm_clk reset");
 
+    // Reset tm_clk again while it initializes, once after its copy has landed and once while a
+    // copy of a write is on its way, and check that the configuration reaches tm_clk each time
+    $display("ahb_regs: tm_clk resets during initialization");
+    tm_port_rst_n = 1'b0;
+    repeat (10) @(posedge tm_clk);
+    #0.05;
+    tm_port_rst_n = 1'b1;
+    repeat (200) @(posedge tm_clk);
+    check_config(1'b0, 4'd6, 20'h2, 20'h3, 20'h200, 20'h300, 20'hF0400, "copy during initialization");
+    tm_port_rst_n = 1'b0;
+    repeat (10) @(posedge tm_clk);
+    #0.05;
+    tm_port_rst_n = 1'b1;
+    repeat (100) @(posedge tm_clk);
+    write_reg(12'h008, 32'h8);
+    tm_port_rst_n = 1'b0;
+    repeat (10) @(posedge tm_clk);
+    #0.05;
+    tm_port_rst_n = 1'b1;
+    wait_ready();
+    wait_copy();
+    check_config(1'b0, 4'd8, 20'h2, 20'h3, 20'h200, 20'h300, 20'hF0400, "after tm_clk resets during initialization");
+    write_reg(12'h008, 32'h6);
+    wait_copy();
+
     $display("ahb_regs: fab_clk reset alone, with an access on the first cycle after it");
     fork
       begin
