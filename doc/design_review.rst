@@ -181,7 +181,7 @@ that moved the reverse map to the south-east corner (run 16). Rows D1 to D3 are 
      - A ``tm_clk`` reset during initialization returns the configuration to reset values with no copy to follow (so in release 2.1 too), and P5's acknowledge ends such a request without a load; P2's longer initialization widens the window
      - high
      - ``tm_clk`` keeps a loaded flag that its reset clears, and ``fab_clk`` requests copies until it sees the flag set
-     - ``ahb`` run's configuration checks after ``tm_clk`` resets; the review's scratch simulation (run 35)
+     - the unit bench of the AHB-Lite slave and registers (fails on release 2.1, run 35)
    * - M3
      - A visit's poison mark takes the epoch as read from the damaged word, and the clear writes it into the map, so a double error in the epoch bits gives the pair's next binding an epoch that a late grant may carry
      - medium
