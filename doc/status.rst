@@ -5,6 +5,48 @@ This page keeps the longer status of the block: what the RTL freeze fixed,
 what is closed and what is open, each with the run that shows it. The runs
 are in ``runs/README.rst``.
 
+Release 2.2
+-----------
+
+Release 2.2 is the 1.25 GHz grade laid out anew from RTL that mends six
+departures of release 2.1 (run 35). The RTL in ``rtl/`` is release 2.1's
+(release 1.0's frozen RTL with the patches of ECO 1 and ECO 2 folded in) with
+those mends and the two fixes that the review of the mends asked for
+(``doc/design_review.rst``, rows P1 to P6 and M1 to M5). The outline, pins,
+floorplan, constraints, layout settings and spare cells are release 2.0's.
+
+Closed in release 2.2: the six departures of release 2.1, each with a
+testbench case that fails on release 2.1's RTL (``doc/design_review.rst``,
+rows P1 to P6), the two faults that the review of the mends found (M1, M2),
+the layout with no global-route overflow and no router marker, the project's
+own checks, and the interface's two false statements and eight gaps on
+early grants, echoed epochs, waiting injections, scanner rates, the answer
+bound, empty queues and the poison clear (run 35).
+
+Open in release 2.2:
+
+* A double error in the epoch bits of a drained queue's word gives the poison
+  mark of a scanner visit, and with it the clear's credit return and the
+  pair's next binding, another epoch (row M3). The interface states it.
+* Eight mutant survivors of run 35 (four in each draw) are caught by no
+  test, one of them (a syndrome bit of one bank's correction compare) out of
+  reach of ``ECC_INJECT``, which flips stored bits 0 and 1 only.
+* At four banks the ``review`` run fails in case E, which assumes eight state
+  macros.
+* After a ``fab_clk`` reset, the wait after a later ``tm_clk`` reset can count
+  from the ``tm_clk`` copy of ``HOLDOFF`` of before that reset for a cycle or
+  two, until the new copy lands (found by reading the RTL, not simulated);
+  the wait is then longer, never shorter.
+* The protocol models were not rerun for release 2.2 (``make model``, outside
+  CI); the mends change no message of the models and no stage of the
+  pipeline model, but the wait after a ``tm_clk`` reset is not in them.
+* The counter testbench reaches inside the design, so the sign-off command's
+  coverage and mutant checks do not see its cases I and J.
+* The items of earlier releases below that release 2.2 does not mend stay
+  open: the five mutant survivors that the ports cannot show, the bounded
+  proof of the crossing FIFO's reset handshake, and the estimates that rest
+  on the SRAMs' typical-only views.
+
 RTL freeze
 ----------
 

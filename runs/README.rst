@@ -336,6 +336,15 @@ macros after synthesis, or the die area once placed.
      - 0
      - 0
      - release 2.1 SIGNOFF PASS under the release bars from a clean clone, 31 passed, layout as run 33's; own equivalence proved in 48 s; mutants 27 of 30 and 17 of 20; release 1.1 SIGNOFF PASS again, 31 passed; CI passed on 28702e6 in 42 min 7 s; 49,622 die
+   * - 35
+     - 867191e to 0db4f17; layout of edb5b78's sources, clean clone of 0db4f17
+     - release 2.2: six mends, new layout from synthesis at 800 ps to the timing ECO stage, own checks, whole sign-off with ``--record``, then ``make release`` from a clean clone, CI
+     - +5.7 (own, routed); +11.2 (sign-off)
+     - 0
+     - +7.4 (sign-off, FF)
+     - 0 (1 in the first layout of 867191e)
+     - 0
+     - SIGNOFF PASS under the release bars from a clean clone, 30 passed; mutants 26 of 30 and 16 of 20; CI passed in 23 min 47 s; 80,959 cells with 1,160 spares, 62.61% over the L core, 12.7% SLVT, 266.0 mW, drop 1.80%; 49,622 die
 
 ``signoff.csv`` holds the main figures that the sign-off command compares in
 its record check. The command itself writes it (``signoff run
@@ -358,7 +367,7 @@ Records: ``01-first-synthesis.rst``, ``02-first-placement.rst``,
 ``27-bench-clocks.rst``, ``28-speed-study.rst`` (with its layout picture
 ``28-speed-study.png``), ``29-speed-grade.rst`` (with the grade's layout
 picture ``layout-1g25.png``), ``30-release-2.0.rst``, ``32-eco2.rst`` (with ``layout-2.1.png``),
-``33-eco2-release.rst``, ``34-eco2-closure.rst``. Run 31, the testbench of release 2.1, has no record of its own; its results are in run 33.
+``33-eco2-release.rst``, ``34-eco2-closure.rst``, ``35-release-2.2.rst`` (with the layout picture ``layout-2.2.png``). Run 31, the testbench of release 2.1, has no record of its own; its results are in run 33.
 The layout picture ``layout.png`` is drawn from the ECO 1 layout of run 26 by
 ``flow/picture.tcl`` (``make layout-picture-eco1``), with the macros, cells,
 notch and pins and without wires.
