@@ -89,6 +89,7 @@ module voqm #(
   logic        init_start;
   logic        init_started;
   logic        tm_ready;
+  logic        grants_ready;
   logic        enq_map_busy;
   logic        grant_map_busy;
   logic        drain_busy;
@@ -105,13 +106,15 @@ module voqm #(
   logic [23:0] sum_term;
   logic        sum_done;
   logic        answers_done;
+  logic        walk_done;
   logic        init_done;
 
   assign init_busy = enq_map_busy || grant_map_busy || drain_busy || bank_busy != '0;
   assign sum_taken = sum_count == (BANK_COUNT_BITS+1)'(NUM_BANKS);
   assign sum_done = sum_taken && !sum_adding && !lost_low[16];
   assign bal_lost = {lost_high, lost_low[15:0]};
-  assign init_done = init_started && !init_start && !init_busy && sum_done && answers_done && !tm_ready;
+  assign walk_done = init_started && !init_start && !init_busy && sum_done;
+  assign init_done = walk_done && answers_done && !tm_ready;
 
   // Add the banks' lost balances one a cycle once they are done, while the maps finish
   // Each bank's sum is picked a cycle before it is added, to keep the pick out of the adder.
@@ -121,6 +124,7 @@ module voqm #(
       init_start <= 1'b0;
       init_started <= 1'b0;
       tm_ready <= 1'b0;
+      grants_ready <= 1'b0;
       lost_low <= '0;
       lost_high <= '0;
       bal_lost_valid <= 1'b0;
@@ -132,6 +136,9 @@ module voqm #(
       bal_lost_valid <= init_done;
       if (init_done) begin
         tm_ready <= 1'b1;
+      end
+      if (walk_done) begin
+        grants_ready <= 1'b1;
       end
       sum_adding <= init_started && !init_start && bank_busy == '0 && !sum_taken;
       if (sum_adding) begin
@@ -173,9 +180,10 @@ module voqm #(
   // Wait for the answers to requests sent before a tm_clk reset
   // The fabric answers a request within 16 hold-off periods, and a tm_clk reset alone advances
   // the epochs without a hold-off, so resets and binds could bring a pair's epoch round to one
-  // that a late grant still carries. Initialization therefore also waits until every request
+  // that a late grant still carries. Descriptors therefore also wait until every request
   // sent while the domain was ready is past its answer window, with 64 cycles for requests
-  // still on their way to the link. The count holds the largest window left, so a lower
+  // still on their way to the link. Grants are taken from the end of the walk, and as no pair
+  // is bound until the wait ends, each of them is returned. The count holds the largest window left, so a lower
   // HOLDOFF does not shorten the wait for requests sent under a higher one, and resets during
   // the wait do not restart it. It has no reset, because it must outlive the tm_clk reset. A
   // fab_clk reset also resets the fabric's end, so the flag that clears the epochs clears the
@@ -248,7 +256,7 @@ module voqm #(
     .req_ready(req_ready),
     .req_push(req_push),
     .req_data(req_data),
-    .tm_ready(tm_ready),
+    .grants_ready(grants_ready),
     .fab_reset_event(fab_reset_event),
     .grant_lost(grant_lost)
   );
@@ -678,7 +686,7 @@ module voqm #(
   voqm_grant u_grant (
     .clk(tm_clk),
     .rst_n(tm_reset_n),
-    .ready(tm_ready),
+    .ready(grants_ready),
     .grant_valid(grant_valid),
     .grant_data(grant_data),
     .grant_pop(grant_pop),

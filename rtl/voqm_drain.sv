@@ -110,6 +110,10 @@ module voqm_drain (
   logic        poison_mode;
   logic        poison_pending;
   logic [9:0]  poison_queue;
+  logic        poison_armed;
+  logic [20:0] poison_wait;
+  logic        poison_elapsed;
+  logic        poison_ready;
   logic        resend_request;
   logic        resend_pass;
   logic [7:0]  top_row;
@@ -180,7 +184,7 @@ module voqm_drain (
 
   logic prefetch;
 
-  assign read_row = (phase == PHASE_ISSUE) ? row + 8'd1 : (poison_pending ? poison_queue[9:2] : row);
+  assign read_row = (phase == PHASE_ISSUE) ? row + 8'd1 : (poison_ready ? poison_queue[9:2] : row);
   assign lookup_wants = !init_active && (phase == PHASE_READ || prefetch);
 
   logic        sram_enable;
@@ -277,6 +281,7 @@ module voqm_drain (
       if (poison_mode) begin
         scan_valid = reserving_ok;
         scan_unbind = 1'b1;
+        scan_may_unbind = poison_armed && poison_elapsed;
       end else begin
         // Wait a few cycles for an unbind in flight or for a command credit, then go without
         scan_valid = !(pass_marking && (unbind_pending || unbind_updating)) && (scan_may_release || attempts[2]);
@@ -297,7 +302,7 @@ module voqm_drain (
   assign skip = phase == PHASE_ISSUE && !poison_mode && has_current && !issue && attempts == 3'd7;
 
   // Read the next row while the last visit of this one goes out
-  assign prefetch = phase == PHASE_ISSUE && !poison_mode && !poison_pending && !more_after && row != top_row;
+  assign prefetch = phase == PHASE_ISSUE && !poison_mode && !poison_ready && !more_after && row != top_row;
   assign read_now = prefetch && !blocked;
   assign row_done = phase == PHASE_ISSUE && !poison_mode && (!has_current || ((issue || skip) && !more_after));
 
@@ -357,7 +362,7 @@ module voqm_drain (
           if (!blocked) begin
             phase <= PHASE_CAPTURE;
             word_row <= read_row;
-            poison_mode <= poison_pending;
+            poison_mode <= poison_ready;
           end
         end
         PHASE_CAPTURE: begin
@@ -435,6 +440,32 @@ module voqm_drain (
       poison_queue <= poison_clear_queue;
     end
   end
+
+  // Hold the unbind of a clear for HOLDOFF cycles after its first operation found the queue
+  // poisoned. A poisoned queue sends no request and keeps its binding until this unbind, so
+  // the binding lasts a hold-off past its bind and its last request, as with an idle unbind,
+  // and a pair's epoch still cannot come round while a grant of an earlier binding can arrive.
+  // The first operation aborts on a poisoned word, after poisoning an uncorrectable one.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      poison_armed <= 1'b0;
+    end else if (poison_clear_valid) begin
+      poison_armed <= 1'b0;
+    end else if (pipe_valid[3] && pipe_unbind[3] && result_abort && pipe_queue[3] == poison_queue) begin
+      poison_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!poison_armed) begin
+      poison_wait <= '0;
+    end else if (poison_wait != 21'h1FFFFF) begin
+      poison_wait <= poison_wait + 21'd1;
+    end
+  end
+
+  assign poison_elapsed = poison_wait >= {1'b0, cfg_holdoff};
+  assign poison_ready = poison_pending && (!poison_armed || poison_elapsed);
 
   // Operation beside the bank stages
   always_ff @(posedge clk) begin

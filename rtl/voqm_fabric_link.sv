@@ -22,7 +22,7 @@ module voqm_fabric_link (
   output logic        req_ready,
   input  logic        req_push,
   input  logic [31:0] req_data,
-  input  logic        tm_ready,
+  input  logic        grants_ready,
   output logic        fab_reset_event,
 
   output logic [31:0] grant_lost
@@ -30,7 +30,6 @@ module voqm_fabric_link (
 
   // ------------------------------------------------------------- grant channel
 
-  logic        tm_ready_seen;
   logic        grant_wr_ready;
   logic        grant_accept;
   logic        grant_release;
@@ -39,16 +38,9 @@ module voqm_fabric_link (
   logic        grant_rd_valid;
   logic        grant_fab_reset_seen;
 
-  // Keep watching tm_ready through a fab_clk reset, so that grants are taken
-  // from the first cycle that the grant FIFO allows
-  voqm_sync u_sync_tm_ready (
-    .clk(fab_clk),
-    .rst_n(1'b1),
-    .d(tm_ready),
-    .q(tm_ready_seen)
-  );
-
-  assign grant_accept = fab_grant_valid && grant_wr_ready && tm_ready_seen;
+  // Store grants whenever the FIFO is out of its flush, and hold them there while the
+  // tm_clk side initializes, so that only grants met by a tm_clk reset are discarded
+  assign grant_accept = fab_grant_valid && grant_wr_ready;
 
   voqm_async_fifo #(.WIDTH(32)) u_grant_fifo (
     .scan_en(scan_en),
@@ -65,11 +57,11 @@ module voqm_fabric_link (
     .rd_rst_n(tm_rst_n),
     .rd_valid(grant_rd_valid),
     .rd_data(grant_data),
-    .rd_pop(grant_pop && tm_ready),
+    .rd_pop(grant_pop && grants_ready),
     .rd_peer_reset(grant_fab_reset_seen)
   );
 
-  assign grant_valid = grant_rd_valid && tm_ready;
+  assign grant_valid = grant_rd_valid && grants_ready;
 
   // Capture grants that arrive while they cannot be stored
   logic        arrival_discard;

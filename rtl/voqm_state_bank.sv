@@ -828,10 +828,11 @@ module voqm_state_bank #(
       end
     end else begin
       // Forced unbind of a poisoned queue, or of one whose word has an uncorrectable error,
-      // which is poisoned first and returns no credit
+      // which is poisoned first and returns no credit. The scanner's first operation of a
+      // clear comes without leave to unbind, and aborts to start the clear's hold-off.
       if (base_uncorrectable || (base.bound && base.poison)) begin
         next_poison = base_uncorrectable;
-        if (enq_behind) begin
+        if (enq_behind || !c_may_unbind) begin
           next_abort = 1'b1;
           next_write = base_uncorrectable;
           if (base_uncorrectable) begin
