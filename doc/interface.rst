@@ -327,7 +327,8 @@ A grant is applied when its pair is bound, its epoch equals the binding's
 epoch, and its type is 1. Any other grant is returned: a credit return with the
 grant's pair, epoch and credits goes to the fabric, and nothing else changes.
 The epoch of a pair grows by one, modulo 16, at each bind and at each
-``tm_clk`` reset. The fabric must echo the epoch of the pair's latest status
+``tm_clk`` reset. A ``tm_clk`` reset during initialization restarts it, so a
+pair's epoch can grow by less than one for each such reset. The fabric must echo the epoch of the pair's latest status
 request. A grant must reach the block within 16 hold-off periods of the
 request that it answers, each period at the lowest ``HOLDOFF`` in force since
 that request. A request may go unanswered. Within one
