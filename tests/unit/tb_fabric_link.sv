@@ -85,7 +85,7 @@ module tb_fabric_link;
     .req_ready(req_ready),
     .req_push(req_push),
     .req_data(req_data),
-    .tm_ready(tm_ready),
+    .grants_ready(tm_ready),
     .fab_reset_event(fab_reset_event),
     .grant_lost(grant_lost)
   );
