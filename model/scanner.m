@@ -5,6 +5,8 @@ const
   SLOTS: 2;
   CLEARS: 2;
   ABORTS: 1;
+  POISONS: 1;
+  BINDS: 1;
 
   -- Rule selection. The value below is the rule of release 2.1, and 0
   -- selects the rule of release 2.0.
@@ -22,6 +24,7 @@ type
     valid: boolean;
     queue: Queue;
     source: ClearIndex;
+    leave: boolean;
   end;
 
   PoisonClear: record
@@ -38,6 +41,8 @@ type
     poison_mode: boolean;
     poison_pending: boolean;
     poison_queue: Queue;
+    poison_armed: boolean;
+    poison_reached: boolean;
 
     -- poison unbinds from issue to update
     pipe: array [0..3] of Unbind;
@@ -46,11 +51,16 @@ type
     bound: array [Queue] of boolean;
     poisoned: array [Queue] of boolean;
     aborts_left: 0..ABORTS;
+    poisons_left: 0..POISONS;
+    binds_left: 0..BINDS;
 
     -- ghost: clears in arrival order and the one that the scanner works on
     clears: array [ClearIndex] of PoisonClear;
     arrived: 0..CLEARS;
     served: ClearIndex;
+
+    -- ghost: an aborted poison operation found the queue's poisoned word
+    checked: array [Queue] of boolean;
   end;
 
 var
@@ -112,14 +122,19 @@ begin
   s.slot := 0;
   s.poison_mode := false;
   s.poison_pending := false;
+  s.poison_armed := false;
+  s.poison_reached := false;
   for i: 0..3 do
     s.pipe[i].valid := false;
   endfor;
   for q: Queue do
     s.bound[q] := bit(bound_set, q);
     s.poisoned[q] := bit(bound_set, q) & bit(poisoned_set, q);
+    s.checked[q] := false;
   endfor;
   s.aborts_left := ABORTS;
+  s.poisons_left := POISONS;
+  s.binds_left := BINDS;
   for k: ClearIndex do
     s.clears[k].state := ClearAbsent;
   endfor;
@@ -127,10 +142,37 @@ begin
 end;
 end;
 
+-- Stream operations that poison a queue or bind a free one
+ruleset q: Queue do
+rule "poison"
+  s.poisons_left > 0 & s.bound[q] & !s.poisoned[q]
+==>
+begin
+  s.poisoned[q] := true;
+  s.poisons_left := s.poisons_left - 1;
+end;
+
+rule "bind"
+  s.binds_left > 0 & !s.bound[q]
+==>
+begin
+  s.bound[q] := true;
+  s.binds_left := s.binds_left - 1;
+end;
+end;
+
+-- Clear hold-off count reaches HOLDOFF
+rule "hold-off elapsed"
+  s.poison_armed & !s.poison_reached
+==>
+begin
+  s.poison_reached := true;
+end;
+
 -- One tm_clk cycle. The inputs are a clear arriving (0 none, else queue + 1), a pass
 -- start from idle, a row read blocked by a reverse-map write, the bank
 -- taking the scanner's operation, the unbind credits and buffer room, a
--- visit passed over, and an enqueue that aborts the poison unbind at its
+-- visit passed over, and an enqueue that aborts an unbind with leave at its
 -- update.
 ruleset arrival: 0..ROWS*SLOTS; start: boolean; blocked: boolean; admit: boolean; credit: boolean; skip: boolean; abort: boolean do
 rule "cycle"
@@ -140,7 +182,7 @@ rule "cycle"
   & (!admit | s.phase = PhaseIssue)
   & (!credit | (s.phase = PhaseIssue & s.poison_mode))
   & (!skip | (s.phase = PhaseIssue & !s.poison_mode))
-  & (!abort | (s.aborts_left > 0 & s.pipe[3].valid
+  & (!abort | (s.aborts_left > 0 & s.pipe[3].valid & s.pipe[3].leave
                & s.bound[s.pipe[3].queue] & s.poisoned[s.pipe[3].queue]))
 ==>
 var n: Machine;
@@ -153,6 +195,7 @@ var skipped: boolean;
 var prefetch: boolean;
 var row_done: boolean;
 var read_row: Row;
+var ready: boolean;
 var result: Unbind;
 var unbinds: boolean;
 var aborted: boolean;
@@ -187,9 +230,13 @@ begin
     endfor;
   endif;
   skipped := s.phase = PhaseIssue & !s.poison_mode & has_current & !issue & skip;
-  prefetch := s.phase = PhaseIssue & !s.poison_mode & !s.poison_pending & !more_after & s.row != ROWS - 1;
+
+  -- Hold a clear back while its hold-off counts
+  ready := s.poison_pending & (!s.poison_armed | s.poison_reached);
+
+  prefetch := s.phase = PhaseIssue & !s.poison_mode & !ready & !more_after & s.row != ROWS - 1;
   row_done := s.phase = PhaseIssue & !s.poison_mode & (!has_current | ((issue | skipped) & !more_after));
-  if s.poison_pending then
+  if ready then
     read_row := row_of(s.poison_queue);
   else
     read_row := s.row;
@@ -210,6 +257,7 @@ begin
     n.pipe[0].valid := true;
     n.pipe[0].queue := target;
     n.pipe[0].source := k;
+    n.pipe[0].leave := s.poison_armed & s.poison_reached;
     if s.clears[k].state = ClearWaiting then
       n.clears[k].state := ClearSent;
     endif;
@@ -224,16 +272,23 @@ begin
       error "poison unbind acts on a queue that its clear does not name";
     endif;
     if s.bound[result.queue] & s.poisoned[result.queue] then
-      if abort then
+      if abort | !result.leave then
         aborted := true;
-        n.aborts_left := n.aborts_left - 1;
+        n.checked[result.queue] := true;
+        if abort then
+          n.aborts_left := n.aborts_left - 1;
+        endif;
       else
         unbinds := true;
         if s.clears[result.source].state = ClearReplaced then
           error "earlier queue unbound after a later clear replaced it";
         endif;
+        if !s.checked[result.queue] then
+          error "forced unbind before an aborted check found the queue poisoned";
+        endif;
         n.bound[result.queue] := false;
         n.poisoned[result.queue] := false;
+        n.checked[result.queue] := false;
       endif;
     endif;
     if aborted then
@@ -269,8 +324,8 @@ begin
     if !blocked then
       n.phase := PhaseCapture;
       n.word_row := read_row;
-      n.poison_mode := s.poison_pending;
-      if s.poison_pending then
+      n.poison_mode := ready;
+      if ready then
         n.served := latest();
       endif;
     endif;
@@ -332,6 +387,22 @@ begin
     n.poison_pending := false;
   endif;
 
+  -- Arm on an aborted result for the held queue, stale ones included
+  if arrival > 0 then
+    n.poison_armed := false;
+  elsif aborted & result.queue = s.poison_queue then
+    n.poison_armed := true;
+  endif;
+  n.poison_reached := s.poison_armed & s.poison_reached;
+
+  -- Check every newly done clear
+  for i: ClearIndex do
+    if s.clears[i].state != ClearDone & n.clears[i].state = ClearDone
+       & n.bound[n.clears[i].queue] & n.poisoned[n.clears[i].queue] then
+      error "a done clear leaves its queue poisoned";
+    endif;
+  endfor;
+
   s := n;
 end;
 end;
@@ -339,11 +410,6 @@ end;
 invariant "a waiting clear is held by the scanner"
   forall k: ClearIndex do
     s.clears[k].state = ClearWaiting -> s.poison_pending
-  end;
-
-invariant "a done clear leaves its queue unpoisoned"
-  forall k: ClearIndex do
-    s.clears[k].state = ClearDone -> !(s.bound[s.clears[k].queue] & s.poisoned[s.clears[k].queue])
   end;
 
 liveness "every clear that is not replaced is done"
