@@ -17,7 +17,8 @@ happen. The protocol and pipeline models check four properties:
 * progress: no reachable state in which work is pending and nothing can move.
 
 The state bank and scanner models check the outcomes that release 2.1 states
-for single-bit ECC errors and for two poison clears that meet. Their sections
+for single-bit ECC errors and for two poison clears that meet, and the scanner
+model also checks the hold-off that a clear's unbind now waits. Their sections
 below list their checks.
 
 You run all four with ``make model``, which needs the Debian package
@@ -281,44 +282,71 @@ Scanner model
 reverse-map rows of two queues each, the smallest layout in which the row of
 one clear and the slot of another name a third queue. The phases (idle, read,
 capture, issue, result), the pending flag and queue register of the poison
-clear, the restart of release 2.1 and the four-cycle pipe from issue to the
-bank's update follow the RTL. The runs start from every combination of bound
-and poisoned queues. Two clears of any queues arrive in any cycles, at most
-one in a cycle.
+clear, the restart of release 2.1, the hold-off of the clear's unbind and the
+four-cycle pipe from issue to the bank's update follow the RTL. The runs start
+from every combination of bound and poisoned queues. Two clears of any queues
+arrive in any cycles, at most one in a cycle.
+
+A clear's first operation goes to the bank without leave to unbind. At its
+update it aborts if the queue is bound and poisoned, and otherwise does
+nothing, which ends the clear. An aborted result whose queue equals the
+scanner's queue register arms the hold-off, even when an earlier clear sent
+it, and a clear that arrives disarms it in the same cycle. While the hold-off
+is armed and has not elapsed, the clear stays pending, the scanner reads no
+row for it and goes on with its passes. The count reaching ``HOLDOFF`` is a
+step of its own that can come in any cycle while the hold-off is armed, the
+first one included, so every value of ``HOLDOFF`` is covered, 0 too. The next
+operation of the clear then carries leave and unbinds the queue if it is still
+bound and poisoned.
 
 The environment chooses when a pass starts, when a row read is blocked by a
 reverse-map write, when the bank takes the scanner's operation, whether the
 unbind's credits and buffer room are there, when a visit is passed over, and
-whether a poison unbind is aborted at its update by an enqueue behind it (at
-most once in a run). A poison unbind unbinds its queue at the update if the
-queue is bound and poisoned, and does nothing otherwise.
+whether an operation with leave is aborted at its update by an enqueue behind
+it (at most once in a run). Between cycles, a stream operation can poison one
+bound queue and bind one free queue in each run. A poison just before an
+operation's update also stands for an uncorrectable word that the operation
+finds, which the bank poisons before it aborts.
 
-Each clear is waiting, sent (its unbind has been issued), replaced (a later
-clear arrived before that) or done. The model checks that:
+Each clear is waiting, sent (an operation has been issued for it), replaced
+(a later clear arrived while it was waiting, or while its operation was on
+its way and that operation aborted) or done. The model checks that:
 
 * a poison unbind reaches the bank for the queue that its clear names,
 * no queue is unbound by a clear that a later clear replaced, so the earlier
   queue is unbound only if its unbind was sent before the later clear arrived,
 * a waiting clear is held by the scanner's pending flag,
-* a done clear leaves its queue unbound or not poisoned,
+* a clear leaves its queue unbound or not poisoned when it is done,
+* a forced unbind finds that an aborted operation has read the queue's word
+  poisoned since the queue was last unbound,
 * every clear that is not replaced is done in the end (liveness), so its
   queue is unbound or found not poisoned.
 
-A clear that arrives in the cycle in which the previous clear's unbind is
-sent counts as arriving after it.
+A binding stays poisoned from its poison to its forced unbind, so the fifth
+check means that the hold-off counts from a time at which the binding was
+already poisoned and could send no more status requests. The fourth check is
+made in the step in which the clear is done, because a queue can be bound and
+poisoned again after its clear. A clear that arrives in the cycle in which the
+previous clear's unbind is sent counts as arriving after it.
 
 The model leaves out what normal visits do to the queues (no queue becomes
 idle, so no visit unbinds one), the reservations of marking passes (the
-unbind credit input stands for them), the release token, the hold-off time,
-more than two clears and more than two rows.
+unbind credit input stands for them), status requests, grants and epochs, the
+release token and the free map, more than one poison and one bind in a run,
+more than two clears and more than two rows. A queue can therefore be bound
+again in the cycle after its unbind, sooner than the RTL allows. That a
+poisoned binding sends no status request is taken from the specification, and
+the epoch bound that the hold-off protects rests on the argument there, not on
+this model.
 
 Runs
 ----
 
-The figures below are from ``make model`` on commit 3825103, from a clean
-``build/model``, on the 15-core build machine with the models pinned to two
-of its cores. The whole target took 2 min 50 s, compiles included. The logs
-are ``build/model/*.log``.
+The figures below are from ``make model`` on commit 7881a69, from a clean
+``build/model``, on the 15-core build machine with the models pinned to cores
+0 and 1, while single-thread runs of scratch copies used cores 2 and 3 and
+other jobs shared the machine. The whole target took 6 min 49 s, compiles
+included. The logs are ``build/model/*.log``.
 
 .. list-table::
    :header-rows: 1
@@ -331,30 +359,34 @@ are ``build/model/*.log``.
    * - protocol
      - 1,577,690
      - 5,088,386
-     - 36 s
+     - 55 s
      - No error found
    * - pipeline
      - 956,589
      - 3,635,577
-     - 52 s
+     - 87 s
      - No error found
    * - scanner
-     - 125,281
-     - 527,784
-     - 9 s
+     - 1,071,660
+     - 5,416,283
+     - 129 s
      - No error found
    * - bank
      - 761,574
      - 7,238,937
-     - 30 s
+     - 45 s
      - No error found
 
 Each run time includes the liveness phase of the protocol, scanner and bank
-models. Compiling the pipeline verifier takes about a minute on top of its
-run. The protocol and pipeline models explored the same states as in earlier
-runs, which took 93 s and 131 s while other jobs shared the machine, and 67 s
-and 86 s on a quieter one. The pipeline model with one-entry command outputs
-(``COMMAND_DEPTH = 1``) also passes: 645,819 states in 85 s, from an earlier
+models. The scanner's search took about 61 s of its 129 s, and its liveness
+phase the rest. A run of the same scanner model before it was committed, with
+the forced-unbind error worded differently, explored the same states in
+110 s. Before the hold-off, the poison step and the bind step were added, the
+scanner model explored 125,281 states in 9 s on commit 3825103. Compiling the
+pipeline verifier takes about a minute on top of its run. The protocol,
+pipeline and bank models are unchanged since commit 3825103 and explored the
+same states there in 36 s, 52 s and 30 s on a quieter machine. The pipeline
+model with one-entry command outputs (``COMMAND_DEPTH = 1``) also passes: 645,819 states in 85 s, from an earlier
 run. Two larger sizes of the bank model were run once and pass:
 ``DESCRIPTORS = 3`` (1,709,748 states in 80 s) and ``VISIT_GAP = 6``
 (30,846 states in 1 s).
@@ -403,7 +435,7 @@ each failed:
      - 709,278
    * - scanner ``CLEAR_RESTARTS=0``
      - a waiting clear is not held by the scanner
-     - 9,894
+     - 19,870
 
 ``FABRIC_ANSWER_BOUND=0`` found no error and explored the same 1,577,690
 states as the committed model in 103 s, so the guard never fires in this
@@ -412,16 +444,30 @@ with ``UNBIND_DROPS_STATUS=0``, on a run limit of 5 s, and on the bank model
 with ``VISIT_WRITES_BACK = 0`` and ``VISIT_GAP = 6``, whose only errors are
 liveness violations.
 
-The bank and scanner variants were run on commit 3825103. The states to the
-first error change from run to run with two threads. The scanner variant with
-``MODEL_ERRORS=100000`` explored 127,301 states and met the three errors of
-its findings below: the waiting clear not held (6,840 times), the poison
-unbind reaching a queue that its clear does not name (792) and the earlier
-queue unbound after the later clear replaced it (432).
+The bank variants and the other models' variants were run on commit 3825103,
+and the scanner variant on commit 7881a69. The states to the first error
+change from run to run with two threads. On commit 3825103, before the
+hold-off, the scanner variant with ``MODEL_ERRORS=100000`` explored 127,301
+states and met the three errors of its findings below: the waiting clear not
+held (6,840 times), the poison unbind reaching a queue that its clear does not
+name (792) and the earlier queue unbound after the later clear replaced it
+(432).
+
+On commit 7881a69 a one-thread run of the scanner variant with
+``--max-errors 100000`` explored 1,072,160 states in 120 s and met only the
+first two (35,424 and 2,624 times). The earlier queue can no longer be
+unbound by its first operation, which now goes without leave. A scratch copy
+with ``CLEAR_RESTARTS = 0`` whose first operation carries leave, which is the
+whole sequence of release 2.0, explored 779,198 states in 92 s and met all
+three, together with the new forced-unbind check: the waiting clear not held
+(24,928), the forced unbind before an aborted check (17,152), the unbind
+reaching another queue (2,880) and the earlier queue unbound after it was
+replaced (1,600).
 
 Every check of the bank and scanner models was seen to fail at least once.
 The checks that no variant above trips were each run on a scratch copy with
-one change, not kept:
+one change, not kept. The scanner rows are one-thread runs on commit 7881a69,
+and the bank rows are from commit 3825103.
 
 .. list-table::
    :header-rows: 1
@@ -443,10 +489,22 @@ one change, not kept:
      - the map and the queue agree (invariant)
    * - scanner
      - a poison unbind leaves its queue bound and poisoned
-     - a done clear leaves its queue unpoisoned (invariant)
+     - a done clear leaves its queue poisoned (388,535 states, 42 s)
    * - scanner
      - the scanner never leaves idle
-     - every clear that is not replaced is done (liveness)
+     - every clear that is not replaced is done (liveness, 5,796 states, 1 s)
+   * - scanner
+     - any aborted result arms the hold-off, whatever its queue
+     - forced unbind before an aborted check found the queue poisoned (427,609 states, 36 s)
+   * - scanner
+     - a clear's first operation carries leave, as in release 2.1
+     - forced unbind before an aborted check found the queue poisoned (121,658 states, 12 s)
+   * - scanner
+     - the bank unbinds a poisoned queue without leave
+     - forced unbind before an aborted check found the queue poisoned (121,658 states, 9 s)
+   * - scanner
+     - a new clear does not disarm the hold-off
+     - forced unbind before an aborted check found the queue poisoned (477,515 states, 46 s)
 
 Findings
 --------
@@ -578,10 +636,11 @@ testbench case of its own: a grant returned from an unbound or poisoned queue
 whose word holds a single error, then another read of that queue.
 
 Poison clears meeting (``CLEAR_RESTARTS = 0``), testbench case D1 (two
-clears). The variant fails in three ways, each in eight cycles. The queues
-are numbered row times two plus slot. The first error of a run is often a
-short form of the first way, in which the mixed queue is not bound, so the
-scanner ends the work in cycle 4 and the later clear is lost.
+clears). The traces below are from commit 3825103, whose first operation of a
+clear carried leave to unbind. The variant fails in three ways, each in eight
+cycles. The queues are numbered row times two plus slot. The first error of
+a run is often a short form of the first way, in which the mixed queue is not
+bound, so the scanner ends the work in cycle 4 and the later clear is lost.
 
 #. Queue 0 is cleared in cycle 1, and the scanner reads row 0 for it in cycle 2. The clear of queue 3 (row 1, slot 1) arrives in cycle 3, as the row is captured, and overwrites the queue register. In cycle 4 the scanner issues the poison unbind to row 0 with the new slot, queue 1, which no clear names, and it reaches the bank in cycle 8. Run 27's diagnostic found the same with clears of queues 15 and 0, which sent the unbind to queue 12.
 #. Queue 0 is poisoned and cleared in cycle 1. The clear of queue 2 (row 1, slot 0) arrives in cycle 3. The unbind issued in cycle 4 goes to row 0, slot 0, and unbinds queue 0 in cycle 8, although the later clear arrived before it was sent. The end of that work clears the pending flag, so queue 2's clear is lost.
@@ -593,7 +652,27 @@ once with the second queue in another row and slot and once in another row
 with the same slot, and a third time between the first unbind's issue and
 its update. In release 2.1 the later queue
 must be unbound each time, the earlier queue must stay poisoned in the first
-two, and no other queue may be unbound.
+two, and no other queue may be unbound. With the hold-off, the operation
+issued between the two clears carries no leave, so the earlier queue stays
+poisoned in the third timing as well.
+
+Hold-off armed by another queue's result (scratch copy that arms on any
+aborted result, not kept). The trace is from a one-thread run on commit
+7881a69:
+
+#. Queues 0 and 1 (row 0) are bound and poisoned. Queue 0 is cleared in cycle 1, and its first operation, without leave, is issued in cycle 4.
+#. Cycle 6: the clear of queue 1 arrives and restarts the scanner, which captures row 0 again in cycle 7.
+#. Cycle 8: queue 0's operation aborts at its update. The copy arms the hold-off although the queue register now holds queue 1, and the count reaches ``HOLDOFF`` at once.
+#. Cycle 9: the operation for queue 1 goes out with leave, and it unbinds queue 1 in cycle 13. No operation has read queue 1's word, so its hold-off never started.
+
+In the RTL the result's queue is compared with the register, so the operation
+of cycle 9 goes without leave, aborts in cycle 13 and starts queue 1's own
+hold-off. A testbench case would write the second clear so that it reaches
+the scanner between the first operation's issue and its update, with both
+queues in one row, and check that the later queue's return of zero comes at
+least ``HOLDOFF`` cycles after the later clear was written. The testbench has
+no such case yet, and its cases of meeting clears accept either outcome for the
+earlier queue.
 
 Rules for the specification
 ---------------------------
@@ -614,3 +693,5 @@ The models follow these rules, and the specification should state them:
 #. Every operation that takes a corrected word from the macro reports it and writes the word back, whether or not it changes the word, and a visit that does so acts as any other visit. Each error read from the macro is then reported exactly once.
 #. A clear that reaches the scanner in the cycle in which the previous clear's unbind is sent counts as arriving after it, so both clears are done. The interface speaks only of a clear arriving before or after the unbind is sent.
 #. If the earlier clear's unbind was sent and is then aborted at its update by an enqueue behind it, after the later clear arrived, it is not tried again and the earlier queue stays poisoned. The row of the interface for two clears that meet should say that the earlier queue is unbound if its unbind was sent before the later clear arrived and was not aborted. This follows from the RTL's restart, and the scanner model allows it. No counterexample shows it, because the model's checks do not require the earlier queue to be unbound.
+#. A clear's first operation carries no leave to unbind. It aborts on a poisoned word, and on an uncorrectable word it writes the poison mark and aborts. The unbind, which carries leave, goes out only after ``HOLDOFF`` cycles have passed since an aborted result for the held queue came back, and a new clear stops that count. In the rules above, the unbind of a clear is this operation with leave, so a clear that arrives while the count runs replaces the earlier clear and the earlier queue stays poisoned. The interface's ``POISON_CLEAR`` register and its row for two clears that meet should state the count and this longer window.
+#. An aborted result arms the count only when its queue equals the queue that the scanner holds. A result left over from an earlier clear of the same queue arms it, because its abort read that queue's word poisoned. A result for another queue must not arm it (see the finding above).
