@@ -6,7 +6,7 @@ working concrete cases through it. Each row gives the failing case, its
 severity, the fix now in the specification and the run or check that covers
 it. Rows R1 to R12 come from the first review and S1 to S5 from a second
 review of the plan. Rows T1 to T5 come from a review of the floorplan change
-that moved the reverse map to the south-east corner (run 16). Rows D1 to D3 are departures of the RTL from the interface found after release 2.0 (run 27 and a reading of the state bank), mended in release 2.1 (runs 32 and 33). Rows P1 to P6 are departures of release 2.1, mended in release 2.2, and rows M1 to M5 come from a review of those mends that worked cases through the RTL and simulated them (run 35). Bench runs are named by their ``+test`` argument.
+that moved the reverse map to the south-east corner (run 16). Rows D1 to D3 are departures of the RTL from the interface found after release 2.0 (run 27 and a reading of the state bank), mended in release 2.1 (runs 32 and 33). Rows P1 to P6 are departures of release 2.1, mended in release 2.2, and rows M1 to M5 come from a review of those mends that worked cases through the RTL and simulated them (run 35). Rows G1 and G2 are departures of release 2.2, mended in release 2.3, and rows V1 to V4 come from a review of those mends that read the RTL and documents and simulated the bench and a probe of its own (run 36). Bench runs are named by their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -197,3 +197,33 @@ that moved the reverse map to the south-east corner (run 16). Rows D1 to D3 are 
      - low
      - the interface's answer bound counts each period at the lowest ``HOLDOFF`` in force since the request
      - the interface, Grants and epochs
+   * - G1
+     - After a ``tm_clk`` reset alone, grants are discarded until initialization ends, and initialization now waits out the answer window, so a legal late grant of a binding that the reset ended is counted in ``GRANT_LOST`` instead of being returned
+     - high
+     - the grant path has a ready flag of its own, set when the walk of the maps and state ends, and the grant FIFO stores grants from the end of its flush; descriptors alone wait for the answer window
+     - ``tm_reset`` case W (fails on release 2.2, run 36)
+   * - G2
+     - Sixteen rounds of poison, ``POISON_CLEAR`` and bind of one pair inside the answer window bring its epoch round, because the clear's forced unbind needs no hold-off, and a legal late grant of the first binding is applied to the seventeenth
+     - high
+     - the clear's first operation only checks the word and, on a poisoned word, starts a count in the scanner; the forced unbind goes out once the count reaches ``HOLDOFF``
+     - ``ecc`` case C (fails on release 2.2, run 36)
+   * - V1
+     - With the mends, the ``tm_reset`` and ``ecc`` runs still expect grants discarded until initialization ends and clears done within 60 cycles, and the fabric-link unit bench connects a port that no longer exists
+     - high
+     - the runs follow the new interface, and the unit bench connects the grant path's ready flag
+     - every bench run and ``tests/unit/run.sh`` (run 36)
+   * - V2
+     - The scanner model still describes the clear of release 2.1, so the clear's check, count and unbind are not model-checked
+     - medium
+     - the model follows the new sequence and checks that no forced unbind goes out without an earlier check of the poisoned word
+     - ``make model`` (run 36)
+   * - V3
+     - The interface gives no figure for the grant FIFO's flush window, says grants are taken after 512 cycles where the RTL takes up to 540, counts the clear's wait from the read instead of its result, asks software to wait for an unbind that a clear of a healthy queue never makes, and says that every grant in the wait is returned although the flush discards some
+     - low (documents)
+     - the interface, the specification and the integration notes say what the RTL does
+     - this table
+   * - V4
+     - Hold-offs are counted inside the block. A status request that waits in the block while the fabric holds back request-link credits leaves later than the hold-off assumes, and the answer window runs from its departure, so with the link held for several hold-off periods the epoch argument no longer has its margin
+     - medium
+     - none in release 2.3: found by reading, not shown in simulation; a fix needs the hold-off to count from the request's departure at the port
+     - none; listed in the status page (run 36)

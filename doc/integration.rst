@@ -244,7 +244,10 @@ clock, while both clocks run. What each reset alone loses is given in the
 initialization lasts until every request sent before the reset is past the
 fabric's answer window of 16 hold-off periods: 16,448 ``tm_clk`` cycles
 (13.2 us) at ``HOLDOFF``'s reset value, and up to 16,777,264 cycles (13.4 ms)
-at its largest. Plan the traffic manager's recovery time for it.
+at its largest. Plan the traffic manager's recovery time for it. In that time
+``desc_ready`` stays low, and the fabric link keeps running: from at most 540
+cycles after the release, grants are taken at the usual rate and each is
+returned in full, with its own pair and epoch.
 
 Constraints
 -----------

@@ -313,8 +313,8 @@ since the last ``tm_clk`` reset, so about 5,100 cycles with the pool full. A
 marking pass starts ``HOLDOFF`` cycles after the last one ended, so an empty
 queue is unbound one to two marking periods after it empties. While ``CTRL``
 bit 0 is 1, no other pass starts in the last 1,024 cycles before a marking pass
-is due, so a release, an unsent status or a ``POISON_CLEAR`` can wait for a
-pass plus the lesser of ``HOLDOFF`` and 1,024 cycles.
+is due, so a release, an unsent status or a step of ``POISON_CLEAR`` can wait
+for a pass plus the lesser of ``HOLDOFF`` and 1,024 cycles.
 
 The fabric must not take a credit return as the end of a binding. A returned
 grant and an unbind's return look alike on the link, and the binding's end is
@@ -333,11 +333,13 @@ request. A grant must reach the block within 16 hold-off periods of the
 request that it answers, each period at the lowest ``HOLDOFF`` in force since
 that request. A request may go unanswered. Within one
 ready period each bind after the first needs an unbind, and each unbind a
-hold-off, so the epoch cannot wrap while a grant of an earlier binding is in
-flight. A ``tm_clk`` reset alone ends every binding without a hold-off, and
-initialization then waits until every request sent before the reset is past
-its answer window (Resets), so no grant of a binding that the reset ended
-arrives once the domain is ready.
+hold-off, that of ``POISON_CLEAR`` included, so the epoch cannot wrap while a
+grant of an earlier binding is in flight. ECC errors gives the one exception,
+an error in a poisoned word's epoch bits. A ``tm_clk`` reset alone ends every
+binding without a hold-off, and no pair is bound again until every request sent
+before the reset is past its answer window (Resets). Grants that arrive in that
+time are returned, except those that the reset's flush of the grant FIFO
+discards.
 
 ECC errors
 ~~~~~~~~~~
@@ -361,7 +363,9 @@ damaged word in the mark, since it has no epoch of its own. When the error
 lies in the epoch bits, the mark, and with it the clear's credit return and
 the epoch that the pair's next bind advances from, can carry another epoch. A poisoned queue
 takes no descriptor or grant and is not unbound by the scanner until
-``POISON_CLEAR`` unbinds it.
+``POISON_CLEAR`` unbinds it. The clear's unbind comes at least ``HOLDOFF``
+cycles after the scanner first reads the poisoned word for that clear, since
+the poison can follow a status request closely.
 
 Outcomes of meeting requests
 ----------------------------
@@ -389,7 +393,7 @@ Outcomes of meeting requests
    * - A counter read while a snapshot is in progress
      - The transfer waits (``hreadyout`` low) until the snapshot is complete
    * - Two ``POISON_CLEAR`` writes, the later reaching the scanner while it works on the earlier
-     - The later queue is unbound. The earlier queue is also unbound if the scanner had sent its unbind before or in the cycle that the later clear arrived and that unbind did not abort, and stays poisoned otherwise. The unbinds counter counts each unbind
+     - The later queue is unbound. The earlier queue is also unbound if the scanner had sent its unbind, which follows the earlier clear's check and wait, before or in the cycle that the later clear arrived and that unbind did not abort, and stays poisoned otherwise. The unbinds counter counts each unbind
    * - A scanner visit and a descriptor or grant of one queue whose word holds a single-bit error
      - Whichever reads the word first reports the error, and the counter counts it once
    * - An ECC injection and an update of the same queue
@@ -405,7 +409,7 @@ Resets
    * - Reset
      - Effect
    * - ``tm_rst_n`` alone
-     - All ``tm_clk`` logic resets. The maps, reverse map and queue state are initialized in 512 cycles after release: every map entry is cleared with its epoch advanced by one, every reverse-map and state word is cleared. Initialization also lasts until 16 hold-off periods and 64 cycles have passed since the domain was last ready, each request counted with the ``HOLDOFF`` in force when it was sent, so every grant that answers a request sent before the reset arrives while grants are discarded. Resets in that time do not restart it. At the reset value of ``HOLDOFF`` it takes 16,448 cycles. ``desc_ready`` is low from one edge before the reset takes effect until initialization ends. Grants in the grant FIFO and grants that arrive until initialization ends are discarded, and their link credits are returned on ``fab_grant_credit``. Their credits are added to ``GRANT_LOST``. Balances held in the queue state are lost and counted in the ``BAL_LOST`` counter. Enqueue and dequeue commands not yet taken at the ports are lost. ``fab_clk`` logic keeps running
+     - All ``tm_clk`` logic resets. The maps, reverse map and queue state are initialized in 512 cycles after release: every map entry is cleared with its epoch advanced by one, every reverse-map and state word is cleared. Initialization also lasts until 16 hold-off periods and 64 cycles have passed since the domain was last ready, each request counted with the ``HOLDOFF`` in force when it was sent, so every grant that answers a request sent before the reset arrives before any pair is bound again. Resets in that time do not restart it. At the reset value of ``HOLDOFF`` it takes 16,448 cycles. ``desc_ready`` is low from one edge before the reset takes effect until initialization ends. Grants in the grant FIFO, and grants that arrive until the grant FIFO's flush ends, at most 10 ``tm_clk`` cycles and 12 ``fab_clk`` cycles after the release, are discarded, and their link credits are returned on ``fab_grant_credit``. Their credits are added to ``GRANT_LOST``. Later grants wait in the grant FIFO until the maps and state are initialized, at most 540 cycles after the release, and are then taken at the usual rate. No pair is bound until initialization ends, so each of them is returned in full. Balances held in the queue state are lost and counted in the ``BAL_LOST`` counter. Enqueue and dequeue commands not yet taken at the ports are lost. ``fab_clk`` logic keeps running
    * - ``fab_rst_n`` alone
      - All ``fab_clk`` logic, and the fabric's end of the link, reset. Requests in the request FIFO are discarded, the request-link credits go to zero and the grant-link credits held by the fabric return to 16. Grants in the grant FIFO are discarded. After the reset the ``tm_clk`` side marks every bound queue's status unsent, and the scanner sends each again. Configuration registers return to their reset values. ``ahb_hreadyout`` is high while the ``fab_clk`` logic is in reset. The AHB-Lite master is in reset too while ``fab_rst_n`` is low and must drive IDLE. As AHB-Lite has the reset rise just after a rising edge of the clock, the master's first address phase comes at the 2nd rising edge of ``fab_clk`` after ``fab_rst_n`` rises or later. A transfer that starts while the ``fab_clk`` logic is still in reset waits (``hreadyout`` low) until that logic has left reset, and then completes
    * - Both
@@ -515,7 +519,7 @@ that reaches ``tm_clk`` while that domain is not ready is dropped.
      - ``POISON_CLEAR``
      - WO, tm_clk
      -
-     - bits 9:0 queue. Unbinds a poisoned queue, or a bound queue whose word has an uncorrectable error, which is poisoned and counted first: its map entry is cleared, a credit return of zero is sent for its pair and the epoch of its mark, and the queue returns to the free map. A clear whose unbind aborts on a descriptor of the queue is tried again, so it waits while the pair's descriptors come within four cycles of each other. The drain scanner holds one clear at a time. A clear that arrives before the scanner has sent the previous clear's unbind to the queue's bank replaces it, and the earlier queue stays poisoned. A clear that arrives in the cycle that unbind is sent, or later, is done next, so both queues are unbound, unless the earlier unbind aborts on a descriptor behind it, which leaves the earlier queue poisoned without a retry. The later clear is always done. Write the next clear once the unbinds counter (0x0A4) has counted the previous one.
+     - bits 9:0 queue. Unbinds a poisoned queue, or a bound queue whose word has an uncorrectable error, which is poisoned and counted first. The drain scanner takes the clear at a row read and first only reads the queue's word. When the queue is poisoned, the scanner counts cycles from that read's result, and the unbind goes out at the first row read after the count reaches ``HOLDOFF``. The unbind clears the map entry, sends a credit return of zero for the pair and the epoch of its mark, and returns the queue to the free map. A clear of a queue that is neither poisoned nor holds an uncorrectable word does nothing. A clear whose unbind aborts on a descriptor of the queue is tried again, so it waits while the pair's descriptors come within four cycles of each other. The drain scanner holds one clear at a time. A clear that arrives before the scanner has sent the previous clear's unbind to the queue's bank, its wait included, replaces it, and the earlier queue stays poisoned. A clear that arrives in the cycle that unbind is sent, or later, is done next, so both queues are unbound, unless the earlier unbind aborts on a descriptor behind it, which leaves the earlier queue poisoned without a retry. The later clear is always done. After a clear of a poisoned queue, write the next clear once the unbinds counter (0x0A4) has counted it.
    * - 0x048
      - ``SNAPSHOT``
      - WO, tm_clk

@@ -693,5 +693,5 @@ The models follow these rules, and the specification should state them:
 #. Every operation that takes a corrected word from the macro reports it and writes the word back, whether or not it changes the word, and a visit that does so acts as any other visit. Each error read from the macro is then reported exactly once.
 #. A clear that reaches the scanner in the cycle in which the previous clear's unbind is sent counts as arriving after it, so both clears are done. The interface speaks only of a clear arriving before or after the unbind is sent.
 #. If the earlier clear's unbind was sent and is then aborted at its update by an enqueue behind it, after the later clear arrived, it is not tried again and the earlier queue stays poisoned. The row of the interface for two clears that meet should say that the earlier queue is unbound if its unbind was sent before the later clear arrived and was not aborted. This follows from the RTL's restart, and the scanner model allows it. No counterexample shows it, because the model's checks do not require the earlier queue to be unbound.
-#. A clear's first operation carries no leave to unbind. It aborts on a poisoned word, and on an uncorrectable word it writes the poison mark and aborts. The unbind, which carries leave, goes out only after ``HOLDOFF`` cycles have passed since an aborted result for the held queue came back, and a new clear stops that count. In the rules above, the unbind of a clear is this operation with leave, so a clear that arrives while the count runs replaces the earlier clear and the earlier queue stays poisoned. The interface's ``POISON_CLEAR`` register and its row for two clears that meet should state the count and this longer window.
+#. A clear's first operation carries no leave to unbind. It aborts on a poisoned word, and on an uncorrectable word it writes the poison mark and aborts. The unbind, which carries leave, goes out only after ``HOLDOFF`` cycles have passed since an aborted result for the held queue came back, and a new clear stops that count. In the rules above, the unbind of a clear is this operation with leave, so a clear that arrives while the count runs replaces the earlier clear and the earlier queue stays poisoned. The interface's ``POISON_CLEAR`` register and its row for two clears that meet state the count and this longer window.
 #. An aborted result arms the count only when its queue equals the queue that the scanner holds. A result left over from an earlier clear of the same queue arms it, because its abort read that queue's word poisoned. A result for another queue must not arm it (see the finding above).

@@ -284,8 +284,12 @@ reads one writes a poison mark in its place, which forwarding carries, and
 counts the event: a grant's credits are returned, a descriptor is dropped with
 reason 3, and a scanner visit keeps the epoch as read, since it carries none
 of its own. A poisoned queue is held out of unbinding until ``POISON_CLEAR``
-unbinds it. The forced unbind of that clear also poisons and unbinds a queue
-whose word it finds uncorrectable, with no credit.
+unbinds it. The scanner's first operation for a clear only checks the word: on
+a poisoned word, or an uncorrectable one, which it poisons and counts, it
+aborts and starts a count in the scanner. The forced unbind, with no credit,
+goes out once the count reaches ``HOLDOFF``. A poisoned queue sends no status
+request, so its binding then lasts a hold-off past its last request, as an idle
+unbind does.
 
 Binding and unbinding
 ---------------------
@@ -326,16 +330,18 @@ scanner, which behaves as a grant of zero credits.
 
 The per-pair epoch grows by one at each bind and at each initialization.
 While the ``tm_clk`` domain stays ready, each bind needs an unbind, and each
-unbind a hold-off, so the epoch cannot wrap while an earlier grant is in flight
+unbind a hold-off, a clear's forced unbind included, so the epoch cannot wrap while an earlier grant is in flight
 as long as the fabric answers within 16 hold-off periods. A ``tm_clk`` reset
 alone ends every binding with no hold-off, and resets and binds could then
 bring an epoch round in a few thousand cycles. Initialization after such a
-reset therefore ends only when every request sent while the domain was ready
-is past its answer window: a counter that outlives the reset holds the largest
+reset therefore lets descriptors in only when every request sent while the
+domain was ready is past its answer window: a counter that outlives the reset holds the largest
 window left, 16 times the ``HOLDOFF`` in force plus 64 cycles for requests
 still on their way to the link, and counts down while the domain is not ready.
-Every grant of a binding that the reset ended then arrives while grants are
-discarded. A ``fab_clk`` reset clears the counter, because the fabric's end
+The grant path has a ready flag of its own, set when the walk of the maps and
+state ends, and the grant FIFO stores grants from the end of its flush. Every
+grant of a binding that the reset ended, unless the flush discards it,
+therefore arrives while no pair is bound, and is returned. A ``fab_clk`` reset clears the counter, because the fabric's end
 resets with it and holds no earlier grant.
 
 Clocks, resets and crossings
