@@ -667,12 +667,11 @@ aborted result, not kept). The trace is from a one-thread run on commit
 
 In the RTL the result's queue is compared with the register, so the operation
 of cycle 9 goes without leave, aborts in cycle 13 and starts queue 1's own
-hold-off. A testbench case would write the second clear so that it reaches
-the scanner between the first operation's issue and its update, with both
-queues in one row, and check that the later queue's return of zero comes at
-least ``HOLDOFF`` cycles after the later clear was written. The testbench has
-no such case yet, and its cases of meeting clears accept either outcome for the
-earlier queue.
+hold-off. Case Q of the ``ecc`` run sweeps the second clear across that window with
+both queues in one row, and checks that the later queue's return of zero comes
+at least ``HOLDOFF`` cycles after its bank is first free for the scanner. On a
+copy of the RTL whose count arms on any queue's result, 19 of its 40 trials
+there fail (``tb/README.rst``).
 
 Rules for the specification
 ---------------------------

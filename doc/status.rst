@@ -5,6 +5,51 @@ This page keeps the longer status of the block: what the RTL freeze fixed,
 what is closed and what is open, each with the run that shows it. The runs
 are in ``runs/README.rst``.
 
+Release 2.3
+-----------
+
+Release 2.3 is the 1.25 GHz grade laid out anew from RTL that mends two ways
+in which a grant's credit still went astray in release 2.2 (run 36). After a
+``tm_clk`` reset alone, grants that arrived during the wait for the answer
+window were discarded and counted in ``GRANT_LOST``, and are now returned.
+A ``POISON_CLEAR`` unbound its queue with no hold-off, so rounds of poison,
+clear and bind could bring a pair's epoch round inside the answer window; its
+unbind now waits a hold-off after the scanner first finds the queue poisoned
+(``doc/design_review.rst``, rows G1, G2 and V1 to V4). The outline, pins,
+floorplan, constraints, layout settings and spare cells are release 2.0's.
+
+Closed in release 2.3: both departures, each with a testbench case that fails
+on release 2.2's RTL (``tm_reset`` W, ``ecc`` C), the review's findings V1 to
+V3, the scanner model of the new clear sequence (``make model``), the layout
+with no global-route overflow and no router marker, and the project's own
+checks (run 36).
+
+Open in release 2.3:
+
+* A status request that waits in the block while the fabric holds back
+  request-link credits leaves later than the hold-off, counted inside the
+  block, assumes (row V4). Found by reading, not shown in simulation.
+* A double error in the epoch bits of a poisoned word gives the poison mark of
+  a scanner visit, and with it the clear's credit return and the pair's next
+  binding, another epoch (row M3). The interface states it.
+* Eight mutant survivors of run 36 (four in each draw) are caught by no test,
+  one of them (a syndrome bit of one bank's correction compare) out of reach of
+  ``ECC_INJECT``, which flips stored bits 0 and 1 only.
+* At four banks the ``review`` run fails in case E, which assumes eight state
+  macros.
+* After a ``fab_clk`` reset, the wait after a later ``tm_clk`` reset can count
+  from the ``tm_clk`` copy of ``HOLDOFF`` of before that reset for a cycle or
+  two, until the new copy lands (found by reading the RTL, not simulated);
+  the wait is then longer, never shorter.
+* The counter testbench reaches inside the design, so the sign-off command's
+  coverage and mutant checks do not see its cases I and J.
+* The testbench of release 2.3 ran at the release clocks only, not at
+  0.87 / 1.25 or 1.25 / 0.87 ns.
+* The items of earlier releases below that release 2.3 does not mend stay
+  open: the five mutant survivors that the ports cannot show, the bounded
+  proof of the crossing FIFO's reset handshake, and the estimates that rest
+  on the SRAMs' typical-only views.
+
 Release 2.2
 -----------
 
