@@ -67,8 +67,10 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_design
+# Setup repair aims 5 ps past zero, because it times the touched nets on global-route
+# estimates and their detailed routes then take back a few picoseconds.
 if {[worst_slack -max] < 0} {
-  repair_timing -setup -skip_pin_swap
+  repair_timing -setup -skip_pin_swap -setup_margin 5
 }
 if {[worst_slack -min] < 0} {
   repair_timing -hold -hold_margin 0
