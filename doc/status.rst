@@ -32,7 +32,8 @@ Open in release 2.3:
 * A double error in the epoch bits of a poisoned word gives the poison mark of
   a scanner visit, and with it the clear's credit return and the pair's next
   binding, another epoch (row M3). The interface states it.
-* Eight mutant survivors of run 36 (four in each draw) are caught by no test,
+* Seven mutant survivors of run 36 (four in one draw, three in the other) are
+  caught by no test,
   one of them (a syndrome bit of one bank's correction compare) out of reach of
   ``ECC_INJECT``, which flips stored bits 0 and 1 only.
 * At four banks the ``review`` run fails in case E, which assumes eight state
@@ -45,6 +46,12 @@ Open in release 2.3:
   coverage and mutant checks do not see its cases I and J.
 * The testbench of release 2.3 ran at the release clocks only, not at
   0.87 / 1.25 or 1.25 / 0.87 ns.
+* CI took 46 min 52 s in run 36, against an aim of 30 minutes, while the
+  release run shared the machine; the counter testbench took 2,027 s of it.
+  CI was not timed alone.
+* The twelve Verilator runs took 43.2 s inside the release run's sign-off
+  command, over the specification's 40 s; pinned to one CPU one after another
+  they took 35.5 s (run 36).
 * The items of earlier releases below that release 2.3 does not mend stay
   open: the five mutant survivors that the ports cannot show, the bounded
   proof of the crossing FIFO's reset handshake, and the estimates that rest

@@ -345,13 +345,23 @@ macros after synthesis, or the die area once placed.
      - 0 (1 in the first layout of 867191e)
      - 0
      - SIGNOFF PASS under the release bars from a clean clone, 30 passed; mutants 26 of 30 and 16 of 20; CI passed in 23 min 47 s; 80,959 cells with 1,160 spares, 62.61% over the L core, 12.7% SLVT, 266.0 mW, drop 1.80%; 49,622 die
+   * - 36
+     - 9f06c0e to 04af5e7; layout of 9f06c0e's RTL and flow 2492de7, clean clone of 04af5e7
+     - release 2.3: two credit mends, new layout from synthesis to the timing ECO stage in four runs (the first, M6's reserve, M2's reserve, the ECO stage's margin), own checks, sign-off layout checks with ``--record``, then ``make release`` from a clean clone, CI
+     - +5.6 (own, routed); +11.3 (sign-off)
+     - 0
+     - +8.2 (sign-off, FF)
+     - 0 (9, then 1, in the first two layouts)
+     - 0
+     - SIGNOFF PASS under the release bars from a clean clone of 04af5e7, 30 passed, layout byte for byte as on ``main``; mutants 26 of 30 and 17 of 20; coverage 99.7% and 98.7%; CI passed in 46 min 52 s beside the release run; 82,992 cells with 1,160 spares, 62.78% over the L core, 11.9% SLVT, 267.4 mW, drop 1.80%; 49,622 die
 
 ``signoff.csv`` holds the main figures that the sign-off command compares in
 its record check. The command itself writes it (``signoff run
 signoff/voqm.toml --record``): run 22 wrote it for the new layout, and run 23
 renewed the testbench's figures. Run 25 added release 1.1's rows under the
 name ``voqm-eco1`` (``signoff/voqm_eco1.toml``), and run 29 the grade's rows
-under ``voqm_1g25`` (``signoff/voqm_1g25.toml``).
+under ``voqm_1g25`` (``signoff/voqm_1g25.toml``), which runs 35 and 36 renewed
+for their layouts.
 
 Records: ``01-first-synthesis.rst``, ``02-first-placement.rst``,
 ``03-first-gds.rst``, ``04-placement-timing.rst``, ``05-power-grid.rst``,
@@ -367,7 +377,7 @@ Records: ``01-first-synthesis.rst``, ``02-first-placement.rst``,
 ``27-bench-clocks.rst``, ``28-speed-study.rst`` (with its layout picture
 ``28-speed-study.png``), ``29-speed-grade.rst`` (with the grade's layout
 picture ``layout-1g25.png``), ``30-release-2.0.rst``, ``32-eco2.rst`` (with ``layout-2.1.png``),
-``33-eco2-release.rst``, ``34-eco2-closure.rst``, ``35-release-2.2.rst`` (with the layout picture ``layout-2.2.png``). Run 31, the testbench of release 2.1, has no record of its own; its results are in run 33.
+``33-eco2-release.rst``, ``34-eco2-closure.rst``, ``35-release-2.2.rst`` (with the layout picture ``layout-2.2.png``), ``36-release-2.3.rst`` (with ``layout-2.3.png``). Run 31, the testbench of release 2.1, has no record of its own; its results are in run 33.
 The layout picture ``layout.png`` is drawn from the ECO 1 layout of run 26 by
 ``flow/picture.tcl`` (``make layout-picture-eco1``), with the macros, cells,
 notch and pins and without wires.
