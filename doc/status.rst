@@ -52,6 +52,10 @@ Open in release 2.3:
 * The twelve Verilator runs took 43.2 s inside the release run's sign-off
   command, over the specification's 40 s; pinned to one CPU one after another
   they took 35.5 s (run 36).
+* The macros' clock lead over the registers that feed them is 4.5 to 40.2 ps
+  at SS, short of the plan's 60 ps (17.6 to 76.9 ps in release 2.2), with
+  macro input hold slack 16.6 to 53.2 ps at FF; the cause was not studied in
+  run 36.
 * The items of earlier releases below that release 2.3 does not mend stay
   open: the five mutant survivors that the ports cannot show, the bounded
   proof of the crossing FIFO's reset handshake, and the estimates that rest
