@@ -236,6 +236,9 @@ module voqm #(
   logic [31:0] req_data;
   logic        fab_reset_event;
   logic [31:0] grant_lost;
+  logic [4:0]  req_written;
+  logic [4:0]  req_departed;
+  logic        req_running;
 
   voqm_fabric_link u_fabric_link (
     .scan_en(scan_en),
@@ -257,6 +260,9 @@ module voqm #(
     .req_push(req_push),
     .req_data(req_data),
     .grants_ready(grants_ready),
+    .req_written(req_written),
+    .req_departed(req_departed),
+    .req_running(req_running),
     .fab_reset_event(fab_reset_event),
     .grant_lost(grant_lost)
   );
@@ -741,6 +747,9 @@ module voqm #(
   logic [31:0] scan_return_data;
   logic        ev_unbind;
 
+  logic [1:0]  fence_start;
+  logic [1:0]  fence_done;
+
   voqm_drain u_drain (
     .clk(tm_clk),
     .rst_n(tm_reset_n),
@@ -751,6 +760,8 @@ module voqm #(
     .fab_reset_event(fab_reset_event),
     .poison_clear_valid(cmd_poison_clear_valid),
     .poison_clear_queue(cmd_poison_clear_queue),
+    .fence_start(fence_start),
+    .fence_done(fence_done),
     .bind_valid(bind_put_valid),
     .bind_pair(bind_put_pair),
     .bind_queue(bind_put_queue),
@@ -856,6 +867,11 @@ module voqm #(
     .req_ready(req_ready),
     .req_push(req_push),
     .req_data(req_data),
+    .link_written(req_written),
+    .link_departed(req_departed),
+    .link_running(req_running),
+    .fence_start(fence_start),
+    .fence_done(fence_done),
     .event_return(ev_credit_return),
     .event_status(ev_status_req)
   );

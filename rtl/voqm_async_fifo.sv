@@ -15,6 +15,9 @@ module voqm_async_fifo #(
   output logic             wr_release_discard,
   output logic [WIDTH-1:0] wr_release_data,
   output logic             wr_peer_reset,
+  output logic [4:0]       wr_written,
+  output logic [4:0]       wr_read_seen,
+  output logic             wr_running,
 
   input  logic             rd_clk,
   input  logic             rd_rst_n,
@@ -161,6 +164,11 @@ module voqm_async_fifo #(
                   && !wr_peer_req && !wr_peer_reset && (wr_level_next != 5'd16);
     end
   end
+
+  // Pointers as the write side sees them, valid while it runs
+  assign wr_written = wr_bin;
+  assign wr_read_seen = wr_rd_bin;
+  assign wr_running = wr_run;
 
   // Move the write pointer, which only the handshake clears
   always_ff @(posedge wr_clk) begin

@@ -12,6 +12,8 @@ module voqm_drain (
   input  logic        fab_reset_event,
   input  logic        poison_clear_valid,
   input  logic [9:0]  poison_clear_queue,
+  output logic [1:0]  fence_start,
+  input  logic [1:0]  fence_done,
 
   input  logic        bind_valid,
   input  logic [12:0] bind_pair,
@@ -315,8 +317,14 @@ module voqm_drain (
                        && ((phase == PHASE_READ && poison_pending)
                            || (poison_mode && (phase == PHASE_CAPTURE || phase == PHASE_ISSUE || phase == PHASE_RESULT)));
 
-  // Scanner sequence: passes run back to back, and a pass marks idle queues only
-  // when HOLDOFF cycles have passed since the last marking pass ended
+  // Scanner sequence: passes run back to back, and a pass marks idle queues only when HOLDOFF
+  // cycles have passed since every status request sent before the last marking pass ended has
+  // left at the port. The hold-off of the fabric's answers runs from a request's departure, and
+  // the fabric can hold back request-link credits for any time.
+  logic idle_fence_start;
+
+  assign idle_fence_start = phase == PHASE_ISSUE && !poison_mode && row_done && row == top_row && pass_marking;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       phase <= PHASE_IDLE;
@@ -338,19 +346,20 @@ module voqm_drain (
       end else if (attempts != 3'd7) begin
         attempts <= attempts + 3'd1;
       end
-      if (idle_time != 21'h1FFFFF) begin
+      if (idle_time != 21'h1FFFFF && fence_done[0]) begin
         idle_time <= idle_time + 21'd1;
       end
       case (phase)
         PHASE_IDLE: begin
-          // Wait for a marking pass when it is near, else run a pass that only releases and resends
+          // Wait for a marking pass when it is near, else run a pass that only releases and resends.
+          // While the request link holds the fence, the hold-off has not started, so such passes go on.
           if (!init_active) begin
             if (cfg_scan_enable && idle_time >= {1'b0, cfg_holdoff}) begin
               phase <= PHASE_READ;
               pass_marking <= 1'b1;
               resend_pass <= resend_request;
               resend_request <= fab_reset_event;
-            end else if (!cfg_scan_enable || {1'b0, cfg_holdoff} > idle_time + 21'd1024) begin
+            end else if (!cfg_scan_enable || !fence_done[0] || {1'b0, cfg_holdoff} > idle_time + 21'd1024) begin
               phase <= PHASE_READ;
               pass_marking <= 1'b0;
               resend_pass <= resend_request;
@@ -442,16 +451,21 @@ module voqm_drain (
   end
 
   // Hold the unbind of a clear for HOLDOFF cycles after its first operation found the queue
-  // poisoned. A poisoned queue sends no request and keeps its binding until this unbind, so
-  // the binding lasts a hold-off past its bind and its last request, as with an idle unbind,
-  // and a pair's epoch still cannot come round while a grant of an earlier binding can arrive.
-  // The first operation aborts on a poisoned word, after poisoning an uncorrectable one.
+  // poisoned and every status request sent before then has left at the port. A poisoned queue
+  // sends no request and keeps its binding until this unbind, so the binding lasts a hold-off
+  // past its bind and its last request's departure, as with an idle unbind, and a pair's epoch
+  // still cannot come round while a grant of an earlier binding can arrive. The first
+  // operation aborts on a poisoned word, after poisoning an uncorrectable one.
+  logic poison_fence_start;
+
+  assign poison_fence_start = !poison_clear_valid && pipe_valid[3] && pipe_unbind[3] && result_abort && pipe_queue[3] == poison_queue;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       poison_armed <= 1'b0;
     end else if (poison_clear_valid) begin
       poison_armed <= 1'b0;
-    end else if (pipe_valid[3] && pipe_unbind[3] && result_abort && pipe_queue[3] == poison_queue) begin
+    end else if (poison_fence_start) begin
       poison_armed <= 1'b1;
     end
   end
@@ -459,10 +473,12 @@ module voqm_drain (
   always_ff @(posedge clk) begin
     if (!poison_armed) begin
       poison_wait <= '0;
-    end else if (poison_wait != 21'h1FFFFF) begin
+    end else if (poison_wait != 21'h1FFFFF && fence_done[1]) begin
       poison_wait <= poison_wait + 21'd1;
     end
   end
+
+  assign fence_start = {poison_fence_start, idle_fence_start};
 
   assign poison_elapsed = poison_wait >= {1'b0, cfg_holdoff};
   assign poison_ready = poison_pending && (!poison_armed || poison_elapsed);

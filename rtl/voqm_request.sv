@@ -21,6 +21,12 @@ module voqm_request (
   input  logic            req_ready,
   output logic            req_push,
   output logic [31:0]     req_data,
+  input  logic [4:0]      link_written,
+  input  logic [4:0]      link_departed,
+  input  logic            link_running,
+
+  input  logic [1:0]      fence_start,
+  output logic [1:0]      fence_done,
 
   output logic            event_return,
   output logic            event_status
@@ -123,6 +129,70 @@ module voqm_request (
         status_owner[status_position[p]] <= status_queue[p];
       end
     end
+  end
+
+  // Request-link fences
+  // A fence ends once every status that was on its way to the fabric when it started has left
+  // at the port or been dropped. It waits eight cycles for the statuses of operations updating
+  // at its start to reach the status queue, then for the statuses queued by then to leave the
+  // queue in order, then for the link FIFO to be read up to the last of them. A flush of the
+  // FIFO discards what it holds, so it ends the wait as well.
+  typedef enum logic [1:0] {
+    FENCE_IDLE,
+    FENCE_SETTLE,
+    FENCE_QUEUE,
+    FENCE_LINK
+  } fence_phase_t;
+
+  fence_phase_t [1:0] fence_phase;
+  logic [1:0][3:0]    fence_count;
+  logic [1:0][4:0]    fence_target;
+  logic               status_advance;
+  logic [3:0]         status_count_next;
+  logic [1:0][4:0]    fence_ahead;
+
+  assign status_advance = send_status || skip_status;
+  assign status_count_next = status_count + 4'(status_pushes) - 4'(status_advance);
+
+  for (genvar f = 0; f < 2; f++) begin : g_fence
+    assign fence_ahead[f] = fence_target[f] - link_departed;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        fence_phase[f] <= FENCE_IDLE;
+      end else if (fence_start[f]) begin
+        fence_phase[f] <= FENCE_SETTLE;
+        fence_count[f] <= '0;
+      end else begin
+        case (fence_phase[f])
+          FENCE_SETTLE: begin
+            fence_count[f] <= fence_count[f] + 4'd1;
+            if (fence_count[f] == 4'd7) begin
+              fence_phase[f] <= FENCE_QUEUE;
+              fence_count[f] <= status_count_next;
+            end
+          end
+          FENCE_QUEUE: begin
+            if (fence_count[f] == 4'd0) begin
+              fence_phase[f] <= FENCE_LINK;
+              fence_target[f] <= link_written;
+            end else begin
+              fence_count[f] <= fence_count[f] - 4'(status_advance);
+            end
+          end
+          FENCE_LINK: begin
+            // The target is at most 16 ahead of the read pointer until it is reached, so more means passed
+            if (!link_running || fence_ahead[f] == 5'd0 || fence_ahead[f] > 5'd16) begin
+              fence_phase[f] <= FENCE_IDLE;
+            end
+          end
+          default: begin
+          end
+        endcase
+      end
+    end
+
+    assign fence_done[f] = fence_phase[f] == FENCE_IDLE && !fence_start[f];
   end
 
   assign return_credit_one = return_credits >= 4'd1;

@@ -345,6 +345,7 @@ module voqm_state_bank #(
   logic [INDEX_BITS-1:0] s_index;
   queue_state_t          s_state;
   logic                  s_write;
+  logic                  s_age_restart;
 
   // Stage W1: encoded word being written
   logic                  w1_valid;
@@ -614,7 +615,7 @@ module voqm_state_bank #(
     base.unsent = c_from_u[3] ? u_state.unsent : (c_flags_from_s ? s_state.unsent : c_state.unsent);
     base.bound = c_from_u[3] ? u_state.bound : c_state.bound;
     base.reported = c_from_u[3] ? u_state.reported : (c_flags_from_s ? s_state.reported : c_state.reported);
-    base.age = c_from_u[3] ? u_state.age : c_state.age;
+    base.age = c_from_u[3] ? u_state.age : (c_flags_from_s ? s_state.age : c_state.age);
     base_uncorrectable = !c_from_u[3] && c_uncorrectable;
     base_corrected = !c_from_u[3] && c_corrected;
   end
@@ -962,8 +963,15 @@ module voqm_state_bank #(
     status_epoch <= u_state.epoch;
   end
 
+  // A visit that sends a status restarts the idle age, so an unbind still waits a whole
+  // hold-off after the queue's last request. The age forwarded from U lacks this restart.
+  logic age_restart;
+
+  assign age_restart = (u_kind == KIND_VISIT && status_want && status_room) || (u_keep_flags && s_age_restart);
+
   always_comb begin
     final_state = u_state;
+    final_state.age = age_restart ? 2'd0 : u_state.age;
     final_state.unsent = status_want ? !status_room : unsent_before;
     final_state.reported = reported_before || (status_want && new_demand != 14'd0);
     if (!status_active) begin
@@ -987,7 +995,9 @@ module voqm_state_bank #(
   always_ff @(posedge clk) begin
     s_index <= u_index;
     s_state <= final_state;
-    s_write <= u_write || u_corrected || (status_active && (final_state.unsent != unsent_before || final_state.reported != reported_before));
+    s_write <= u_write || u_corrected || (status_active && (final_state.unsent != unsent_before || final_state.reported != reported_before))
+               || final_state.age != u_state.age;
+    s_age_restart <= age_restart;
     w1_write <= s_write;
     w1_index <= s_index;
     w1_state <= s_state;
@@ -1032,6 +1042,20 @@ module voqm_state_bank #(
     @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) c_valid && !c_init && c_enq && !c_new_bind |-> base.bound || base_uncorrectable;
   endproperty
   assert property (enqueue_finds_binding);
+
+  // A visit never takes its age from a visit one or two ahead, whose status stage may still
+  // restart it, because the scanner visits a queue at most once in four cycles
+  logic s_visit;
+
+  always_ff @(posedge clk) begin
+    s_visit <= u_valid && u_kind == KIND_VISIT;
+  end
+
+  property visits_apart;
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+      c_valid && !c_init && c_visit |-> !(u_valid && u_kind == KIND_VISIT && u_index == c_index) && !(s_visit && s_index == c_index);
+  endproperty
+  assert property (visits_apart);
 `endif
 
 endmodule

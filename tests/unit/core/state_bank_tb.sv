@@ -240,6 +240,11 @@ module state_bank_tb;
               m = '{default: 0};
               m.bound = 1; m.poison = 1; m.epoch = op.epoch;
               exp_poison = 1; exp_return = 1;
+            end else if (bad) begin
+              // A visit poisons the word too, keeping the epoch as read
+              m = '{default: 0};
+              m.bound = 1; m.poison = 1; m.epoch = model[op.queue].epoch;
+              exp_poison = 1;
             end else if (bad || m.poison || !m.bound) begin
               carried = bad;
               exp_return = op.kind == 1;
@@ -274,14 +279,19 @@ module state_bank_tb;
             end
           end
           default: begin
-            if (m.bound && m.poison && !bad) begin
-              if (enq_behind) exp_abort = 1;
-              else begin
+            // A forced unbind without leave only checks the word, poisoning a bad one
+            if (bad || (m.bound && m.poison)) begin
+              exp_poison = bad;
+              if (enq_behind || !op.may_unbind) begin
+                exp_abort = 1;
+                if (bad) begin
+                  m = '{default: 0};
+                  m.bound = 1; m.poison = 1; m.epoch = model[op.queue].epoch;
+                end
+              end else begin
                 exp_unbind = 1; exp_return = 1;
                 m = '{default: 0};
               end
-            end else begin
-              carried = bad;
             end
           end
         endcase
@@ -297,6 +307,8 @@ module state_bank_tb;
             m.unsent = !status_room;
             if (nd != 0) m.reported = 1;
           end
+          // A visit that sends a status starts the idle age again
+          if (want && status_room && op.kind == 2) m.age = 0;
           expect_status = want && status_room;
           expect_demand = nd;
         end
@@ -379,10 +391,15 @@ module state_bank_tb;
     grant_valid <= 1'b0;
   endtask
 
+  // The scanner visits a queue at most once in four cycles, since a pass reads, captures and
+  // issues a row at least once between two visits of one queue
+  int last_visit [32];
+
   task automatic issue_scan(input int queue, input bit unbind, input bit may_unbind, input bit resend);
     op_t op;
     bit  mark;
     bit  may_release;
+    while (!unbind && last_visit[queue] != 0 && cycle - last_visit[queue] < 4) idle(1);
     mark = may_unbind || $urandom_range(0, 1);
     may_release = !unbind && $urandom_range(0, 3) != 0;
     op = '{kind: unbind ? 3 : 2, queue: queue, new_bind: 0, epoch: 0, amount: 0, limit: 0, may_unbind: may_unbind, resend: resend, mark: 0, may_release: 0, admitted: 0};
@@ -397,6 +414,7 @@ module state_bank_tb;
     op.may_release = may_release;
     wait_admit(2);
     op.admitted = cycle;
+    if (!unbind) last_visit[queue] = cycle;
     pending.push_back(op);
     scan_valid <= 1'b0;
   endtask
@@ -529,7 +547,7 @@ module state_bank_tb;
           inject_queue <= 10'(q);
           inject_double <= $urandom_range(0, 2) == 0;
         end
-        if (model[q].poison || model[q].stored_bad) issue_scan(q, 1'b1, 1'b0, 1'b0);
+        if (model[q].poison || model[q].stored_bad) issue_scan(q, 1'b1, 1'($urandom_range(0, 1)), 1'b0);
         else idle($urandom_range(0, 3));
       end
       if (inject_done) inject_valid <= 1'b0;
