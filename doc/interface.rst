@@ -300,21 +300,25 @@ Unbinding
 
 The drain scanner visits every queue in idle bank slots. A bound queue that is
 empty, is not poisoned and has been found idle on two visits in a row, at least
-``HOLDOFF`` cycles apart, with no enqueue or grant between them, is unbound. The
-unbind clears the pair's map entry, sends a credit return for the pair and the
-binding's epoch whose value is the queue's balance (zero when it holds none),
-drops any status of the binding that has not been sent, and returns the queue
-to the free map after every grant that resolved before the clear has passed its
-update.
+``HOLDOFF`` cycles apart, with no enqueue, grant or status request between
+them, is unbound. The unbind clears the pair's map entry, sends a credit return
+for the pair and the binding's epoch whose value is the queue's balance (zero
+when it holds none), drops any status of the binding that has not been sent,
+and returns the queue to the free map after every grant that resolved before
+the clear has passed its update.
 
-A scanner pass takes about 4 cycles for each bound queue (5 in a marking
-pass), and at least 2 cycles for each four queues up to the highest one bound
-since the last ``tm_clk`` reset, so about 5,100 cycles with the pool full. A
-marking pass starts ``HOLDOFF`` cycles after the last one ended, so an empty
-queue is unbound one to two marking periods after it empties. While ``CTRL``
-bit 0 is 1, no other pass starts in the last 1,024 cycles before a marking pass
-is due, so a release, an unsent status or a step of ``POISON_CLEAR`` can wait
-for a pass plus the lesser of ``HOLDOFF`` and 1,024 cycles.
+A scanner pass takes about 4 cycles for each bound queue (5 in a marking pass),
+and at least 2 cycles for each four queues up to the highest one bound since
+the last ``tm_clk`` reset, so about 5,100 cycles with the pool full. A marking
+pass starts ``HOLDOFF`` cycles after every status request that the block held
+when the last one ended has left at the port, so an empty queue is unbound one
+to two marking periods after it empties. While the fabric holds back
+request-link credits and a status request waits in the block, no further
+marking pass starts and the count of a ``POISON_CLEAR`` does not run. While
+``CTRL`` bit 0 is 1, no other pass starts in the last 1,024 cycles before a
+marking pass is due, so a release, an unsent status or a step of
+``POISON_CLEAR`` can wait for a pass plus the lesser of ``HOLDOFF`` and 1,024
+cycles.
 
 The fabric must not take a credit return as the end of a binding. A returned
 grant and an unbind's return look alike on the link, and the binding's end is
@@ -330,11 +334,13 @@ The epoch of a pair grows by one, modulo 16, at each bind and at each
 ``tm_clk`` reset. A ``tm_clk`` reset during initialization restarts it, so a
 pair's epoch can grow by less than one for each such reset. The fabric must echo the epoch of the pair's latest status
 request. A grant must reach the block within 16 hold-off periods of the
-request that it answers, each period at the lowest ``HOLDOFF`` in force since
-that request. A request may go unanswered. Within one
-ready period each bind after the first needs an unbind, and each unbind a
-hold-off, that of ``POISON_CLEAR`` included, so the epoch cannot wrap while a
-grant of an earlier binding is in flight. ECC errors gives the one exception,
+request that it answers, counted from the request's departure at the port,
+each period at the lowest ``HOLDOFF`` in force since that request. A request may
+go unanswered. Within one ready period each bind after the first needs an
+unbind, and each unbind a hold-off after the binding's bind and after the
+departure of its last status request, that of ``POISON_CLEAR`` included, so the
+epoch cannot wrap while a grant of an earlier binding is in flight, however
+long the fabric holds back request-link credits. ECC errors gives the one exception,
 an error in a poisoned word's epoch bits. A ``tm_clk`` reset alone ends every
 binding without a hold-off, and no pair is bound again until every request sent
 before the reset is past its answer window (Resets). Grants that arrive in that
@@ -364,8 +370,9 @@ lies in the epoch bits, the mark, and with it the clear's credit return and
 the epoch that the pair's next bind advances from, can carry another epoch. A poisoned queue
 takes no descriptor or grant and is not unbound by the scanner until
 ``POISON_CLEAR`` unbinds it. The clear's unbind comes at least ``HOLDOFF``
-cycles after the scanner first reads the poisoned word for that clear, since
-the poison can follow a status request closely.
+cycles after the scanner first reads the poisoned word for that clear and every
+status request that the block held then has left at the port, since the poison
+can follow a status request closely.
 
 Outcomes of meeting requests
 ----------------------------

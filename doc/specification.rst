@@ -286,10 +286,11 @@ reason 3, and a scanner visit keeps the epoch as read, since it carries none
 of its own. A poisoned queue is held out of unbinding until ``POISON_CLEAR``
 unbinds it. The scanner's first operation for a clear only checks the word: on
 a poisoned word, or an uncorrectable one, which it poisons and counts, it
-aborts and starts a count in the scanner. The forced unbind, with no credit,
-goes out once the count reaches ``HOLDOFF``. A poisoned queue sends no status
-request, so its binding then lasts a hold-off past its last request, as an idle
-unbind does.
+aborts and starts a count in the scanner. The count runs once every status
+request that the block held at that point has left at the port (a request-link
+fence, below), and the forced unbind, with no credit, goes out once it reaches
+``HOLDOFF``. A poisoned queue sends no status request, so its binding then
+lasts a hold-off past its last request's departure, as an idle unbind does.
 
 Binding and unbinding
 ---------------------
@@ -302,7 +303,8 @@ in the write buffer at its resolve.
 
 The drain scanner reads queue state in idle bank slots and never takes a
 descriptor slot. A queue found empty and not poisoned on two visits at least
-``HOLDOFF`` cycles apart, with no enqueue or grant between them, is unbound:
+``HOLDOFF`` cycles apart, with no enqueue, grant or status request between
+them, is unbound:
 
 1. The scanner reads the pair from the reverse map and issues an unbind
    operation into the queue's bank in an idle slot.
@@ -328,20 +330,37 @@ from the last four updates of the bank.
 A queue that holds both balance and backlog gets a release operation from the
 scanner, which behaves as a grant of zero credits.
 
-The per-pair epoch grows by one at each bind and at each initialization.
-While the ``tm_clk`` domain stays ready, each bind needs an unbind, and each
-unbind a hold-off, a clear's forced unbind included, so the epoch cannot wrap while an earlier grant is in flight
-as long as the fabric answers within 16 hold-off periods. A ``tm_clk`` reset
-alone ends every binding with no hold-off, and resets and binds could then
-bring an epoch round in a few thousand cycles. Initialization after such a
-reset therefore lets descriptors in only when every request sent while the
-domain was ready is past its answer window: a counter that outlives the reset holds the largest
-window left, 16 times the ``HOLDOFF`` in force plus 64 cycles for requests
-still on their way to the link, and counts down while the domain is not ready.
-The grant path has a ready flag of its own, set when the walk of the maps and
-state ends, and the grant FIFO stores grants from the end of its flush. Every
-grant of a binding that the reset ended, unless the flush discards it,
-therefore arrives while no pair is bound, and is returned. A ``fab_clk`` reset clears the counter, because the fabric's end
+The fabric's answer window runs from a request's departure at the port, and a
+status request can wait in the request FIFO for as long as the fabric holds
+back request-link credits. The hold-offs are therefore counted behind a
+request-link fence. A fence starts when a marking pass ends, or when a
+clear's first operation aborts. It waits eight cycles, for the statuses of
+the operations then updating to reach the status queue, then for the statuses
+queued at that point to leave it, in order, and then for the FIFO's read
+pointer, as the ``tm_clk`` side sees it, to pass the last of them. A flush of
+the FIFO ends it too, since the flush discards what the FIFO holds. The
+scanner's hold-off count and a clear's count run only after their fence has
+ended. A visit that sends a status (an unsent one, or after a ``fab_clk``
+reset) starts the queue's idle age again, as an enqueue or grant does, so a
+queue whose status was queued after a fence started must be found idle once
+more, a whole hold-off later, before it is unbound.
+
+The per-pair epoch grows by one at each bind and at each initialization. While
+the ``tm_clk`` domain stays ready, each bind needs an unbind, and each unbind a
+hold-off after the departure of the binding's last status request, a clear's
+forced unbind included, so the epoch cannot wrap while an earlier grant is in
+flight as long as the fabric answers within 16 hold-off periods of a request's
+departure. A ``tm_clk`` reset alone ends every binding with no hold-off, and
+resets and binds could then bring an epoch round in a few thousand cycles.
+Initialization after such a reset therefore lets descriptors in only when every
+request sent while the domain was ready is past its answer window: a counter
+that outlives the reset holds the largest window left, 16 times the ``HOLDOFF``
+in force plus 64 cycles for requests still on their way to the link, and counts
+down while the domain is not ready. The grant path has a ready flag of its own,
+set when the walk of the maps and state ends, and the grant FIFO stores grants
+from the end of its flush. Every grant of a binding that the reset ended,
+unless the flush discards it, therefore arrives while no pair is bound, and is
+returned. A ``fab_clk`` reset clears the counter, because the fabric's end
 resets with it and holds no earlier grant.
 
 Clocks, resets and crossings
