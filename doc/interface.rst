@@ -526,7 +526,7 @@ that reaches ``tm_clk`` while that domain is not ready is dropped.
      - ``POISON_CLEAR``
      - WO, tm_clk
      -
-     - bits 9:0 queue. Unbinds a poisoned queue, or a bound queue whose word has an uncorrectable error, which is poisoned and counted first. The drain scanner takes the clear at a row read and first only reads the queue's word. When the queue is poisoned, the scanner counts cycles from that read's result, and the unbind goes out at the first row read after the count reaches ``HOLDOFF``. The unbind clears the map entry, sends a credit return of zero for the pair and the epoch of its mark, and returns the queue to the free map. A clear of a queue that is neither poisoned nor holds an uncorrectable word does nothing. A clear whose unbind aborts on a descriptor of the queue is tried again, so it waits while the pair's descriptors come within four cycles of each other. The drain scanner holds one clear at a time. A clear that arrives before the scanner has sent the previous clear's unbind to the queue's bank, its wait included, replaces it, and the earlier queue stays poisoned. A clear that arrives in the cycle that unbind is sent, or later, is done next, so both queues are unbound, unless the earlier unbind aborts on a descriptor behind it, which leaves the earlier queue poisoned without a retry. The later clear is always done. After a clear of a poisoned queue, write the next clear once the unbinds counter (0x0A4) has counted it.
+     - bits 9:0 queue. Unbinds a poisoned queue, or a bound queue whose word has an uncorrectable error, which is poisoned and counted first. The drain scanner takes the clear at a row read and first only reads the queue's word. When the queue is poisoned, the scanner counts cycles from the time at which every status request that the block held at that read's result has left at the port, and the unbind goes out at the first row read after the count reaches ``HOLDOFF``. The unbind clears the map entry, sends a credit return of zero for the pair and the epoch of its mark, and returns the queue to the free map. A clear of a queue that is neither poisoned nor holds an uncorrectable word does nothing. A clear whose unbind aborts on a descriptor of the queue is tried again, so it waits while the pair's descriptors come within four cycles of each other. The drain scanner holds one clear at a time. A clear that arrives before the scanner has sent the previous clear's unbind to the queue's bank, its wait included, replaces it, and the earlier queue stays poisoned. A clear that arrives in the cycle that unbind is sent, or later, is done next, so both queues are unbound, unless the earlier unbind aborts on a descriptor behind it, which leaves the earlier queue poisoned without a retry. The later clear is always done. After a clear of a poisoned queue, write the next clear once the unbinds counter (0x0A4) has counted it.
    * - 0x048
      - ``SNAPSHOT``
      - WO, tm_clk
