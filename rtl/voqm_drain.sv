@@ -321,9 +321,19 @@ module voqm_drain (
   // cycles have passed since every status request sent before the last marking pass ended has
   // left at the port. The hold-off of the fabric's answers runs from a request's departure, and
   // the fabric can hold back request-link credits for any time.
-  logic idle_fence_start;
+  logic        idle_fence_start;
+  logic [8:0]  fence_time;
 
   assign idle_fence_start = phase == PHASE_ISSUE && !poison_mode && row_done && row == top_row && pass_marking;
+
+  // Count the cycles that the fence holds the hold-off back, up to 256
+  always_ff @(posedge clk) begin
+    if (!rst_n || idle_fence_start) begin
+      fence_time <= '0;
+    end else if (!fence_done[0] && !fence_time[8]) begin
+      fence_time <= fence_time + 9'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -352,14 +362,16 @@ module voqm_drain (
       case (phase)
         PHASE_IDLE: begin
           // Wait for a marking pass when it is near, else run a pass that only releases and resends.
-          // While the request link holds the fence, the hold-off has not started, so such passes go on.
+          // Once the fence has held the hold-off back for 256 cycles, the request link is held,
+          // so such passes go on until the fence ends. A shorter wait is a link that is only
+          // busy, and passes then keep the spacing that the hold-off gives them.
           if (!init_active) begin
             if (cfg_scan_enable && idle_time >= {1'b0, cfg_holdoff}) begin
               phase <= PHASE_READ;
               pass_marking <= 1'b1;
               resend_pass <= resend_request;
               resend_request <= fab_reset_event;
-            end else if (!cfg_scan_enable || !fence_done[0] || {1'b0, cfg_holdoff} > idle_time + 21'd1024) begin
+            end else if (!cfg_scan_enable || (!fence_done[0] && fence_time[8]) || {1'b0, cfg_holdoff} > idle_time + 21'd1024) begin
               phase <= PHASE_READ;
               pass_marking <= 1'b0;
               resend_pass <= resend_request;
