@@ -300,12 +300,13 @@ Unbinding
 
 The drain scanner visits every queue in idle bank slots. A bound queue that is
 empty, is not poisoned and has been found idle on two visits in a row, at least
-``HOLDOFF`` cycles apart, with no enqueue, grant or status request between
-them, is unbound. The unbind clears the pair's map entry, sends a credit return
-for the pair and the binding's epoch whose value is the queue's balance (zero
-when it holds none), drops any status of the binding that has not been sent,
-and returns the queue to the free map after every grant that resolved before
-the clear has passed its update.
+``HOLDOFF`` cycles apart, with no enqueue or grant between them and no status
+request made for it between them, one that a scanner visit sends included, is
+unbound. The unbind clears the pair's map entry, sends a credit return for the
+pair and the binding's epoch whose value is the queue's balance (zero when it
+holds none), drops any status of the binding that still waits in the status
+queue ahead of the request FIFO, and returns the queue to the free map after
+every grant that resolved before the clear has passed its update.
 
 A scanner pass takes about 4 cycles for each bound queue (5 in a marking pass),
 and at least 2 cycles for each four queues up to the highest one bound since
@@ -314,11 +315,13 @@ pass starts ``HOLDOFF`` cycles after every status request that the block held
 when the last one ended has left at the port, so an empty queue is unbound one
 to two marking periods after it empties. While the fabric holds back
 request-link credits and a status request waits in the block, no further
-marking pass starts and the count of a ``POISON_CLEAR`` does not run. While
-``CTRL`` bit 0 is 1, no other pass starts in the last 1,024 cycles before a
-marking pass is due, so a release, an unsent status or a step of
+marking pass starts and the count of a ``POISON_CLEAR`` does not start. Once
+such a wait has lasted 256 cycles, passes that only release and resend run
+until it ends, and the next marking pass also waits for the one then running.
+While ``CTRL`` bit 0 is 1, no other pass starts in the last 1,024 cycles before
+a marking pass is due, so a release, an unsent status or a step of
 ``POISON_CLEAR`` can wait for a pass plus the lesser of ``HOLDOFF`` and 1,024
-cycles.
+cycles, or plus 256 cycles when that is more and the link is held.
 
 The fabric must not take a credit return as the end of a binding. A returned
 grant and an unbind's return look alike on the link, and the binding's end is

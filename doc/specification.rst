@@ -340,7 +340,10 @@ queued at that point to leave it, in order, and then for the FIFO's read
 pointer, as the ``tm_clk`` side sees it, to pass the last of them. A flush of
 the FIFO ends it too, since the flush discards what the FIFO holds. The
 scanner's hold-off count and a clear's count run only after their fence has
-ended. A visit that sends a status (an unsent one, or after a ``fab_clk``
+ended. Once the scanner's fence has run for 256 cycles, which a fence does
+only when the link is held, passes that only release and resend run until it
+ends, so releases, unsent statuses and clears are still served while the link
+is held. A visit that sends a status (an unsent one, or after a ``fab_clk``
 reset) starts the queue's idle age again, as an enqueue or grant does, so a
 queue whose status was queued after a fence started must be found idle once
 more, a whole hold-off later, before it is unbound.
