@@ -82,8 +82,8 @@ grade-picture: grade-eco
 
 # The same picture for the README, scaled to 700 pixels wide
 grade-layout-picture: grade-picture
-	convert $(GRADE)/eco.png -resize 700x -colors 256 runs/layout-2.3.png
-	@echo "picture: runs/layout-2.3.png"
+	convert $(GRADE)/eco.png -resize 700x -colors 256 runs/layout-2.4.png
+	@echo "picture: runs/layout-2.4.png"
 
 # Listing of the spare cells, kind and place, from the grade's layout
 grade-spares: grade-eco

@@ -40,19 +40,19 @@ voqm_1g25,bench_deq_latency,9
 voqm_1g25,bench_desc_per_kcycle,1000
 voqm_1g25,bench_enq_latency,7
 voqm_1g25,bench_grant_per_kcycle,1000
-voqm_1g25,cell_area_um2,12487.5
+voqm_1g25,cell_area_um2,12440.3
 voqm_1g25,core_area_um2,36553.8
 voqm_1g25,die_area_um2,49622.2
-voqm_1g25,excepted_endpoints,1644
+voqm_1g25,excepted_endpoints,1640
 voqm_1g25,exceptions,9
-voqm_1g25,hold_slack_ns,0.0082
+voqm_1g25,hold_slack_ns,0.008031
 voqm_1g25,max_delays_ns,12.78
 voqm_1g25,period_ns,0.8
-voqm_1g25,power_mw,267.442
-voqm_1g25,setup_slack_ns,0.011328
-voqm_1g25,synth_cells,70225
-voqm_1g25,timed_endpoints,64440
-voqm_1g25,wire_length_um,753299
+voqm_1g25,power_mw,267.009
+voqm_1g25,setup_slack_ns,0.013397
+voqm_1g25,synth_cells,70306
+voqm_1g25,timed_endpoints,64596
+voqm_1g25,wire_length_um,735319
 voqm_1g25-eco2,bench_cycles,8447
 voqm_1g25-eco2,bench_deq_latency,9
 voqm_1g25-eco2,bench_desc_per_kcycle,1000
