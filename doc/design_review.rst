@@ -6,7 +6,7 @@ working concrete cases through it. Each row gives the failing case, its
 severity, the fix now in the specification and the run or check that covers
 it. Rows R1 to R12 come from the first review and S1 to S5 from a second
 review of the plan. Rows T1 to T5 come from a review of the floorplan change
-that moved the reverse map to the south-east corner (run 16). Rows D1 to D3 are departures of the RTL from the interface found after release 2.0 (run 27 and a reading of the state bank), mended in release 2.1 (runs 32 and 33). Rows P1 to P6 are departures of release 2.1, mended in release 2.2, and rows M1 to M5 come from a review of those mends that worked cases through the RTL and simulated them (run 35). Rows G1 and G2 are departures of release 2.2, mended in release 2.3, and rows V1 to V4 come from a review of those mends that read the RTL and documents and simulated the bench and a probe of its own (run 36). Bench runs are named by their ``+test`` argument.
+that moved the reverse map to the south-east corner (run 16). Rows D1 to D3 are departures of the RTL from the interface found after release 2.0 (run 27 and a reading of the state bank), mended in release 2.1 (runs 32 and 33). Rows P1 to P6 are departures of release 2.1, mended in release 2.2, and rows M1 to M5 come from a review of those mends that worked cases through the RTL and simulated them (run 35). Rows G1 and G2 are departures of release 2.2, mended in release 2.3, and rows V1 to V4 come from a review of those mends that read the RTL and documents and simulated the bench and a probe of its own (run 36). Row V4 is mended in release 2.4, and rows L1 to L3 come from a review of that mend that read the RTL and documents (run 37). Bench runs are named by their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -224,6 +224,21 @@ that moved the reverse map to the south-east corner (run 16). Rows D1 to D3 are 
      - this table
    * - V4
      - Hold-offs are counted inside the block. A status request that waits in the block while the fabric holds back request-link credits leaves later than the hold-off assumes, and the answer window runs from its departure, so with the link held for several hold-off periods the epoch argument no longer has its margin
+     - high
+     - release 2.4: the scanner's hold-off count and a clear's count run only after a request-link fence, which ends once every status that the block held at its start has left at the port, and a visit that sends a status starts the queue's idle age again
+     - ``credits`` case S (fails on release 2.3, run 37); state bank unit bench (``tests/unit/core/run.sh``)
+   * - L1
+     - With the first version of the fence, idle time stood still while the fence ran, and with ``HOLDOFF`` at 1,024 or less no pass of any kind could start, so releases, unsent statuses and clears waited as long as the fabric held back request-link credits
      - medium
-     - none in release 2.3: found by reading, not shown in simulation; a fix needs the hold-off to count from the request's departure at the port
-     - none; listed in the status page (run 36)
+     - passes that only release and resend start once the fence has run for 256 cycles, which it does only while the link is held; starting them whenever the fence ran moved the marking passes off their spacing after every pass
+     - ``credits`` case R, second loop (failed on the first version), ``review`` case E and ``exhaust`` case T (failed on the second, run 37)
+   * - L2
+     - One status request held by the link stops every idle unbind and every clear's count, also for queues with nothing outstanding, so with the link held for long the pool can run out and new pairs are dropped with reason 1
+     - medium
+     - none: an exact fence needs the place of each queue's last status in the request FIFO; the interface states that no marking pass starts while a status waits with the link held
+     - ``credits`` case R, third loop, and ``review`` case S (run 37)
+   * - L3
+     - The interface, the specification and this table still described hold-offs counted inside the block
+     - low (documents)
+     - the interface, the specification and row V4 say what the RTL does
+     - this table

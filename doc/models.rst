@@ -297,7 +297,11 @@ row for it and goes on with its passes. The count reaching ``HOLDOFF`` is a
 step of its own that can come in any cycle while the hold-off is armed, the
 first one included, so every value of ``HOLDOFF`` is covered, 0 too. The next
 operation of the clear then carries leave and unbinds the queue if it is still
-bound and poisoned.
+bound and poisoned. The request-link fence that the count waits for in the RTL
+only delays that step, so the model takes it in without a state of its own.
+No model has the request link's queues or the idle age that a visit's status
+restarts, so the fence's part in the epoch argument rests on the
+specification's reasoning and on the testbench.
 
 The environment chooses when a pass starts, when a row read is blocked by a
 reverse-map write, when the bank takes the scanner's operation, whether the
