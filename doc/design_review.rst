@@ -231,7 +231,7 @@ that moved the reverse map to the south-east corner (run 16). Rows D1 to D3 are 
      - With the first version of the fence, idle time stood still while the fence ran, and with ``HOLDOFF`` at 1,024 or less no pass of any kind could start, so releases, unsent statuses and clears waited as long as the fabric held back request-link credits
      - medium
      - passes that only release and resend start once the fence has run for 256 cycles, which it does only while the link is held; starting them whenever the fence ran moved the marking passes off their spacing after every pass
-     - ``credits`` case R, second loop (failed on the first version), ``review`` case E and ``exhaust`` case T (failed on the second, run 37)
+     - ``credits`` case R, second loop (failed on the first version), ``review`` case E and ``exhaust`` case T (failed on the second), ``credits`` case J (run 37)
    * - L2
      - One status request held by the link stops every idle unbind and every clear's count, also for queues with nothing outstanding, so with the link held for long the pool can run out and new pairs are dropped with reason 1
      - medium

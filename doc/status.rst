@@ -5,6 +5,54 @@ This page keeps the longer status of the block: what the RTL freeze fixed,
 what is closed and what is open, each with the run that shows it. The runs
 are in ``runs/README.rst``.
 
+Release 2.4
+-----------
+
+Release 2.4 is the 1.25 GHz grade laid out anew from RTL that mends a way,
+found in release 2.3, in which a pair's epoch could come round while a
+grant of an earlier binding was still due (run 37). A status request could
+wait in the request FIFO for as long as the fabric held back request-link
+credits, while the hold-offs that space a pair's binds were counted inside the
+block, so sixteen binds could pass before the status left and its grant was
+then applied to the seventeenth binding. The scanner's hold-off and a clear's
+count now run behind a request-link fence, which ends once every status that
+the block held at its start has left at the port, and a visit that sends a
+status starts the queue's idle age again (``doc/design_review.rst``, rows V4
+and L1 to L3). The outline, pins, floorplan, constraints, layout settings and
+spare cells are release 2.0's.
+
+Closed in release 2.4: row V4, with a testbench case that fails on release
+2.3's RTL (``credits`` S), the review's findings L1 and L3, and the bench
+cases that followed the interface's new rule (``credits`` R, ``review`` S).
+
+Open in release 2.4:
+
+* One gcell edge stays one track over its adjusted capacity at the last
+  global route, with a free track on it and no router marker; it is listed in
+  ``signoff/pending`` (run 37).
+* While the fabric holds back request-link credits with a status waiting in
+  the block, no queue is unbound, also a queue with nothing outstanding, so
+  with the link held for long the pool can run out (row L2). The interface
+  states it.
+* No model checks the request-link fence or the age restart; the argument for
+  them is the specification's, with the testbench's cases.
+* Survivors 12, 15, 30, 90 and 100 of the sign-off command's draw on release
+  2.4's RTL are caught by no test, and survivor 101, in the scanner's idle
+  phase, cannot be seen at the ports (``tb/README.rst``, Mutant survivors).
+  Survivors 6 and 109 of the fence's logic are caught by ``credits`` case J,
+  in both simulators at three clock pairs, and the release run's draw no
+  longer leaves them (run 37).
+* The twelve Verilator runs took 46 s inside the release run's sign-off
+  command, over the specification's 40 s (run 37).
+* The testbench of release 2.4 ran at the release clocks, except the
+  ``credits`` run, which also passed at 0.87 / 1.25 and 1.25 / 0.87 ns in the
+  four-state simulator (run 37).
+* CI took 50 min 45 s in run 37 on ef1545e, against an aim of 30 minutes,
+  beside the release run; the counter testbench took 2,225 s of it. CI was
+  not timed alone.
+* The items of release 2.3 below stay open, except row V4 and the testbench
+  item of release 2.3's clocks.
+
 Release 2.3
 -----------
 

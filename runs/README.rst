@@ -354,6 +354,15 @@ macros after synthesis, or the die area once placed.
      - 0 (9, then 1, in the first two layouts)
      - 0
      - SIGNOFF PASS under the release bars from a clean clone of 04af5e7, 30 passed, layout byte for byte as on ``main``; mutants 26 of 30 and 17 of 20; coverage 99.7% and 98.7%; CI passed in 46 min 52 s beside the release run; 82,992 cells with 1,160 spares, 62.78% over the L core, 11.9% SLVT, 267.4 mW, drop 1.80%; 49,622 die
+   * - 37
+     - 9c9c467 to ef1545e; layout of 5c35757's RTL and flow, clean clones of 9dd7bdc and ef1545e
+     - release 2.4: the request-link fence, new layout from synthesis to the timing ECO stage in five runs (three versions of the RTL, and M2 reserves of 15%, 10% and 5% tried and left), own checks, sign-off layout checks with ``--record``, then ``make release`` from a clean clone, CI
+     - +7.2 (own, routed); +13.4 (sign-off)
+     - 0
+     - +8.0 (sign-off, FF)
+     - 1 (listed; one or two in every layout of the mend)
+     - 0
+     - SIGNOFF PASS under the release bars from a clean clone of ef1545e, 30 passed, layout byte for byte as on ``main``; mutants 27 of 30 and 17 of 20 (26 and 16 at 9dd7bdc, before case J); coverage 99.7% and 99.1%; CI passed in 50 min 45 s beside the release run; 82,464 cells with 1,160 spares, 62.82% over the L core, 12.9% SLVT, 267.0 mW, drop 1.80%; 49,622 die
 
 ``signoff.csv`` holds the main figures that the sign-off command compares in
 its record check. The command itself writes it (``signoff run
@@ -377,7 +386,7 @@ Records: ``01-first-synthesis.rst``, ``02-first-placement.rst``,
 ``27-bench-clocks.rst``, ``28-speed-study.rst`` (with its layout picture
 ``28-speed-study.png``), ``29-speed-grade.rst`` (with the grade's layout
 picture ``layout-1g25.png``), ``30-release-2.0.rst``, ``32-eco2.rst`` (with ``layout-2.1.png``),
-``33-eco2-release.rst``, ``34-eco2-closure.rst``, ``35-release-2.2.rst`` (with the layout picture ``layout-2.2.png``), ``36-release-2.3.rst`` (with ``layout-2.3.png``). Run 31, the testbench of release 2.1, has no record of its own; its results are in run 33.
+``33-eco2-release.rst``, ``34-eco2-closure.rst``, ``35-release-2.2.rst`` (with the layout picture ``layout-2.2.png``), ``36-release-2.3.rst`` (with ``layout-2.3.png``), ``37-release-2.4.rst`` (with ``layout-2.4.png``). Run 31, the testbench of release 2.1, has no record of its own; its results are in run 33.
 The layout picture ``layout.png`` is drawn from the ECO 1 layout of run 26 by
 ``flow/picture.tcl`` (``make layout-picture-eco1``), with the macros, cells,
 notch and pins and without wires.
